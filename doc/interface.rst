@@ -1,0 +1,221 @@
+.. ============================================================================
+.. interface.rst : Tenonel-SMC ports, registers and ordering rules
+.. ============================================================================
+
+=======================
+Tenonel-SMC interface
+=======================
+
+1 Overview
+==========
+
+This document specifies what is seen at the ports and registers of
+``tenonel_smc``, fully enough to verify the block from. The function behind
+the ports is given in *Tenonel-SMC specification*. Wherever two requests can
+meet on one address or resource, the outcome is stated in Section 8.
+
+2 Ports
+=======
+
+Every input is captured by a register at the pin, except the ready inputs of
+outgoing handshakes (``axi_rready``, ``axi_bready``, ``byte_ready``), which
+drive the enables of their valid and data registers directly. Every output
+is driven from a register. The table gives each port, its direction, width,
+clock and edge of the die.
+
+.. table:: Ports
+
+   ================ ===== ============= =========== ====== ==================================================
+   Port             Dir   Width         Clock       Edge   Function
+   ================ ===== ============= =========== ====== ==================================================
+   clk_core         in    1                         south  core clock, 160 MHz
+   clk_axi          in    1                         south  register clock, clk_core divided by two
+   rst_core_n       in    1                         south  core domain reset, active low
+   rst_axi_n        in    1                         south  register domain reset, active low
+   rx_valid         in    1             clk_core    west   beat of both chains is valid
+   rx_start         in    1             clk_core    west   lane 0 of this beat is a frame's first payload chip
+   rx0_i, rx0_q     in    32            clk_core    west   chain 0 chips, lane k in bits 8k+7:8k, two's complement
+   rx1_i, rx1_q     in    32            clk_core    west   chain 1 chips, same layout
+   ks_valid         in    1             clk_core    west   keystream bits of this beat are valid
+   ks_bits          in    4             clk_core    west   keystream bit of lane k in bit k
+   byte_valid       out   1             clk_core    east   decoded byte is valid
+   byte_data        out   8             clk_core    east   decoded byte
+   byte_last        out   1             clk_core    east   last byte of a frame
+   byte_error       out   1             clk_core    east   with byte_last: the frame has an error
+   byte_ready       in    1             clk_core    east   the sink takes the byte
+   axi_aw*          in/out              clk_axi     south  write address: valid, ready, addr[11:0]
+   axi_w*           in/out              clk_axi     south  write data: valid, ready, data[31:0], strb[3:0]
+   axi_b*           in/out              clk_axi     south  write response: valid, ready, resp[1:0]
+   axi_ar*          in/out              clk_axi     south  read address: valid, ready, addr[11:0]
+   axi_r*           in/out              clk_axi     south  read data: valid, ready, data[31:0], resp[1:0]
+   irq              out   1             clk_axi     south  interrupt, active high level
+   tck              in    1                         south  JTAG clock, 20 MHz
+   tms, tdi         in    1             tck         south  JTAG mode select and data in, sampled on the rising edge
+   tdo              out   1             tck         south  JTAG data out, changes on the falling edge
+   trst_n           in    1                         south  JTAG reset, active low
+   test_mode        in    1                         south  scan test mode
+   scan_en          in    1                         south  scan shift enable
+   scan_in          in    SCAN_CHAINS               south  scan chain inputs
+   scan_out         out   SCAN_CHAINS               south  scan chain outputs
+   ================ ===== ============= =========== ====== ==================================================
+
+3 Soft chips
+============
+
+A beat is taken on each rising edge of ``clk_core`` with ``rx_valid`` high.
+Both chains share ``rx_valid`` and ``rx_start``. Lane 0 is the earliest chip
+of a beat. ``rx_start`` marks the beat whose lane 0 holds the first payload
+chip of a frame; it is honoured only with ``rx_valid``. The front end must
+send at least 16 valid beats after a frame's last payload beat before it
+stops, unless the next frame follows; these tail beats are processed as part
+of the frame and are not counted as dropped. The block never stops the
+chips.
+
+4 Decoded bytes
+===============
+
+A byte moves on a rising edge of ``clk_core`` with ``byte_valid`` and
+``byte_ready`` both high. ``byte_data``, ``byte_last`` and ``byte_error``
+hold while ``byte_valid`` is high and ``byte_ready`` low. A frame gives
+exactly ``B`` bytes, the last with ``byte_last``; a dropped frame gives one
+byte 0x00 with ``byte_last`` and ``byte_error``. Frames leave in the order in
+which they were accepted.
+
+5 Keystream
+===========
+
+``ks_bits[k]`` is the keystream bit of lane ``k`` of the same beat, qualified
+by ``ks_valid``. In a secure symbol the bit of chip ``c`` of the symbol
+arrives with that chip. The hop position is the value of the bits of chips 0
+to ``m - 1``, chip 0 least significant. The polarity of each burst chip is
+the bit that arrives with it. The specification, Section 2.3, gives ``m`` and
+the burst layout. Bits of standard symbols are ignored. A secure symbol whose
+first beat, or any beat of its two burst windows, arrives without
+``ks_valid`` is a keystream underrun.
+
+6 Registers
+===========
+
+6.1 Access
+----------
+
+The register file is an AXI4-Lite slave with 32-bit data on ``clk_axi``. It
+takes one write and one read at a time; a write takes its address and data
+in the same or different cycles. Addresses are byte addresses of 32-bit
+registers; bits 1:0 are ignored. Byte strobes apply to RW fields. A write to
+a read-only or unmapped address, and a read of an unmapped address, return
+SLVERR; a read of it returns 0. Reserved bits read 0.
+
+6.2 Map
+-------
+
+The table lists every register. Offsets are hexadecimal.
+
+.. table:: Register map
+
+   ======= ============== ====== ===================================================================
+   Offset  Name           Access Fields
+   ======= ============== ====== ===================================================================
+   000     ID             RO     31:0 = 0x534D4331
+   004     CTRL           RW     0 ENABLE: frames are accepted
+   008     COMMAND        WO     0 COMMIT, 1 CANCEL, 2 CLEAR (counters); reads 0
+   00C     STATUS         RO     0 COMMIT_PENDING, 1 COMMIT_TAKEN, 2 RX_BUSY, 3 DEC_BUSY,
+                                 4 MBIST_BUSY, 5 MBIST_DONE, 6 MBIST_FAIL, 7 CORE_RESET,
+                                 13:8 FLOOR0, 21:16 FLOOR1
+   010     IRQ_STATUS     RW1C   0 FRAME_DONE, 1 FRAME_ERROR, 2 OVERFLOW, 3 KS_UNDERRUN,
+                                 4 MBIST_DONE
+   014     IRQ_ENABLE     RW     same bits as IRQ_STATUS
+   018     MBIST_RESULT   RO     14:0 fail bit per macro (specification, Section 11)
+   020     FRAMES_DONE    RO     31:0 frames whose last byte left
+   024     FRAMES_DROPPED RO     31:0 frames dropped by overflow
+   028     CHIPS_DROPPED  RO     31:0 chips per chain dropped while not armed
+   02C     STARTS_IGNORED RO     31:0 rx_start beats ignored during a payload
+   030     KS_UNDERRUNS   RO     31:0 secure symbols with a keystream underrun
+   034     RS_CORRECTED   RO     31:0 RS symbols corrected
+   038     RS_FAILED      RO     31:0 uncorrectable RS codewords
+   040     FORMAT         RW*    1:0 SYM_CODE, 4 K7, 10:8 REPEATS_M1, 23:16 SECURE_MASK
+   044     BLOCK          RW*    11:0 N_M1 (block symbols minus one)
+   048     SEED           RW*    14:0 SEED
+   04C     RAKE           RW*    3:0 Z_SHIFT
+   050     NOISE          RW*    7:0 PCTL, 11:8 BIN_SHIFT, 21:16 FLOOR_INIT, 28:24 SCALE_SHIFT
+   054     CODE           RW*    8:0 BYTES, 19:16 CODEWORDS, 29:24 K_LAST
+   100     FINGER0[f]     RW*    at 100 + 4f: 5:0 DELAY, 13:8 WEIGHT_I, 21:16 WEIGHT_Q
+   140     FINGER1[f]     RW*    at 140 + 4f: same fields, chain 1
+   ======= ============== ====== ===================================================================
+
+RW* registers form the shadow copy. They reset to 0, except FORMAT, whose
+REPEATS_M1 resets to 0, and BLOCK, whose N_M1 resets to 61. Finger entries
+``f`` from ``FINGERS`` to 15 read 0 and ignore writes with OKAY. Counters
+count up, stop at their maximum and clear on CLEAR. COMMIT_TAKEN is set while
+a frame has been accepted that will take the pending commit. CORE_RESET is
+set while the core domain is in reset. FLOOR0 and FLOOR1 hold each chain's
+last floor bin. ``irq`` is high while any bit of IRQ_STATUS and IRQ_ENABLE is
+set in both.
+
+7 Test access port
+==================
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR
+loads 0101. Test-Logic-Reset selects IDCODE.
+
+.. table:: Instructions
+
+   ======= ============= ======== ==============================================================
+   Code    Name          DR bits  Data register
+   ======= ============= ======== ==============================================================
+   0001    IDCODE        32       0x15C31001, captured in Capture-DR
+   1000    MBIST_CTRL    1        Update-DR with 1 starts MBIST; captures MBIST_BUSY
+   1001    MBIST_STATUS  17       0 BUSY, 1 DONE, 16:2 fail bit per macro, captured in Capture-DR
+   1111    BYPASS        1        bypass register, captures 0
+   other   BYPASS        1        as BYPASS
+   ======= ============= ======== ==============================================================
+
+Shift-DR shifts towards ``tdo``, least significant bit first. ``tdo``
+changes on the falling edge of ``tck`` and is 0 outside Shift-IR and
+Shift-DR.
+
+8 Ordering rules
+================
+
+8.1 LLR buffer writer and reader
+--------------------------------
+
+The combiner writes a word only after the decoder has read it, and never
+in the cycle of a decoder read of the same word. When the combiner finds its
+next word still unread at repeat 0, or four blocks already waiting, the frame
+is dropped as the specification, Section 6.3, states. The earlier blocks
+decode unchanged.
+
+8.2 Finger table commit against a frame start
+---------------------------------------------
+
+A COMMIT whose write response has been given before the clock edge that
+accepts an ``rx_start`` applies to that frame. A frame accepted earlier keeps
+the active copy. A shadow write while COMMIT_PENDING is set returns SLVERR
+and changes nothing. A CANCEL clears COMMIT_PENDING when no frame that takes
+the commit has been accepted; when the CANCEL write and such an acceptance
+meet, the acceptance wins and the CANCEL returns OKAY with no effect.
+
+8.3 MBIST against traffic
+-------------------------
+
+A start request disarms the receiver at once; a frame already accepted is
+decoded to the end before the test begins. While MBIST is busy, ``rx_start``
+is not accepted and the beats are counted as dropped. Register reads and
+writes continue; the shadow may be written. After MBIST the SRAM contents are
+undefined and the next frame is decoded normally.
+
+8.4 Resets against accesses
+---------------------------
+
+A domain enters reset at the second rising edge of its clock after its
+reset pin falls, and leaves it at the second rising edge after the pin
+rises. An access in the first cycle after a reset ends is served normally.
+
+- During the core reset, AXI transfers complete with OKAY; status reads
+  return the reset values of the core; a COMMIT, CANCEL or CLEAR is held and
+  acts after the reset. ``byte_valid`` is low.
+- During the AXI reset, ``axi_awready``, ``axi_wready``, ``axi_arready``,
+  ``axi_bvalid`` and ``axi_rvalid`` are low, and a transfer in progress is
+  lost. Frames already accepted decode to the end.
+- During the TAP reset, ``tdo`` is 0.

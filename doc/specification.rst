@@ -1,0 +1,546 @@
+.. ============================================================================
+.. specification.rst : Tenonel-SMC block specification
+.. ============================================================================
+
+=========================
+Tenonel-SMC specification
+=========================
+
+1 Design
+========
+
+Tenonel-SMC is the payload receiver of an IEEE 802.15.4z HRP UWB
+secure-ranging transceiver. It takes complex soft chips from two receive
+chains, despreads them in one rake per chain, scales each chain's soft
+metrics by that chain's own noise floor, combines chains and repeats in a
+circular LLR buffer, and decodes with a Viterbi decoder followed by an
+RS(63,55) decoder. Decoded bytes leave on a valid/ready port.
+
+The block is one flat level, ``tenonel_smc``, in IHP SG13G2, with 15 SRAM
+macros and a 160 MHz core clock. Every number that verification needs is
+given once in this document or in the interface description
+(*Tenonel-SMC interface*, all sections). The reference model implements
+Sections 3 to 8 bit for bit.
+
+1.1 Data flow
+-------------
+
+The units below run west to east in this order. Every unit is on
+``clk_core`` except the register file (``clk_axi``) and the test access port
+(``tck``).
+
+.. table:: Units
+
+   ============ ======================== =============================================== ==========================
+   Unit         Instances                Function                                        Memories
+   ============ ======================== =============================================== ==========================
+   Chip front   ``u_front0``, ``u_front1`` input registers, frame timing, scrambler or   none
+                                         keystream, burst windows, 68-chip delay line
+   Rake         ``u_rake0``, ``u_rake1``   ``FINGERS`` tap selectors, despreading,       none
+                                         complex weights, energy pair and polarity
+   Noise floor  ``u_noise0``, ``u_noise1`` 256-sample window, 64-bin histogram,          1 window SRAM each
+                                         percentile, reciprocal, LLR scaling
+   Combiner     ``u_comb``               chain sum, repeat sum in the LLR buffer,        8 LLR banks
+                                         block hand-over
+   Viterbi      ``u_vit``                K=3 and K=7, rate 1/2, 64 ACS units,           3 survivor banks
+                                         traceback
+   RS decoder   ``u_rs``                 RS(63,55) over GF(64), byte output              2 codeword buffers
+   Registers    ``u_regs``               AXI4-Lite slave, shadow and active copies,     none
+                                         status mirror, interrupt
+   MBIST        ``u_mbist``              March C- of all 15 SRAMs at speed               none
+   TAP          ``u_tap``                IEEE 1149.1 TAP with IDCODE, BYPASS and         none
+                                         MBIST registers
+   ============ ======================== =============================================== ==========================
+
+``FINGERS`` is a parameter of the top (12 by default, 4 to 16 accepted). It
+is the only sizing parameter. The finger count that is built is recorded in
+the README with the placed instance count that it gives.
+
+2 Payload format
+================
+
+2.1 Frames
+----------
+
+A frame carries one coded block of ``N`` symbols, sent ``R`` times
+(``R`` = 1 to 8) back to back. Every symbol of the frame has the same length
+``L``. The frame configuration (Section 9) gives ``L``, ``N``, ``R``, the code,
+the repeats that are secure, the scrambler seed, the noise and scaling
+settings and the RS layout. The frame's payload is ``R * N * L`` chips, sent
+as ``R * N * L / 4`` valid beats.
+
+2.2 Symbol structure
+--------------------
+
+The symbol lengths follow the standard's rate table at 62.4 MHz mean PRF.
+Each symbol has two halves of ``L/2`` chips (the BPM positions). A half
+holds ``L / (2 * N_cpb)`` burst positions, of which the first ``N_hop`` are
+used for hopping.
+
+.. table:: Symbol formats
+
+   ========== ========= ========= ========= ========= =====================
+   SYM_CODE   ``L``     ``N_cpb`` ``N_hop`` ``m``     Symbol beats (L/4)
+   ========== ========= ========= ========= ========= =====================
+   0          16        2         2         1         4
+   1          64        2         8         3         16
+   2          512       16        8         3         128
+   3          4096      128       8         3         1024
+   ========== ========= ========= ========= ========= =====================
+
+``m`` is log2 of ``N_hop``. The coded bits of a symbol are ``g0`` (the
+systematic bit) and ``g1`` (the parity bit). The burst is placed in half
+``g0`` at hop position ``h``, so it occupies chips
+``c = g0 * L/2 + h * N_cpb + j`` for ``j`` = 0 to ``N_cpb - 1``. Burst chip
+``j`` has the value ``(1 - 2 * g1) * (1 - 2 * b_j)``, where ``b_j`` is the
+polarity bit of that chip (Section 2.3). All other chips are zero.
+
+2.3 Hop position and polarity bits
+----------------------------------
+
+In a standard symbol, ``h`` and the polarity bits come from the 802.15.4
+scrambler. Symbol ``k`` of the frame (counted from 0 over all repeats) uses
+scrambler outputs ``s[k * N_cpb]`` to ``s[k * N_cpb + N_cpb - 1]``:
+
+- ``h = s[k*N_cpb] + 2 * s[k*N_cpb + 1] + ... + 2^(m-1) * s[k*N_cpb + m - 1]``;
+- burst chip ``j`` of either half uses ``b_j = s[k * N_cpb + j]``.
+
+The scrambler is the sequence ``s[n] = s[n-14] xor s[n-15]``. It is loaded
+at the start of each frame from ``SEED``: bit ``i`` of ``SEED`` is
+``s[-1 - i]``. It advances ``N_cpb`` outputs in every symbol, standard or
+secure.
+
+In a secure symbol the keystream gives both values. The keystream carries
+one bit per chip of the symbol, in chip order, on lane ``c mod 4`` of the
+beat that carries chip ``c`` (Section 5 of the interface description). With
+``ks[c]`` the bit that arrives with chip ``c`` of the symbol:
+
+- ``h = ks[0] + 2 * ks[1] + ... + 2^(m-1) * ks[m-1]``, the bits of the
+  symbol's first ``m`` chips, least significant first;
+- every chip ``c`` of a burst window, in either half, uses ``b = ks[c]``,
+  the bit that arrives with that chip.
+
+The hop bits come from the first beat of the symbol, before any burst
+window ends, so the receiver never needs the hop to find the bits that define
+it. The bits of chips outside both burst windows and past the hop bits are
+carried and ignored. Repeat ``r`` of a frame is secure when bit ``r`` of
+``SECURE_MASK`` is set.
+
+A secure symbol whose first beat, or any beat of its two burst windows,
+arrives without ``ks_valid`` has a keystream underrun. The missing bits are
+taken as 0, KS_UNDERRUNS increments once for the symbol, and the frame ends
+with ``byte_error``.
+
+2.4 Coding
+----------
+
+The payload of ``B`` bytes is coded in three steps:
+
+1. The bytes, most significant bit first, are cut into ``S = ceil(8*B/6)``
+   six-bit RS symbols, most significant bit first; the last symbol is padded
+   with zeros.
+2. The ``S`` symbols are split into ``C = ceil(S/55)`` codewords of 55 info
+   symbols, the last with ``K_LAST = S - 55 * (C - 1)``. Each codeword gets
+   8 parity symbols (Section 2.5). The coded symbols are sent codeword by
+   codeword, info symbols first, each most significant bit first.
+3. The ``6 * (S + 8*C)`` coded bits are followed by zeros up to ``N`` bits,
+   and the ``N`` bits are convolutionally encoded (Section 2.6). ``N`` must be
+   at least ``6 * (S + 8*C) + K - 1``, so that the encoder ends in state 0.
+
+Software writes ``B``, ``C`` and ``K_LAST`` as computed above; the block
+does not check them. ``B`` ranges from 1 to 445, so ``N`` lies between 62 and
+4,096, and every frame's payload is at least 248 beats.
+
+2.5 RS(63,55)
+-------------
+
+The field is GF(64) with primitive polynomial ``x^6 + x + 1`` and primitive
+element ``alpha = x``. A symbol's bit 5 is the coefficient of ``x^5``. The
+generator is ``g(x) = (x - alpha^1)(x - alpha^2) ... (x - alpha^8)``. A
+codeword of ``k`` info symbols ``m_0 .. m_(k-1)`` has length ``n = k + 8``
+and is ``c(x) = m(x) x^8 + (m(x) x^8 mod g(x))`` with
+``m(x) = sum m_i x^(k-1-i)``. The first symbol sent is the coefficient of
+``x^(n-1)``; the parity symbols follow, highest degree first. A last codeword
+with ``k < 55`` is shortened: the missing leading symbols are zero and are
+not sent.
+
+The decoder is a bounded-distance decoder of radius 4. If a codeword lies
+within 4 symbol errors of the received word, its info symbols are output.
+Otherwise the codeword is uncorrectable: its received info symbols are output
+unchanged, the RS_FAILED counter increments and the frame ends with
+``byte_error``. A locator whose roots are not all distinct positions inside
+the shortened length marks the codeword uncorrectable.
+
+2.6 Convolutional code
+----------------------
+
+The code has rate 1/2. The encoder state ``s`` holds the last ``K - 1`` input
+bits, the newest in bit ``K - 2``. For input ``u`` the register is
+``reg = (u << (K-1)) | s``, the outputs are ``g0 = parity(reg & G0)`` and
+``g1 = parity(reg & G1)``, and the next state is ``reg >> 1``. The encoder
+starts in state 0.
+
+.. table:: Code generators
+
+   ===== ============== ============== ================================
+   K     G0             G1             Note
+   ===== ============== ============== ================================
+   3     2 (010)        5 (101)        systematic, as the standard's
+   7     133 octal      171 octal      as the standard's K=7 code
+   ===== ============== ============== ================================
+
+3 Chip front
+============
+
+3.1 Beats and delay line
+------------------------
+
+The front registers every input at the pin. A valid beat carries four chips
+of each chain; lane 0 (bits 7:0 of ``rx0_i``, ``rx0_q``, ``rx1_i`` and
+``rx1_q``) is the earliest. The delay line holds the last 68 chips (17
+beats) and shifts by one beat on each valid beat. It is indexed by *chip
+offset*: while beat ``m`` is processed, line entry ``e`` holds received chip
+``4*m + e``, for ``e`` = 0 to 67. Processing of beat ``m`` therefore happens
+when beat ``m + 16`` arrives, 16 valid beats later.
+
+A multipath component of delay ``d`` chips carries transmitted chip ``c`` in
+received chip ``c + d``. A finger of delay ``d`` (0 to 63) reads, for lane
+``k`` of the processed beat, line entry ``k + d``. All fingers of a chain
+thus see the same transmitted chip in the same cycle, and the burst windows
+and polarity bits are applied in common.
+
+3.2 Frame timing
+----------------
+
+A beat with ``rx_valid`` and ``rx_start`` starts a frame when the receiver is
+armed (``ENABLE`` set, no MBIST requested or running, core domain out of
+reset) and no frame payload is in progress at the input. That beat is the
+frame's payload beat 0. An ``rx_start`` during a frame's payload is ignored
+and counted (STARTS_IGNORED). Valid beats while the receiver is not armed
+are dropped, and CHIPS_DROPPED adds 4 for each. Beats between frames while
+armed are idle chips, neither processed nor counted.
+
+The front end must send 16 more valid beats after the last payload beat, so
+that the last chips pass the delay line. The beats of a directly following
+frame serve the same purpose. The block processes them as the frame's tail,
+outside its payload count. A frame whose tail has not arrived stays
+unfinished until it does.
+
+3.3 Processing side
+-------------------
+
+For each processed payload beat the front gives the rake the line, and for
+each lane whether it lies in a burst window, in which half, and its polarity
+bit ``b``. The window of half ``p`` of symbol ``k`` covers symbol chips
+``p * L/2 + h * N_cpb`` to ``p * L/2 + (h+1) * N_cpb - 1``. It ends on the
+beat that holds its last chip.
+
+The frame's configuration is taken at the accepted ``rx_start`` (Section
+9.2) and applies to the processing of that frame's beats, which start 16
+valid beats later. The previous frame's last beats are processed with its own
+configuration.
+
+4 Rake
+======
+
+4.1 Despreading
+---------------
+
+Every finger ``f`` of chain ``x`` has a delay ``d_f`` (6 bits) and a weight
+``w_f = wi_f + j*wq_f`` (6-bit two's complement parts). For half ``p`` of a
+symbol the finger accumulates over the window
+
+``A_f,p = sum over window chips c of (1 - 2*b_c) * r[c + d_f]``
+
+where ``r`` is the received complex chip (8-bit two's complement I and Q).
+Each part of ``A`` fits 16 bits. The chain's sum for half ``p`` is
+
+``Z_p = sum over f of conj(w_f) * A_f,p``, that is
+``ZI_p = sum (wi*AI + wq*AQ)`` and ``ZQ_p = sum (wi*AQ - wq*AI)``.
+
+A finger with all weight bits zero contributes nothing.
+
+4.2 Metrics
+-----------
+
+Each part is shifted and saturated: ``zi_p = sat(ZI_p >>> Z_SHIFT)`` and
+``zq_p = sat(ZQ_p >>> Z_SHIFT)``, where ``>>>`` is an arithmetic shift
+(rounding toward minus infinity) and ``sat`` clamps to -511 to +511. Then
+
+- ``E_p = zi_p^2 + zq_p^2`` (19 bits);
+- the decided position ``q = 1`` if ``E_1 > E_0``, else 0;
+- ``M_sys = E_0 - E_1`` (20-bit two's complement);
+- ``M_par = zi_q * |zi_q|`` (19-bit two's complement);
+- ``E_off = E_(1-q)``, the off-position energy.
+
+The rake gives ``M_sys``, ``M_par`` and ``E_off`` of each symbol, with flags
+for the frame's first and last symbol and the keystream underrun, once both
+windows of the symbol have ended. Its latency is fixed and equal in both
+chains.
+
+5 Noise-floor tracker
+=====================
+
+5.1 Histogram and percentile
+----------------------------
+
+Each chain keeps the bin indices of its last 256 off-position energies in its
+window SRAM, and a 64-bin histogram of them. The bin of a sample is
+``min(63, E_off >> BIN_SHIFT)``. The histogram and the sample count ``n``
+clear at each frame's first symbol. A new sample increments its bin; once
+``n`` is 256, the sample that leaves the window (read from the SRAM)
+decrements its own.
+
+The floor after a sample is the smallest bin ``b`` whose cumulative count
+``hist[0] + ... + hist[b]`` exceeds ``rank = (PCTL * n) >> 8``, with ``n``
+counting that sample. Before the first sample of a frame the floor is
+``FLOOR_INIT``.
+
+5.2 Scaling
+-----------
+
+Symbol ``k`` of a frame (counted over all repeats) is scaled by the floor
+after sample ``k - 1``, so the floor measured through one burst scales the
+next. With ``RECIP[b] = min(4095, floor(4096 / (b + 1)))``:
+
+- ``LLR_sys = clamp((M_sys * RECIP[b]) >>> SCALE_SHIFT, -7, 7)``;
+- ``LLR_par = clamp((M_par * RECIP[b]) >>> SCALE_SHIFT, -7, 7)``.
+
+A positive LLR favours bit 0. Each chain's LLRs are 4-bit two's complement.
+
+5.3 Latency
+-----------
+
+The floor that includes sample ``k`` is ready at most 20 cycles after the
+rake gives symbol ``k``, SRAM read included. Symbols can follow each other
+every 4 cycles, so each chain holds its metrics in a fixed-latency queue
+until the floor that scales them is ready. An assertion in the tracker checks
+both the 20-cycle bound and that symbol ``k`` is scaled by the floor after
+sample ``k - 1``.
+
+6 Combiner
+==========
+
+6.1 Sums
+--------
+
+The two chains' LLRs of one symbol arrive in the same cycle. The chain sum
+(-14 to 14) of symbol ``j`` in repeat 0 is written to the LLR buffer; the
+chain sums of repeats 1 to ``R - 1`` are added to it. A stored pair holds an
+8-bit systematic and an 8-bit parity sum; 16 terms of at most 7 fit 8 bits,
+so sums never saturate.
+
+6.2 LLR buffer
+--------------
+
+The buffer holds 4,096 pairs in 8 two-port banks of 256 words of 32 bits.
+Pair address ``a`` (12 bits) is in bank ``a[11:9]``, word ``a[8:1]``, and
+half ``a[0]`` (half 0 in bits 15:0, systematic in the upper byte of each
+half). The buffer is circular. Block ``i + 1`` starts at the first even
+address after block ``i`` ends, modulo 4,096, so no word holds pairs of two
+blocks. The decoder frees each word when it reads it.
+
+Repeat 0 writes a half word with the byte mask. Later repeats read the word,
+add and write it back. The combiner uses port A and the decoder port B. A
+read and a write of one word never meet in one cycle, because the combiner
+writes only words that it has allocated and the decoder has not read.
+
+6.3 Overflow
+------------
+
+Before a pair of repeat 0 is written, its word must be free. If it is not
+(the decoder is behind, for example during a long ``byte_ready`` stall), or
+if four blocks already wait for the decoder, the frame is dropped from that
+point: its allocation is returned, its remaining chips are discarded,
+FRAMES_DROPPED increments, and its output is a single byte 0x00 with
+``byte_last`` and ``byte_error``. Earlier and later frames are not affected.
+
+6.4 Hand-over
+-------------
+
+After the last pair of repeat ``R - 1`` is written, the block is handed to
+the decoders with its own settings (K, ``N``, ``B``, ``C``, ``K_LAST`` and
+its error flags). A decoder always decodes a block with the settings that
+the block's frame had, whatever frames follow it.
+
+7 Viterbi decoder
+=================
+
+7.1 Branch and path metrics
+---------------------------
+
+For step ``t`` with stored sums ``Ls`` (systematic) and ``Lp`` (parity) the
+branch metric of output pair ``(c0, c1)`` is
+``bm = (c0 ? -Ls : Ls) + (c1 ? -Lp : Lp)``. Path metrics are 14-bit and
+wrap; they are compared by the sign of their 14-bit difference. At the
+start of a block state 0 has metric 0 and every other state -1024.
+
+For the state ``x`` after a step, the predecessors are
+``x0 = ((x << 1) & mask) | 0`` and ``x1 = x0 | 1`` (``mask`` = 2^(K-1) - 1),
+and the input bit is bit ``K - 2`` of ``x``. The new metric is the larger of
+``PM[x0] + bm(x0 -> x)`` and ``PM[x1] + bm(x1 -> x)``. The decision bit is 1
+only when the second is strictly larger. One step takes two cycles, and the
+64 ACS units close in one cycle.
+
+7.2 Traceback
+-------------
+
+Decision vectors are written to a circular survivor memory of 192 columns
+(3 banks of 64), column ``t mod 192`` for step ``t``. Tracing back from
+step ``e`` and state ``x`` gives ``u_e`` = bit ``K - 2`` of ``x``, then
+``x = ((x << 1) & mask) | d_e[x]`` and ``e = e - 1``.
+
+- After each step ``e = 64*i + 63`` (``i`` = 0, 1, ...) below ``N - 1``, a
+  traceback starts from state 0 at step ``e``. The first 48 steps converge;
+  the next 64 give the bits of steps ``64*i - 48`` to ``64*i + 15`` (those
+  below 0 are dropped).
+- After the last step, a traceback starts from state 0 at step ``N - 1`` and
+  gives every bit not yet given.
+
+Each traceback reads one column a cycle from the two banks that are not
+being written, 112 reads in the 128 cycles that fill a bank, so the ACS
+never waits for the traceback within a block. Bits leave in step order. The
+next block starts after the final traceback of the previous one.
+
+8 RS decoder and byte output
+============================
+
+The first ``6 * (S + 8*C)`` decoded bits of a block form the codewords; the
+rest are the tail and padding and are dropped. Each codeword is stored in a
+codeword buffer while its syndromes are computed, and corrected while it is
+read out; the two buffers alternate. The corrected info symbols form the byte
+stream of Section 2.4, and the frame's first ``B`` bytes leave on the byte
+port. The last has ``byte_last``, and ``byte_error`` marks it when any
+codeword of the frame was uncorrectable, a keystream underrun occurred or the
+frame was dropped. ``byte_error`` is low on every other byte.
+
+RS_CORRECTED counts corrected symbols and RS_FAILED uncorrectable codewords.
+
+9 Configuration
+===============
+
+9.1 Shadow and active copies
+----------------------------
+
+The frame configuration and the finger tables are written into a shadow copy
+in the register file. A COMMIT command copies the whole shadow into the
+active copy once, for the first frame accepted after the command. The copy
+takes effect where that frame's processing begins, 16 valid beats after its
+``rx_start``, so the previous frame's tail is still processed with the old
+values. A frame uses exactly one table.
+
+While a commit is pending, a shadow write completes at once with SLVERR and
+leaves the shadow unchanged, so the bus never waits for a frame. A CANCEL
+command withdraws a pending commit, unless a frame has already been accepted
+that takes it; the CANCEL then has no effect.
+
+9.2 Frame configuration fields
+------------------------------
+
+Each accepted frame takes its configuration from the active copy, or from the
+shadow when it takes a commit. The fields are listed in the interface
+description (Section 6).
+
+10 Clocks, resets and modes
+===========================
+
+10.1 Clocks
+-----------
+
+.. table:: Clocks
+
+   =========== ========== ===========================================================
+   Clock       Period     Relation
+   =========== ========== ===========================================================
+   clk_core    6.25 ns    main clock, shared with the front end and MAC
+   clk_axi     12.5 ns    clk_core divided by two outside the block, rising edges
+                          aligned, timed as synchronous
+   tck         50 ns      asynchronous
+   =========== ========== ===========================================================
+
+Paths between ``clk_core`` and ``clk_axi`` are ordinary timed paths. An
+event that crosses them uses the phase of ``clk_axi``, recovered in the
+``clk_core`` domain from a toggle register, so that each event is seen
+exactly once. Paths between ``tck`` and ``clk_core`` pass through two-flop
+synchronizers or registers held stable by a synchronized handshake.
+
+10.2 Resets
+-----------
+
+Each clock has its own reset input. ``rst_core_n`` and ``rst_axi_n`` are
+sampled by a two-flop synchronizer in their own domain, both when asserted
+and when released, so a domain enters and leaves reset on its own clock edge
+and never disturbs the other running domain. ``trst_n`` resets the TAP
+asynchronously and is released directly.
+
+.. table:: What each reset does alone
+
+   ============ ======================================================================
+   Reset        Effect
+   ============ ======================================================================
+   rst_core_n   Fronts, rakes, noise trackers, combiner, decoders, MBIST and the
+                core part of the register file are reset. ``byte_valid`` is low and
+                chips are ignored and not counted. The register file keeps answering;
+                status reads return the values that the core holds in reset. A
+                command written during the reset is held and acts after it.
+   rst_axi_n    The register file is reset: shadow, ENABLE, interrupt state and the
+                pending commit clear, and the AXI ready outputs are low. Frames
+                already accepted decode to the end with their own configuration. No
+                new frame is accepted until ENABLE is written again.
+   trst_n       The TAP enters Test-Logic-Reset with IDCODE selected. A running MBIST
+                finishes.
+   ============ ======================================================================
+
+No port accepts a transfer while the logic behind it is in reset.
+
+10.3 Modes
+----------
+
+.. table:: Modes
+
+   ======= ==================== =================================================
+   Mode    Clocks               Case analysis
+   ======= ==================== =================================================
+   func    6.25, 12.5, 50 ns    test_mode = 0, scan_en = 0
+   shift   all at 50 ns         test_mode = 1, scan_en free
+   mbist   6.25, 12.5, 50 ns    test_mode = 0, scan_en = 0, SRAM BIST enable = 1
+   ======= ==================== =================================================
+
+In ``test_mode`` the clock gates are forced on, the reset synchronizers are
+bypassed and the SRAMs are held disabled.
+
+11 Memory BIST
+==============
+
+MBIST is started through the TAP. It waits until the datapath is idle,
+keeping the receiver disarmed meanwhile, then runs March C- on every macro
+at once through the macros' BIST ports:
+``up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)``, with
+all-zero and all-one words. Two-port banks run it on port A and then read
+all words once on port B. Each collar compares read data one cycle after
+capture. A macro's ``BIST_EN`` changes only with both ``MEN`` and
+``BIST_MEN`` low for one cycle on each side. Done, busy and one fail bit per
+macro are read through the TAP and the register file.
+
+.. table:: Macro numbering for MBIST results
+
+   ========= ========================= ===================================
+   Bits      Macros                    Use
+   ========= ========================= ===================================
+   7:0       LLR banks 0 to 7          RM_IHPSG13_2P_256x32_c2_bm_bist
+   10:8      survivor banks 0 to 2     RM_IHPSG13_1P_64x64_c2_bm_bist
+   12:11     noise windows 0 and 1     RM_IHPSG13_1P_256x16_c2_bm_bist
+   14:13     codeword buffers 0 and 1  RM_IHPSG13_1P_256x16_c2_bm_bist
+   ========= ========================= ===================================
+
+12 Performance
+==============
+
+At the highest-rate format a symbol arrives every 4 cycles per chain and the
+Viterbi decoder takes 2 cycles a step, so the decoders have twice the needed
+rate. The block never stops the chips: it accepts 4 chips per chain per
+cycle, against the 3.12 that 499.2 Mchip/s gives at 160 MHz.
+
+The power workload is taken over a window in which both decoders work on one
+long block while the rakes and the combiner process the next, so that the
+activity is that of the peak state.
