@@ -1,0 +1,15 @@
+# ============================================================================
+# tools.mk : synthesis and place-and-route commands of the flow
+# ============================================================================
+
+SYNTH_SCRIPT  := tools/synth.tcl
+TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -1) / $(shell laypnr --version 2>&1 | head -1)
+
+# $(call synthesize,TOP,OUT_DIR,SDC,FILES)
+synthesize = gatesyn $(SYNTH_SCRIPT) $(1) $(2) $(3) $(THREADS) $(4) > $(2)/log.txt 2>&1
+
+# $(call synthesis_summary,OUT_DIR): cells, area and slack of the run
+synthesis_summary = grep -E "FLOW-040|FLOW-044" $(1)/log.txt || true
+
+# $(call pnr,SCRIPT,LOG): one stage script, OpenROAD commands only
+pnr = laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null
