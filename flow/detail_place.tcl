@@ -1,0 +1,62 @@
+# ============================================================================
+# detail_place.tcl : design repair and legal placement
+# ============================================================================
+
+source $::env(FLOW_DIR)/load.tcl
+
+set out $::env(STAGE_DIR)
+
+# Capture registers held in front of their macros may now be sized and
+# legalized with the rest.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# synchronizer stages side by side
+# Global placement pulls a second stage towards its loads, far from its
+# first stage. Each second stage is put next to its first and legalized
+# with the rest.
+foreach inst [$block getInsts] {
+  if {![string match $::env(SCAN_SYNC_FIRST) [$inst getName]]} {
+    continue
+  }
+  set q [[$inst findITerm Q] getNet]
+  foreach iterm [$q getITerms] {
+    if {[[$iterm getMTerm] getName] eq "D" && [$iterm getInst] ne $inst} {
+      lassign [$inst getLocation] x y
+      [$iterm getInst] setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+    }
+  }
+}
+
+# The scan enable reaches every scan register; repair builds its buffer
+# tree along with the other fanout, slew and load faults.
+estimate_parasitics -placement
+repair_design
+
+if {$::env(PLACE_REPAIR_TIMING)} {
+  repair_timing -setup
+}
+
+# The legalizer takes a partial blockage for a full one, so the west band's
+# density limit acts in global placement alone and is dropped here.
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+detailed_placement
+check_placement -verbose -report_file_name $out/check_placement.rpt
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_design_area
+
+write_db  $out/$::env(DESIGN).odb
+write_def $out/$::env(DESIGN).def
+write_verilog $out/$::env(DESIGN).v
