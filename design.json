@@ -2,20 +2,40 @@
   "top": "tenonel_smc",
   "files": [
     "rtl/smc_pkg.sv",
-    "rtl/smc_sync2.sv",
-    "rtl/smc_reset_sync.sv",
     "rtl/smc_clock_gate.sv",
+    "rtl/smc_comb.sv",
+    "rtl/smc_comb_queue.sv",
+    "rtl/smc_comb_read.sv",
+    "rtl/smc_front.sv",
+    "rtl/smc_mbist.sv",
+    "rtl/smc_noise.sv",
+    "rtl/smc_noise_hist.sv",
+    "rtl/smc_noise_scale.sv",
+    "rtl/smc_rake.sv",
+    "rtl/smc_rake_finger.sv",
+    "rtl/smc_regs.sv",
+    "rtl/smc_regs_commit.sv",
+    "rtl/smc_regs_counter.sv",
+    "rtl/smc_reset_sync.sv",
+    "rtl/smc_rs.sv",
+    "rtl/smc_rs_chien.sv",
+    "rtl/smc_rs_decoder.sv",
+    "rtl/smc_rs_gf_inv.sv",
+    "rtl/smc_rs_gf_mul.sv",
+    "rtl/smc_rs_gf_scale.sv",
+    "rtl/smc_rs_input.sv",
+    "rtl/smc_rs_keyeq.sv",
+    "rtl/smc_rs_output.sv",
+    "rtl/smc_rs_syndrome.sv",
     "rtl/smc_sram_1p.sv",
     "rtl/smc_sram_2p256x32.sv",
-    "rtl/smc_front.sv",
-    "rtl/smc_rake.sv",
-    "rtl/smc_noise.sv",
-    "rtl/smc_comb.sv",
-    "rtl/smc_vit.sv",
-    "rtl/smc_rs.sv",
-    "rtl/smc_regs.sv",
-    "rtl/smc_mbist.sv",
+    "rtl/smc_sync2.sv",
     "rtl/smc_tap.sv",
+    "rtl/smc_vit.sv",
+    "rtl/smc_vit_acs.sv",
+    "rtl/smc_vit_metric.sv",
+    "rtl/smc_vit_output.sv",
+    "rtl/smc_vit_trace.sv",
     "rtl/tenonel_smc.sv"
   ],
   "inc": [],

@@ -4,7 +4,7 @@
 module tenonel_smc
   import smc_pkg::*;
 #(
-  parameter int FINGERS     = 12,
+  parameter int FINGERS     = 4,
   parameter int SCAN_CHAINS = 20
 ) (
   // clocks and resets
