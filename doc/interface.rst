@@ -101,10 +101,15 @@ first beat, or any beat of its two burst windows, arrives without
 
 The register file is an AXI4-Lite slave with 32-bit data on ``clk_axi``. It
 takes one write and one read at a time; a write takes its address and data
-in the same or different cycles. Addresses are byte addresses of 32-bit
-registers; bits 1:0 are ignored. Byte strobes apply to RW fields. A write to
-a read-only or unmapped address, and a read of an unmapped address, return
-SLVERR; a read of it returns 0. Reserved bits read 0.
+in the same or different cycles. A write takes effect at the ``clk_axi``
+edge after both address and data are held, and ``axi_bvalid`` rises one edge
+later, so any read issued after the response sees the write's effect.
+``axi_rvalid`` rises one cycle after the read address handshake. Addresses
+are byte addresses of 32-bit registers; bits 1:0 are ignored. Byte strobes
+apply to every writable field, COMMAND and IRQ_STATUS included. A write to a
+read-only or unmapped address returns SLVERR and changes nothing; a read of
+an unmapped address returns 0 with SLVERR. Unmapped words are 01C, 03C,
+058 to 0FC and 180 to FFC; COMMAND reads 0 with OKAY. Reserved bits read 0.
 
 6.2 Map
 -------
@@ -143,14 +148,21 @@ The table lists every register. Offsets are hexadecimal.
    140     FINGER1[f]     RW*    at 140 + 4f: same fields, chain 1
    ======= ============== ====== ===================================================================
 
-RW* registers form the shadow copy. They reset to 0, except FORMAT, whose
-REPEATS_M1 resets to 0, and BLOCK, whose N_M1 resets to 61. Finger entries
-``f`` from ``FINGERS`` to 15 read 0 and ignore writes with OKAY. Counters
-count up, stop at their maximum and clear on CLEAR. COMMIT_TAKEN is set while
-a frame has been accepted that will take the pending commit. CORE_RESET is
-set while the core domain is in reset. FLOOR0 and FLOOR1 hold each chain's
-last floor bin. ``irq`` is high while any bit of IRQ_STATUS and IRQ_ENABLE is
-set in both.
+RW* registers form the shadow copy. They reset to 0, except BLOCK, whose
+N_M1 resets to 61. While COMMIT_PENDING or COMMIT_TAKEN is set, every write
+to 040 to 054 and 100 to 17C returns SLVERR and changes nothing. Otherwise
+finger entries ``f`` from ``FINGERS`` to 15 read 0 and ignore writes with
+OKAY. COMMIT and CANCEL in one write act as COMMIT; COMMIT while a commit is
+pending or taken changes nothing. Counters count up, stop at 0xFFFFFFFF and
+clear on CLEAR; an event in the cycle in which CLEAR acts is counted after
+the clear. COMMIT_PENDING is set from a COMMIT until a frame that takes it
+is accepted, or until a CANCEL. COMMIT_TAKEN is set from that acceptance
+until the copy at the frame's processing start. CORE_RESET is set while the core domain is in reset and
+for one ``clk_core`` cycle after it. FLOOR0 and FLOOR1 hold each chain's last
+floor bin. IRQ_STATUS.MBIST_DONE is set when MBIST completes. An event that
+meets its own W1C clear leaves the bit set, and events during the AXI reset
+are lost. ``irq`` is high, one ``clk_axi`` cycle after the cause, while any
+bit is set in both IRQ_STATUS and IRQ_ENABLE.
 
 7 Test access port
 ==================
@@ -164,15 +176,22 @@ loads 0101. Test-Logic-Reset selects IDCODE.
    Code    Name          DR bits  Data register
    ======= ============= ======== ==============================================================
    0001    IDCODE        32       0x15C31001, captured in Capture-DR
-   1000    MBIST_CTRL    1        Update-DR with 1 starts MBIST; captures MBIST_BUSY
+   1000    MBIST_CTRL    1        Update-DR with 1 requests a start; captures BUSY
    1001    MBIST_STATUS  17       0 BUSY, 1 DONE, 16:2 fail bit per macro, captured in Capture-DR
    1111    BYPASS        1        bypass register, captures 0
    other   BYPASS        1        as BYPASS
    ======= ============= ======== ==============================================================
 
-Shift-DR shifts towards ``tdo``, least significant bit first. ``tdo``
-changes on the falling edge of ``tck`` and is 0 outside Shift-IR and
-Shift-DR.
+Shift-DR shifts towards ``tdo``, least significant bit first. Update-IR
+and Update-DR act on the rising edge of ``tck``. ``tdo`` changes on the
+falling edge of ``tck`` and is 0 outside Shift-IR and Shift-DR.
+
+A start request stays raised until the MBIST controller reports busy; a
+request while MBIST is busy is dropped, and one raised during ``test_mode``
+acts after it. BUSY includes a raised request. DONE reads 0 while BUSY, and
+the fail bits read 0 unless DONE. Once the datapath is idle a run takes
+about 2,840 ``clk_core`` cycles. DONE and the fail bits hold until the next
+start; a core reset clears them.
 
 8 Ordering rules
 ================
@@ -191,8 +210,8 @@ decode unchanged.
 
 A COMMIT whose write response has been given before the clock edge that
 accepts an ``rx_start`` applies to that frame. A frame accepted earlier keeps
-the active copy. A shadow write while COMMIT_PENDING is set returns SLVERR
-and changes nothing. A CANCEL clears COMMIT_PENDING when no frame that takes
+the active copy. A shadow write while COMMIT_PENDING or COMMIT_TAKEN is set
+returns SLVERR and changes nothing. A CANCEL clears COMMIT_PENDING when no frame that takes
 the commit has been accepted; when the CANCEL write and such an acceptance
 meet, the acceptance wins and the CANCEL returns OKAY with no effect.
 
@@ -212,9 +231,16 @@ A domain enters reset at the second rising edge of its clock after its
 reset pin falls, and leaves it at the second rising edge after the pin
 rises. An access in the first cycle after a reset ends is served normally.
 
-- During the core reset, AXI transfers complete with OKAY; status reads
-  return the reset values of the core; a COMMIT, CANCEL or CLEAR is held and
-  acts after the reset. ``byte_valid`` is low.
+- During the core reset, AXI transfers complete normally and status reads
+  return the reset values of the core. The commit state is kept in the
+  register domain, so a COMMIT or CANCEL acts on it at once and applies to
+  the first frame accepted after the reset; a commit taken by a frame that
+  the reset lost returns to pending. CLEAR has no effect, since the counters
+  are held at 0. ``byte_valid`` is low.
+- An AXI reset clears the shadow. A frame accepted before it with a pending
+  commit, whose processing begins after it, loads the cleared finger table
+  and decodes with zero weights; its bytes are still given, with undefined
+  values.
 - During the AXI reset, ``axi_awready``, ``axi_wready``, ``axi_arready``,
   ``axi_bvalid`` and ``axi_rvalid`` are low, and a transfer in progress is
   lost. Frames already accepted decode to the end.

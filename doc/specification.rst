@@ -52,9 +52,37 @@ The units below run west to east in this order. Every unit is on
                                          MBIST registers
    ============ ======================== =============================================== ==========================
 
-``FINGERS`` is a parameter of the top (12 by default, 4 to 16 accepted). It
-is the only sizing parameter. The finger count that is built is recorded in
-the README with the placed instance count that it gives.
+``FINGERS`` is a parameter of the top (4 to 16 accepted). It is the only
+sizing parameter, and it is set to 4, which brings the placed instance count
+nearest the planned 103,000 (Section 1.2).
+
+1.2 Size
+--------
+
+The plan put 12 fingers per chain at about 103,000 placed instances. The
+units came out larger than their estimates, so the planned size is corrected
+here: at 12 fingers the block synthesizes to about 160,000 cells and places
+183,000 instances, and at 4 fingers it places 102,674 (run ``f4-place``).
+A finger costs about 3,500 synthesized cells per chain, of which its 64:1
+tap selectors are about half. The table gives each unit's synthesized size
+as its own run measured it.
+
+.. table:: Synthesized cells per unit
+
+   ============== ============= ================== ===========================
+   Unit           Plan          Measured           Note
+   ============== ============= ================== ===========================
+   Rake, each     26,000 at 12  17,000 at 4;       about 3,500 a finger
+                                45,400 at 12
+   Front, each    2,500         5,500              1,088-bit delay line
+   Noise, each    2,500         6,100              histogram counters
+   Combiner       5,000         4,100
+   Viterbi        11,000        16,000             64 ACS units are 13,300
+   RS decoder     8,000         4,200
+   Registers      3,000         4,500              counters and their mirror
+   MBIST          3,500         500
+   TAP            500           200
+   ============== ============= ================== ===========================
 
 2 Payload format
 ================
@@ -217,7 +245,8 @@ armed (``ENABLE`` set, no MBIST requested or running, core domain out of
 reset) and no frame payload is in progress at the input. That beat is the
 frame's payload beat 0. An ``rx_start`` during a frame's payload is ignored
 and counted (STARTS_IGNORED). Valid beats while the receiver is not armed
-are dropped, and CHIPS_DROPPED adds 4 for each. Beats between frames while
+are dropped, and CHIPS_DROPPED adds 4 for each; beats of an accepted frame's
+payload and tail are never counted, even while the receiver is disarmed. Beats between frames while
 armed are idle chips, neither processed nor counted.
 
 The front end must send 16 more valid beats after the last payload beat, so
@@ -485,8 +514,10 @@ asynchronously and is released directly.
                 command written during the reset is held and acts after it.
    rst_axi_n    The register file is reset: shadow, ENABLE, interrupt state and the
                 pending commit clear, and the AXI ready outputs are low. Frames
-                already accepted decode to the end with their own configuration. No
-                new frame is accepted until ENABLE is written again.
+                already accepted decode to the end with their own configuration,
+                except the finger table of a frame that takes a commit and begins
+                after the reset (interface description, Section 8.4). No new frame
+                is accepted until ENABLE is written again.
    trst_n       The TAP enters Test-Logic-Reset with IDCODE selected. A running MBIST
                 finishes.
    ============ ======================================================================

@@ -4,11 +4,15 @@
 include = "signoff/tenonel_smc.limits.toml"
 design  = "design.json"
 
+# clk_axi is clk_core divided by two outside the block, rising edges aligned
+related_clocks = [["clk_core", "clk_axi"]]
+
 [files]
 synth = "build/synth/tenonel_smc.v"
 def   = "build/final/tenonel_smc.def"
 gds   = "build/final/tenonel_smc.gds"
 
+# ---------------------------------------------------------------- macros
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
@@ -17,3 +21,53 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/tenonel_smc.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tenonel_smc.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/tenonel_smc.sdc"]
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the scan swap and the chains by location are made after synthesis; the RTL ties scan_out low"
+
+# ---------------------------------------------------------------- crossings
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_core_n", "rst_axi_n"]
+modes  = ["func", "mbist"]
+reason = "each reset pin is sampled by a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_axi_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers and the tester drives each reset in step with its clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tap.mbist_start_toggle"]
+reason = "the TAP's MBIST start request enters clk_core through the two-flop synchronizer in the MBIST controller"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_mbist.busy", "u_mbist.done"]
+to     = ["u_tap.u_busy_sync.stage1", "u_tap.u_done_sync.stage1"]
+reason = "MBIST busy and done enter tck through the two-flop synchronizers in the TAP"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_mbist.fail"]
+to     = ["u_tap.dr_shift"]
+reason = "the fail bits hold still once done is set, and the TAP captures them only behind its synchronized done"
