@@ -170,3 +170,4 @@ clean:
 	  $(BUILD)/$(DESIGN).png
 
 FORCE:
+include flow/verify.mk

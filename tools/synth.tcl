@@ -62,7 +62,13 @@ if {[llength $gates]} {
 # ----------------------------------------------------------------------------
 # Build and write
 # ----------------------------------------------------------------------------
-synthesize
+# SYNTH_STAGES names a folder for the inner stages that guide the
+# equivalence check. They leave the netlist as it is.
+if {[info exists ::env(SYNTH_STAGES)] && $::env(SYNTH_STAGES) ne ""} {
+  synthesize -stages $::env(SYNTH_STAGES)
+} else {
+  synthesize
+}
 
 write_netlist $out_dir/$top.v
 report_results                  > $out_dir/results.rpt
