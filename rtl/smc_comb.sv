@@ -396,30 +396,30 @@ module smc_comb
   end
 
   chains_aligned: assert property (@(posedge clk)
-    (checking !== 1'b1) || (llr0_valid == llr1_valid));
+    (rst_n !== 1'b1) || (checking !== 1'b1) || (llr0_valid == llr1_valid));
 
   chains_in_step: assert property (@(posedge clk)
-    (checking !== 1'b1) || !llr0_valid || ((llr0_first == llr1_first) && (llr0_last == llr1_last)));
+    (rst_n !== 1'b1) || (checking !== 1'b1) || !llr0_valid || ((llr0_first == llr1_first) && (llr0_last == llr1_last)));
 
   symbol_spacing: assert property (@(posedge clk)
-    (checking !== 1'b1) || !llr0_valid || (recent_valid == 3'b000));
+    (rst_n !== 1'b1) || (checking !== 1'b1) || !llr0_valid || (recent_valid == 3'b000));
 
   frame_count_agrees: assert property (@(posedge clk)
-    (checking !== 1'b1) || !in_valid || (in_last == frame_end));
+    (rst_n !== 1'b1) || (checking !== 1'b1) || !in_valid || (in_last == frame_end));
 
   frame_starts_after_end: assert property (@(posedge clk)
-    (checking !== 1'b1) || !in_valid || !in_first || !frame_active);
+    (rst_n !== 1'b1) || (checking !== 1'b1) || !in_valid || !in_first || !frame_active);
 
   port_a_single: assert property (@(posedge clk)
-    (checking !== 1'b1) || !((write_first || read_old) && modify[3]));
+    (rst_n !== 1'b1) || (checking !== 1'b1) || !((write_first || read_old) && modify[3]));
 
   write_to_own_word: assert property (@(posedge clk)
-    (checking !== 1'b1) || !a_wen || word_free);
+    (rst_n !== 1'b1) || (checking !== 1'b1) || !a_wen || word_free);
 
   read_write_apart: assert property (@(posedge clk)
-    (checking !== 1'b1) || !(a_wen && ((a_men & b_men) != 8'd0) && (symbol_word[7:0] == b_addr)));
+    (rst_n !== 1'b1) || (checking !== 1'b1) || !(a_wen && ((a_men & b_men) != 8'd0) && (symbol_word[7:0] == b_addr)));
 
   words_accounted: assert property (@(posedge clk)
-    (checking !== 1'b1) || ((next_base - read_pointer) == words_waiting));
+    (rst_n !== 1'b1) || (checking !== 1'b1) || ((next_base - read_pointer) == words_waiting));
 
 endmodule

@@ -145,12 +145,12 @@ module smc_comb_queue
   end
 
   slots_bound: assert property (@(posedge clk)
-    (checking !== 1'b1) || ((slots <= 3'd4) && !(reserve && full)));
+    (rst_n !== 1'b1) || (checking !== 1'b1) || ((slots <= 3'd4) && !(reserve && full)));
 
   entries_bound: assert property (@(posedge clk)
-    (checking !== 1'b1) || !(push && (entries == 3'd4) && !load_entry));
+    (rst_n !== 1'b1) || (checking !== 1'b1) || !(push && (entries == 3'd4) && !load_entry));
 
   markers_kept: assert property (@(posedge clk)
-    (checking !== 1'b1) || !(mark_dropped && !push && (tail_after_load == 8'hff)));
+    (rst_n !== 1'b1) || (checking !== 1'b1) || !(mark_dropped && !push && (tail_after_load == 8'hff)));
 
 endmodule

@@ -160,12 +160,12 @@ module smc_comb_read (
   end
 
   start_when_idle: assert property (@(posedge clk)
-    (checking !== 1'b1) || !start || (!active && (buffer_count == 2'd0) && (outstanding == 2'd0)));
+    (rst_n !== 1'b1) || (checking !== 1'b1) || !start || (!active && (buffer_count == 2'd0) && (outstanding == 2'd0)));
 
   start_with_pairs: assert property (@(posedge clk)
-    (checking !== 1'b1) || !start || (block_pairs != 13'd0));
+    (rst_n !== 1'b1) || (checking !== 1'b1) || !start || (block_pairs != 13'd0));
 
   buffer_bound: assert property (@(posedge clk)
-    (checking !== 1'b1) || !(arriving[3] && (buffer_count == 2'd2)));
+    (rst_n !== 1'b1) || (checking !== 1'b1) || !(arriving[3] && (buffer_count == 2'd2)));
 
 endmodule

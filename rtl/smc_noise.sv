@@ -255,15 +255,15 @@ module smc_noise
   end
 
   symbol_spacing: assert property (@(posedge clk)
-    (checking !== 1'b1) || !met_valid || (recent_valid[3:1] == 3'b000));
+    (rst_n !== 1'b1) || (checking !== 1'b1) || !met_valid || (recent_valid[3:1] == 3'b000));
 
   floor_in_time: assert property (@(posedge clk)
-    (checking !== 1'b1) || !recent_valid[20] || ((floor_tag - recent_tag[20]) < 16'h8000));
+    (rst_n !== 1'b1) || (checking !== 1'b1) || !recent_valid[20] || ((floor_tag - recent_tag[20]) < 16'h8000));
 
   floor_of_previous_sample: assert property (@(posedge clk)
-    (checking !== 1'b1) || !lookup || sample_first || (floor_tag == held_tag - 16'd1));
+    (rst_n !== 1'b1) || (checking !== 1'b1) || !lookup || sample_first || (floor_tag == held_tag - 16'd1));
 
   window_port_single: assert property (@(posedge clk)
-    (checking !== 1'b1) || !(window_read && stage[1]));
+    (rst_n !== 1'b1) || (checking !== 1'b1) || !(window_read && stage[1]));
 
 endmodule
