@@ -575,3 +575,162 @@ cycle, against the 3.12 that 499.2 Mchip/s gives at 160 MHz.
 The power workload is taken over a window in which both decoders work on one
 long block while the rakes and the combiner process the next, so that the
 activity is that of the peak state.
+
+13 Memories
+===========
+
+Every SRAM is the kit's macro behind a wrapper that registers all its
+inputs and captures the read data straight from the macro's pins. A request
+presented to a wrapper in cycle ``t`` gives its read data in cycle ``t + 3``.
+Every macro's ``*_DLY`` pins are tied to 1, and ``*_BIST_CLK`` is on the net
+of ``*_CLK``. The table gives each memory and its access rate at the
+highest-rate format.
+
+.. table:: Memories
+
+   ================== ===== ================================= =================== ===============================================
+   Use                Count Macro                             Size (um)           Access
+   ================== ===== ================================= =================== ===============================================
+   LLR buffer         8     RM_IHPSG13_2P_256x32_c2_bm_bist   702.83 x 136.97     port A: 1 write or read-modify-write each 4
+                                                                                  cycles; port B: 1 decoder read each 4 cycles
+   Survivor memory    3     RM_IHPSG13_1P_64x64_c2_bm_bist    784.48 x 64.36      1 write each 2 cycles; 112 traceback reads in
+                                                                                  each 128 cycles on the two other banks
+   Noise window       2     RM_IHPSG13_1P_256x16_c2_bm_bist   236.8 x 118.78      1 read and 1 write per symbol
+   RS codeword buffer 2     RM_IHPSG13_1P_256x16_c2_bm_bist   236.8 x 118.78      ping-pong, 1 write per symbol, 1 read per
+                                                                                  symbol at read-out
+   ================== ===== ================================= =================== ===============================================
+
+The macros take 1.034 mm2, against the 0.8 mm2 estimate of the
+requirements, because the two-port 256x32 and the 64x64 macros are larger
+than estimated.
+
+14 Timing budgets
+=================
+
+At the slow corner (1.08 V, 125 C), with 190 ps of setup uncertainty and 5%
+derate, a register-to-register path has about 5.0 ns for logic and wire.
+The budgets below follow.
+
+.. table:: Budgets
+
+   ======================== ==============================================================================
+   Path                     Budget
+   ======================== ==============================================================================
+   SRAM read                clock-to-output 5.26 to 5.57 ns; the capture register sits in the row in front
+                            of the pin, and the macro clock may arrive up to 0.3 ns early
+   SRAM address and data    at least 4 ns after the input setup of up to 0.85 ns
+   Viterbi ACS              path metric, add, compare and select close in one cycle
+   Noise-floor loop         at most 20 cycles from a symbol's metrics to the floor that includes it
+                            (6 as built)
+   Soft chips and keystream 2.2 and 2.5 ns of input delay, registered at the pin
+   Decoded bytes            3.1 ns in (``byte_ready``) and out
+   Registers                5.6 ns each way against ``clk_axi``
+   JTAG                     50% of the TCK period in, 20% out, against the pin
+   Scan                     40% of the shift clock
+   tck crossings            one ``clk_core`` period, bounded by ``set_max_delay``
+   ======================== ==============================================================================
+
+The three ready inputs of outgoing handshakes drive register enables
+directly: ``byte_ready`` has about 2.9 ns and the two AXI readies about
+6.7 ns to their enables. Placed timing at the slow corner, with scan
+flip-flops, clock gates, OCV and uncertainty, must be within 5% of the
+period (WNS above -0.31 ns) before routing starts; long paths are fixed in
+the RTL.
+
+15 Floorplan and power
+======================
+
+15.1 Outline
+------------
+
+The outline is a rectangle 1.4 times as wide as high, sized so that the
+standard cells (every scan-domain flip-flop counted at its scan size) and
+the macros fill 62% of the core. It is fixed at RTL freeze from the measured
+cell area. The figures below are those of run ``f4-place``.
+
+.. table:: Outline
+
+   ============================ =========================
+   Figure                       Value
+   ============================ =========================
+   standard-cell area           1,919,670 um2
+   macro area                   1,034,109 um2
+   core                         2,590.1 x 1,837.1 um
+   die                          2,638.1 x 1,882.4 um
+   die area                     4.97 mm2 (cap 7 mm2)
+   starting utilization         62.1%
+   ============================ =========================
+
+After the clock tree and repair (15 to 20% growth), decap (8% of the rows)
+and spares, the rows are about 75% full, so the west band, which holds the
+rakes, has a placement density limit.
+
+15.2 Macros and pins
+--------------------
+
+The macros stand in strips along the north and south edges, R0 in the north
+strip and MX in the south strip, so every pin edge faces the core. No pin
+edge faces another macro. A macro inside the core has at least 100 um of
+rows in front of its pin edge. Keep-outs are 15 um on the pin edge and 20 um
+elsewhere. The floorplan script places the macros by query from the
+outline's edges.
+
+.. table:: Regions
+
+   ============================== ===============================================================
+   Region                         Contents
+   ============================== ===============================================================
+   North strip, west to east      noise window 0, LLR banks 0, 1, 2
+   South strip, west to east      noise window 1, LLR bank 3, pin window of 400 um, LLR bank 4,
+                                  RS codeword buffer 0
+   West band                      chain 0 front and rake in the north half, chain 1 in the south
+   Centre                         noise-floor logic, LLR scaling, combiner
+   East interior                  LLR banks 5 to 7, survivor banks 0 to 2 beside the ACS array,
+                                  RS codeword buffer 1
+   East edge                      RS decoder and byte output
+   South centre                   register file, TAP and MBIST controller above the pin window
+   ============================== ===============================================================
+
+Chips and keystream enter on the west edge, bytes leave on the east edge,
+and AXI, JTAG, scan, clocks and resets use the pin window in the middle of
+the south edge.
+
+15.3 Power grid
+---------------
+
+The block owns Metal1 to Metal5 and TopMetal1; TopMetal2 belongs to the
+chip grid and holds no block shape. The grid has Metal1 followpin rails,
+Metal5 straps over the SRAMs that cross their Metal4 supply pins, TopMetal1
+vertical straps and a TopMetal1 ring. Each rail has exactly five taps,
+TopMetal1 block pins under the chip's TopMetal2 straps: VDD three on the
+north edge and two on the south, VSS two on the north and three on the
+south, interleaved evenly. Static drop is at most 2% at 1.25 times the peak
+workload's power, which is 1.6% at the workload's own power, since static
+drop is linear in current.
+
+16 Clock trees
+==============
+
+The ``clk_core`` tree starts at its pin in the south pin window and runs as
+a balanced tree with at most 8 sinks a buffer, the Liberty fanout limit.
+Insertion delay is at most 3.0 ns at the slow corner to every register and
+macro clock pin, because the block shares the chip clock tree with the front
+end and MAC. The SRAM clock pins may be clocked up to 0.3 ns early.
+``clk_axi`` has its own tree, balanced to the ``clk_core`` arrival at the
+crossing registers, and ``tck`` has its own.
+
+17 Test and physical margins
+============================
+
+Every functional flip-flop on ``clk_core`` and ``clk_axi`` is a scan
+flip-flop. Chains are stitched by location after the first global placement,
+one clock domain a chain, at most 1,000 flip-flops a chain, and none ends on
+a synchronizer's first stage. ``SCAN_CHAINS`` is 20: 19 chains of 889 on
+``clk_core`` and one of 607 on ``clk_axi`` (run ``f4-place``). The ``tck``
+domain is tested through the TAP.
+
+Decap cells fill at least 8% of the row area before detailed routing, with
+no 100 um square of rows without one. Spare groups of gates and flip-flops,
+tied off, make up 1% of the instances on a grid of at most 240 um, so that
+every standard cell is within 200 um of a group. Metal fill brings every
+block-owned layer within the density rules on the final GDS.
