@@ -510,8 +510,10 @@ asynchronously and is released directly.
    rst_core_n   Fronts, rakes, noise trackers, combiner, decoders, MBIST and the
                 core part of the register file are reset. ``byte_valid`` is low and
                 chips are ignored and not counted. The register file keeps answering;
-                status reads return the values that the core holds in reset. A
-                command written during the reset is held and acts after it.
+                status reads return the values that the core holds in reset. The
+                commit state belongs to the register domain, so a COMMIT or CANCEL
+                written during the reset acts on it at once and applies to the first
+                frame accepted after the reset.
    rst_axi_n    The register file is reset: shadow, ENABLE, interrupt state and the
                 pending commit clear, and the AXI ready outputs are low. Frames
                 already accepted decode to the end with their own configuration,

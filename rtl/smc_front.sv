@@ -494,15 +494,15 @@ module smc_front
 
   // ------------------------------------------------------------------ assertions
   // At most one frame waits between acceptance and processing, which holds
-  // because every payload is at least 248 beats long. The registers are
-  // cleared in reset, so the antecedents are false there.
+  // because every payload is at least 248 beats long. The checks wait for a
+  // known reset, so that a random start does not fire them.
   context_free_at_accept: assert property (@(posedge clk)
-    ev_accept |-> !pend_valid);
+    (rst_n !== 1'b1) || !ev_accept || !pend_valid);
 
   context_ready_at_begin: assert property (@(posedge clk)
-    (proc_beat && tag.first) |-> (proc_ready && !in_frame));
+    (rst_n !== 1'b1) || !(proc_beat && tag.first) || (proc_ready && !in_frame));
 
   counts_agree: assert property (@(posedge clk)
-    (proc_beat && !in_frame) |-> tag.first);
+    (rst_n !== 1'b1) || !(proc_beat && !in_frame) || tag.first);
 
 endmodule
