@@ -171,3 +171,4 @@ clean:
 
 FORCE:
 include flow/verify.mk
+include flow/ci.mk

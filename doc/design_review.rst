@@ -60,7 +60,7 @@ plusargs (``test=NAME``); their results are in Section 2.
    ==== ========================================== ======== ============================================== ==========================================
    ID   Failing case                               Severity Fix                                            Covered by
    ==== ========================================== ======== ============================================== ==========================================
-   R1   The next frame's configuration reaches     serious  Each frame's settings travel with its data:    ``test=formats``: a K=7 frame followed on
+   R1   The next frame's configuration reaches     serious  Each frame's settings travel with its data:    ``test=buffer``: a K=7 frame followed on
         the decoders while they still hold the              the combiner takes them at its own first       the next beat by a K=3 frame of another
         previous frame's block                              symbol and hands every block over with its     length and repeat count
                                                             code, length and RS layout
@@ -85,12 +85,35 @@ plusargs (``test=NAME``); their results are in Section 2.
 ========
 
 The table below gives, for each finding, the state of the test or run that
-covers it in the last bench and flow runs.
+covers it. Bench results are those of run ``bench-signoff`` (all 11 runs
+pass); placement figures are those of run ``f4-place``.
 
 .. table:: Coverage status
 
-   ==== ===================================================================
-   ID   Status
-   ==== ===================================================================
-   all  open: the bench and the RTL are being brought up
-   ==== ===================================================================
+   ======== =====================================================================
+   ID       Status
+   ======== =====================================================================
+   O1       passes (``test=buffer``)
+   O2       passes (``test=stalls``, with the bench's handshake assertions)
+   O3       passes: the Viterbi's step assertion held in every run
+   O4       passes (``test=repeats``)
+   L1, L2   pass (``test=resets``)
+   L3       passes (``test=overflow``)
+   L4       ``test=mbist`` passes with the wrappers' and controller's sequence
+            assertions; ``mbist`` timing at placement +0.119 ns at the slow
+            corner; routed timing at both corners open
+   L5       passes (``test=commit``)
+   B1       placed instance count 102,674 at ``FINGERS`` = 4
+   B2       open: 1 overflow at placement, over the Viterbi's ACS array; SRAM
+            read paths met at placement
+   B3       starting utilization 62.1%
+   B4, B5   open: the clock-tree and spare-cell stages and their scripts are
+            not run yet
+   R1       passes (``test=buffer``)
+   R2       passes (``test=commit`` and ``test=resets``)
+   R3       passes (``test=repeats``)
+   R4       passes (``test=resets``); reset paths timed at placement
+   R5       the workload run prints the power window (183,580 to 192,330 ns);
+            the sign-off power run is open
+   R6       passes (``test=formats`` and ``test=format4096``)
+   ======== =====================================================================

@@ -1,0 +1,84 @@
+<!-- ======================================================================== -->
+<!-- README.md : Tenonel-SMC, what it is, how to build it, where it stands    -->
+<!-- ======================================================================== -->
+
+# Tenonel-SMC
+
+Tenonel-SMC is the payload combiner and FEC decoder of an IEEE 802.15.4z HRP
+UWB secure-ranging receiver. It despreads two receive chains of soft chips in
+a rake per chain, scales each chain's soft metrics by its own noise floor,
+combines chains and up to eight repeats in a circular LLR buffer, and decodes
+with a Viterbi decoder (K=3 and K=7) and an RS(63,55) decoder. It is one flat
+block, `tenonel_smc`, in IHP SG13G2 at 160 MHz, with 15 SRAM macros.
+
+![Placed design, run f4-place](doc/layout_placed.png)
+
+The design is specified in [doc/specification.rst](doc/specification.rst),
+its ports and registers in [doc/interface.rst](doc/interface.rst), and the
+findings of the plan reviews in [doc/design_review.rst](doc/design_review.rst).
+
+## Targets and results
+
+The table gives each target against the figure measured, with the run that
+measured it. Runs are recorded in [runs/](runs/). The figures come from
+commit `f8fa0d2` and the flow and sign-off runs named.
+
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Placed instances | about 103,000 | 102,674 (`FINGERS` = 4) | `f4-place` |
+| Sustained chips per chain per cycle | at least 4.0 | 4.0 | `bench-signoff` |
+| Bench runs on the RTL | all pass | 16 of 16 items | `bench-signoff` |
+| Coverage of lines and branches | at least 90% | pass (99.7% lines, 99.3% branches) | `bench-signoff` |
+| Die area | under 7 mm2 | 4.97 mm2 (2,638.1 x 1,882.4 um) | `f4-place` |
+| Aspect | 1.4 | 1.401 | `f4-place` |
+| Starting utilization | 62% | 62.1% | `f4-place` |
+| Placed setup WNS, slow corner, func / mbist / shift | above -0.31 ns; shift met | +0.119 / +0.119 / +4.558 ns | `f4-place` |
+| Global-route overflow at placement | 0 | 1 (Metal4 over the ACS array) | `f4-place` |
+| Equivalence, placed netlist against RTL | proved | proved | `verify-place` |
+| Early sign-off on the placed design | pass in all modes | partial, with the `trst_n` limit row listed | `f4-place` |
+
+## What is closed and what is open
+
+Closed: the specification and review table, the reference model, the RTL of
+every unit at full size, the self-checking bench (11 runs), constraints by
+mode, and the flow through placement and the global-route check, with the
+floorplan and scan checks, equivalence, scan shift simulation and the
+four-state reset check.
+
+Open items stand in [signoff/pending](signoff/pending), each with its reason.
+The clock trees, routing, fill, GDS, hand-off views and the whole sign-off
+run are not done yet, and the design is not signed off.
+
+## Building and testing
+
+The test command is:
+
+    make test
+
+It runs the model's self-test, sign-off's lock, design, bench, coverage and
+mutant checks on the RTL, the flow at full size through placement and the
+global-route check, the timing report per mode, the floorplan and scan
+check with its planted-fault self-test, sign-off's early run on the placed
+design, equivalence, the scan shift simulation and the reset check. `make`
+alone builds the flow through the global-route check; each stage keeps its
+database under `build/` and is redone only when its inputs change.
+
+Tools needed: the `signoff` command (the project's sign-off), the team's
+synthesis, place-and-route, simulation and equivalence tools listed in
+[tools/README.rst](tools/README.rst), Verilator, OpenROAD, KLayout, GNU make
+and Python 3 with NumPy. The IHP SG13G2 kit is read from `$PDK_ROOT`.
+
+## Repository
+
+| Folder | Content |
+|---|---|
+| `rtl/` | SystemVerilog of the block, one module per file |
+| `tb/` | self-checking top-level testbench |
+| `model/` | bit-exact reference model and the case generator |
+| `tests/cases/` | bench cases written by the model |
+| `constraints/` | SDC for the modes func, shift and mbist |
+| `flow/` | stage scripts, floorplan, scan, checks |
+| `tools/` | tool command lines and the synthesis script |
+| `signoff/` | sign-off configuration, locked limits, open items |
+| `runs/` | run table and run records |
+| `doc/` | specification, interface, review table, layout picture |
