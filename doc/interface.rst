@@ -136,7 +136,7 @@ The table lists every register. Offsets are hexadecimal.
    028     CHIPS_DROPPED  RO     31:0 chips per chain dropped while not armed
    02C     STARTS_IGNORED RO     31:0 rx_start beats ignored during a payload
    030     KS_UNDERRUNS   RO     31:0 secure symbols with a keystream underrun
-   034     RS_CORRECTED   RO     31:0 RS symbols corrected
+   034     RS_CORRECTED   RO     31:0 RS symbols corrected, info and parity
    038     RS_FAILED      RO     31:0 uncorrectable RS codewords
    040     FORMAT         RW*    1:0 SYM_CODE, 4 K7, 10:8 REPEATS_M1, 23:16 SECURE_MASK
    044     BLOCK          RW*    11:0 N_M1 (block symbols minus one)
@@ -218,8 +218,11 @@ meet, the acceptance wins and the CANCEL returns OKAY with no effect.
 8.3 MBIST against traffic
 -------------------------
 
-A start request disarms the receiver at once; a frame already accepted is
-decoded to the end before the test begins. While MBIST is busy, ``rx_start``
+A start request passes a two-flop synchronizer into ``clk_core`` and
+disarms the receiver within 4 ``clk_core`` cycles; a request raised during a
+core reset disarms it from the third cycle after the reset ends, so a frame
+that starts in the second cycle is still accepted. A frame already accepted
+is decoded to the end before the test begins. While MBIST is busy, ``rx_start``
 is not accepted and the beats are counted as dropped. Register reads and
 writes continue; the shadow may be written. After MBIST the SRAM contents are
 undefined and the next frame is decoded normally.

@@ -443,7 +443,12 @@ port. The last has ``byte_last``, and ``byte_error`` marks it when any
 codeword of the frame was uncorrectable, a keystream underrun occurred or the
 frame was dropped. ``byte_error`` is low on every other byte.
 
-RS_CORRECTED counts corrected symbols and RS_FAILED uncorrectable codewords.
+RS_CORRECTED counts corrected symbols, info and parity, and RS_FAILED
+uncorrectable codewords.
+
+A block whose ``N`` breaks the rule of Section 2.4, so that its last bit
+comes before the end of its codewords, reads zeros after its last bit; bytes
+past the last codeword are zeros, and the frame still gives ``B`` bytes.
 
 9 Configuration
 ===============

@@ -55,7 +55,7 @@ MIDDLE_DELAYS = [8, 9, 10, 11, 13, 15, 17, 19, 21, 23, 25, 27]
 # Configurations
 # ----------------------------------------------------------------------------
 
-def config(channels, sym_code, constraint, repeats, num_bytes, n=None, secure_mask=0, seed=0x5A5A):
+def config(channels, sym_code, constraint, repeats, num_bytes, n=None, secure_mask=0, seed=0x5A5A, short=False):
     _, codewords, k_last, n_min = sm.code_layout(num_bytes, constraint)
     cfg = sm.FrameConfig(sym_code=sym_code, k7=constraint == 7, repeats=repeats,
                          secure_mask=secure_mask, n=n or n_min, seed=seed & 0x7FFF,
@@ -63,7 +63,7 @@ def config(channels, sym_code, constraint, repeats, num_bytes, n=None, secure_ma
     delays = [d for d, _ in channels[0].taps][:FINGERS]
     cfg.fingers0 = sm.finger_table(channels[0], delays)
     cfg.fingers1 = sm.finger_table(channels[1], delays)
-    assert cfg.n >= n_min and cfg.n <= 4096
+    assert (cfg.n >= n_min or short) and cfg.n <= 4096
     return cfg
 
 
@@ -273,6 +273,81 @@ def syndrome_tail():
     return poly
 
 
+def forney_divisors(word):
+    """Divisors of the decoder's Forney step at each root of a received word.
+
+    The key equation is solved without inversions, so the locator carries a
+    scale and the divisor is the textbook one times that scale. The steps
+    below follow the decoder, since only its own divisors reach the GF(64)
+    inverse table.
+    """
+    synd = sm.rs_syndromes(word)
+    locator = [1, 0, 0, 0, 0]
+    previous = [1, 0, 0, 0]
+    gamma = 1
+    length = 0
+    for step in range(1, 9):
+        disc = 0
+        for i in range(min(step, 5)):
+            disc ^= sm.gf_mul(locator[i], synd[step - 1 - i])
+        updated = [sm.gf_mul(gamma, locator[0])]
+        updated += [sm.gf_mul(gamma, locator[i]) ^ sm.gf_mul(disc, previous[i - 1]) for i in range(1, 5)]
+        if disc and 2 * length <= step - 1:
+            previous = locator[:4]
+            length = step - length
+            gamma = disc
+        else:
+            previous = [0] + previous[:3]
+        locator = updated
+    if not any(synd) or length > 4:
+        return []
+    divisors = []
+    for position in range(len(word)):
+        x = [sm.gf_pow(-i * position) for i in range(5)]
+        value = 0
+        for i in range(5):
+            value ^= sm.gf_mul(locator[i], x[i])
+        if value == 0:
+            divisors.append(sm.gf_mul(locator[1], x[1]) ^ sm.gf_mul(locator[3], x[3]))
+    return divisors
+
+
+def divisor_errors(rng, lengths):
+    """Two to four symbol errors per codeword, so that the Forney divisors
+    take all 63 nonzero values over the codewords of the given lengths."""
+    missing = set(range(1, 64))
+    errors = {}
+    for index, length in enumerate(lengths):
+        best = None
+        for _ in range(400):
+            count = int(rng.integers(2, 5))
+            positions = rng.choice(length, size=count, replace=False)
+            values = rng.integers(1, 64, size=count)
+            word = [0] * length
+            for p, v in zip(positions, values):
+                word[p] = int(v)
+            divisors = forney_divisors(word)
+            assert len(divisors) == count
+            gain = len(missing & set(divisors))
+            if best is None or gain > best[0]:
+                best = (gain, divisors, {(index, int(p)): int(v) for p, v in zip(positions, values)})
+        missing -= set(best[1])
+        errors.update(best[2])
+    assert not missing, f"Forney divisors {sorted(missing)} not reached"
+    return errors
+
+
+def state_visits(data, cfg, state):
+    """Steps at which the convolutional encoder of a block enters a state."""
+    current = 0
+    steps = []
+    for step, bit in enumerate(sm.encode_block(data, cfg)):
+        current = (current >> 1) | (bit << (cfg.constraint - 2))
+        if current == state:
+            steps.append(step)
+    return steps
+
+
 def case_rs(rng):
     chans = channel_pair(SHORT_DELAYS, decay=1.5, noise=3.0, seed=40)
     f0 = config(chans, 0, 7, 1, 165)
@@ -293,11 +368,36 @@ def case_rs(rng):
         sm.FrameSpec(f2, payload(rng, 6), symbol_errors=errors2),
         sm.FrameSpec(f3, payload(rng, 60), interference=[(100, 6, 60.0), (300, 4, 80.0)]),
         sm.FrameSpec(f4, payload(rng, 30), interference=[(0, f4.n, 20.0)]),
-        sm.FrameSpec(f5, payload(rng, 60), interference=[(0, f5.n, 40.0)], tail_beats=16),
+        sm.FrameSpec(f5, payload(rng, 60), interference=[(0, f5.n, 40.0)]),
     ]
+
+    # every nonzero Forney divisor, over the 19 codewords of two frames
+    f6 = config(chans, 0, 3, 1, 445, seed=0x3D3D)
+    f7 = config(chans, 0, 7, 1, 330, seed=0x4C4C)
+    lengths = [55] * (f6.codewords - 1) + [f6.k_last] + [55] * f7.codewords
+    errors = divisor_errors(rng, [k + 8 for k in lengths])
+    errors6 = {(c, p): v for (c, p), v in errors.items() if c < f6.codewords}
+    errors7 = {(c - f6.codewords, p): v for (c, p), v in errors.items() if c >= f6.codewords}
+    frames.append(sm.FrameSpec(f6, payload(rng, 445), symbol_errors=errors6))
+    frames.append(sm.FrameSpec(f7, payload(rng, 330), symbol_errors=errors7))
+
+    # Weak signal with small rake sums and small LLRs, so that the low bits
+    # of M_sys move LLRs.
+    f8 = config(chans, 0, 7, 1, 100, seed=0x5B5B)
+    frames.append(sm.FrameSpec(f8, payload(rng, 100), interference=[(0, f8.n, 40.0)]))
+
+    # Blank symbols before each step that enters state 41 leave only noise in
+    # the LLRs there, so its two candidates end a few units apart.
+    f9 = config(chans, 0, 7, 1, 330, seed=0x6A6A)
+    data = payload(rng, 330)
+    blank = [(step - 6, 7) for step in state_visits(data, f9, 41) if step >= 6]
+    frames.append(sm.FrameSpec(f9, data, blank=blank, tail_beats=16))
+
     # rake sums that saturate, so that E_0 equals E_1 and the limit of 511 shows
-    fixed = {id(f4): {"z_shift": 0}, id(f5): {"z_delta": -3, "scale_delta": 1}}
-    return "RS corrections and failures", frames, [f0, f1, f2, f3, f4, f5], chans, {"fixed": fixed}
+    fixed = {id(f4): {"z_shift": 0}, id(f5): {"z_delta": -3, "scale_delta": 1},
+             id(f8): {"z_delta": 7, "scale_delta": 4}}
+    return "RS corrections and failures, Forney divisors, weak signal", frames, \
+        [f0, f1, f2, f3, f4, f5, f6, f7, f8, f9], chans, {"fixed": fixed}
 
 
 def case_stalls(rng):
@@ -340,27 +440,34 @@ def case_mbist(rng):
     cfg_a = config(near, 0, 7, 2, 80)
     cfg_b = config(near, 0, 3, 1, 1)
     cfg_c = config(near, 0, 7, 2, 20, seed=0x3C3C)
+    cfg_d = config(near, 0, 3, 1, 30, seed=0x4D4D)
+    # frame 3 starts just after a core reset that a start request spans
     frames = [
         sm.FrameSpec(cfg_a, payload(rng, 80), tail_beats=16),
         sm.FrameSpec(cfg_b, payload(rng, 1), accepted=False, tail_beats=16),
         sm.FrameSpec(cfg_c, payload(rng, 20), tail_beats=16),
+        sm.FrameSpec(cfg_d, payload(rng, 30), tail_beats=16),
     ]
-    return "MBIST against traffic", frames, [cfg_a, cfg_b, cfg_c], near, {}
+    return "MBIST against traffic", frames, [cfg_a, cfg_b, cfg_c, cfg_d], near, {}
 
 
 def case_overflow(rng):
     near = channel_pair(SHORT_DELAYS, decay=1.5, seed=80)
     f0 = config(near, 0, 7, 1, 100, n=3000)
-    f1 = config(near, 0, 3, 1, 50, n=3800, seed=0x0123)
-    f2 = config(near, 0, 7, 1, 10, seed=0x3210)
-    # With byte_ready low the decoder stops early in frame 0, so frame 1
-    # wraps onto unread words of frame 0 soon after its pair 1096.
+    f1 = config(near, 0, 3, 1, 20, n=204, seed=0x0456, short=True)
+    f2 = config(near, 0, 3, 1, 50, n=3800, seed=0x0123)
+    f3 = config(near, 0, 7, 1, 10, seed=0x3210)
+    # With byte_ready low the decoder stops early in frame 0, so frame 2
+    # wraps onto unread words of frame 0 and is dropped. Frame 1 is one RS
+    # symbol short (204 of 210 coded bits), so the RS intake makes up its
+    # last six bits while the descriptor of the dropped frame waits.
     frames = [
         sm.FrameSpec(f0, payload(rng, 100)),
-        sm.FrameSpec(f1, payload(rng, 50), dropped=True),
-        sm.FrameSpec(f2, payload(rng, 10), tail_beats=16),
+        sm.FrameSpec(f1, payload(rng, 20), short=True),
+        sm.FrameSpec(f2, payload(rng, 50), dropped=True),
+        sm.FrameSpec(f3, payload(rng, 10), tail_beats=16),
     ]
-    return "LLR buffer overflow", frames, [f0, f1, f2], near, {}
+    return "LLR buffer overflow, short block before a dropped frame", frames, [f0, f1, f2, f3], near, {}
 
 
 def case_commit(rng):

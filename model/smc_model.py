@@ -283,12 +283,13 @@ def rs_layout_words(symbols, codewords, k_last):
     return words
 
 
-def encode_block(payload, cfg, symbol_errors=None):
+def encode_block(payload, cfg, symbol_errors=None, short=False):
     """Info bits of the convolutional encoder for one block.
 
     symbol_errors maps (codeword, position) to an XOR value applied to the
     coded RS symbol before the convolutional code, so that the decoded bits
-    carry chosen symbol errors.
+    carry chosen symbol errors. A short block, whose N breaks the rule of
+    the specification, Section 2.4, is cut after N bits.
     """
     symbols = bytes_to_symbols(payload)
     words = rs_layout_words(symbols, cfg.codewords, cfg.k_last)
@@ -303,10 +304,10 @@ def encode_block(payload, cfg, symbol_errors=None):
     bits = []
     for symbol in coded:
         bits.extend((symbol >> (5 - i)) & 1 for i in range(6))
-    if len(bits) + cfg.constraint - 1 > cfg.n:
+    if len(bits) + cfg.constraint - 1 > cfg.n and not short:
         raise ValueError("block too short for the payload")
     bits.extend([0] * (cfg.n - len(bits)))
-    return bits
+    return bits[:cfg.n]
 
 
 def conv_encode(bits, constraint):
@@ -657,15 +658,18 @@ def receive_frame(stream, first_beat, cfg, dropped=False):
     sums_par = llr_par.reshape(cfg.repeats, cfg.n).sum(axis=0)
     bits = viterbi(sums_sys, sums_par, cfg.constraint)
 
+    # A block shorter than its codewords reads zeros past step N, which is
+    # what the RS intake makes up after the last bit.
     info = []
     corrected = 0
     failed = 0
     position = 0
+    padded = np.concatenate([bits, np.zeros(6 * 63 * cfg.codewords, dtype=np.int64)])
     for index in range(cfg.codewords):
         k = cfg.k_last if index == cfg.codewords - 1 else 55
         word = []
         for _ in range(k + 8):
-            chunk = bits[position:position + 6]
+            chunk = padded[position:position + 6]
             word.append(int("".join(str(int(b)) for b in chunk), 2))
             position += 6
         fixed, count, ok = rs_decode(word)
@@ -698,11 +702,13 @@ class FrameSpec:
     dropped: bool = False         # dropped by overflow
     lost: bool = False            # cut by a core reset
     symbol_errors: dict = None
+    short: bool = False           # N below the coded bits plus K - 1
     invert: object = None
     ks_holes: list = None         # (symbol, beat in symbol or -1 for the half-1 window) without ks_valid
     extra_starts: list = None     # payload beats that also carry rx_start
     channels: list = None         # own channels of the frame's chips
     interference: list = None     # (symbol, symbols, sigma) of strong noise
+    blank: list = None            # (symbol, symbols) sent as zero chips
     first_beat: int = 0
     beats: int = 0
     result: FrameResult = None
@@ -727,10 +733,12 @@ def build_stream(frames, channels, rng):
             pieces.append(_idle(rng, spec.gap_beats))
             owners.append(None)
             beat += spec.gap_beats
-        bits = encode_block(spec.payload, spec.cfg, spec.symbol_errors)
+        bits = encode_block(spec.payload, spec.cfg, spec.symbol_errors, spec.short)
         pairs = conv_encode(bits, spec.cfg.constraint)
         chips, ks_bits, ks_valid = modulate(pairs, spec.cfg, rng, spec.invert)
         length, cpb, _, m = spec.cfg.fmt
+        for symbol, count in spec.blank or []:
+            chips[symbol * length:(symbol + count) * length] = 0
         beats_per_symbol = length // 4
         for symbol, offset in spec.ks_holes or []:
             if offset < 0:

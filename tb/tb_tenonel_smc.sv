@@ -4,10 +4,10 @@
 module tb_tenonel_smc;
   import tb_smc_pkg::*;
 
-  localparam int MAX_BEATS   = 65536;
+  localparam int MAX_BEATS   = 131072;
   localparam int MAX_BYTES   = 4096;
   localparam int MAX_FRAMES  = 16;
-  localparam int MAX_CONFIGS = 8;
+  localparam int MAX_CONFIGS = 16;
 
   localparam real TCK_PERIOD_NS = 50.0;
   localparam real TCK_PHASE_NS  = 13.37;
@@ -932,7 +932,7 @@ module tb_tenonel_smc;
     frame_bytes_end(last, count);
     wait_bytes(count);
     core_wait(300);
-    check(byte_index == byte_count, $sformatf("%0d bytes received, %0d expected", byte_index, byte_count));
+    check(byte_index == count, $sformatf("%0d bytes received, %0d expected", byte_index, count));
     expect_counters(first, last, chips_dropped);
     expect_idle_status(last);
     expect_interrupts(frame_interrupts(first, last) | extra_irq);
@@ -1451,7 +1451,7 @@ module tb_tenonel_smc;
     // a frame after MBIST decodes normally
     status_extra = 8'h20;
     send_segment(2);
-    finish_frames(0, frame_count - 1, 4 * frames[1].segment_beats, 5'(1 << IRQ_MBIST_DONE));
+    finish_frames(0, 2, 4 * frames[1].segment_beats, 5'(1 << IRQ_MBIST_DONE));
 
     // a core reset clears DONE
     core_drive_point();
@@ -1464,6 +1464,36 @@ module tb_tenonel_smc;
     reg_expect(REG_STATUS, 32'h0000_00F0, 32'h0, "MBIST state after a core reset");
     tap_mbist_status(mbist_status);
     check(mbist_status === 17'b0, $sformatf("MBIST_STATUS %05x after a core reset", mbist_status));
+
+    // A start request raised during a core reset passes the controller's
+    // synchronizer after the reset and disarms the receiver from the third
+    // cycle after it. Frame 3 starts in the second cycle, so it is accepted,
+    // and the test runs once the frame has been decoded.
+    commit_config(frames[3].config_index, 3);
+    core_drive_point();
+    rst_core_n = 1'b0;
+    wait (core_in_reset);
+    tap_ir(IR_MBIST_CTRL, captured_ir);
+    tap_dr(1, 32'h1, captured);
+    check(captured[0] === 1'b0, "MBIST_CTRL captured busy in the core reset");
+    core_wait(8);
+    core_drive_point();
+    rst_core_n = 1'b1;
+    wait (!core_in_reset);
+    core_wait(1);
+    send_segment(3);
+    core_wait(20);
+    reg_read(REG_CHIPS_DROPPED, chips_after);
+    check(chips_after == 0, $sformatf("frame 3 in the second cycle after the core reset was dropped (%0d chips)",
+                                      chips_after));
+    if (chips_after == 0) begin
+      frame_bytes_end(3, count);
+      wait_bytes(count);
+    end
+    wait_status(32'h1 << ST_MBIST_DONE, 32'h1 << ST_MBIST_DONE, 4000, "MBIST done after frame 3");
+    check(byte_index == byte_count, $sformatf("%0d bytes received, %0d expected", byte_index, byte_count));
+    reg_expect(REG_FRAMES_DONE, 32'hFFFF_FFFF, 32'h1, "FRAMES_DONE after frame 3");
+    reg_expect(REG_MBIST_RESULT, 32'hFFFF_FFFF, 32'h0, "MBIST_RESULT after frame 3");
   endtask
 
   // ---------------------------------------------------------------- overflow
@@ -1645,6 +1675,7 @@ module tb_tenonel_smc;
 
     case (test_name)
       "format4096": watchdog_cycles = 110000;
+      "rs":         watchdog_cycles = 120000;
       "workload":   watchdog_cycles = 100000;
       default:      watchdog_cycles = 80000;
     endcase
