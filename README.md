@@ -26,9 +26,10 @@ commit `f8fa0d2` and the flow and sign-off runs named.
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Placed instances | about 103,000 | 102,674 (`FINGERS` = 4) | `f4-place` |
-| Sustained chips per chain per cycle | at least 4.0 | 4.0 | `bench-signoff` |
-| Bench runs on the RTL | all pass | 16 of 16 items | `bench-signoff` |
-| Coverage of lines and branches | at least 90% | pass (99.7% lines, 99.3% branches) | `bench-signoff` |
+| Sustained chips per chain per cycle | at least 4.0 | 4.0 | `bench-mutfix` |
+| Bench runs on the RTL | all pass | 16 of 16 items | `bench-mutfix` |
+| Coverage of lines and branches | at least 90% | 99.7% lines, 99.3% branches | `bench-mutfix` |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | `bench-mutfix` |
 | Die area | under 7 mm2 | 4.97 mm2 (2,638.1 x 1,882.4 um) | `f4-place` |
 | Aspect | 1.4 | 1.401 | `f4-place` |
 | Starting utilization | 62% | 62.1% | `f4-place` |
