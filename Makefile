@@ -16,16 +16,19 @@ export SDC_FILE := $(CURDIR)/$(firstword $(SDC))
 export NETLIST  := $(CURDIR)/$(BUILD)/synth/$(DESIGN).v
 
 STAMP  = python3 flow/stamp.py $@
-COMMON = flow/config.mk tools/tools.mk flow/load.tcl --value "$(TOOL_VERSIONS)" --value "$(THREADS)"
+COMMON = flow/config.mk tools/tools.mk tools/pnr_settings.tcl flow/load.tcl --value "$(TOOL_VERSIONS)" --value "$(THREADS)"
 ODB    = $(BUILD)/$(1)/$(DESIGN).odb
 
 # $(call stage,DIR,COMMAND): runs a stage in its folder and keeps its time
 stage = mkdir -p $(1) && SECONDS=0 && STAGE_DIR=$(abspath $(1)) $(2); status=$$?; \
         echo $$SECONDS > $(1)/seconds.txt; exit $$status
 
-.PHONY: all ci synth floorplan swap gpl stitch place grt timing check check-selftest \
+.PHONY: all ci synth floorplan swap gpl stitch place grt spares cts decap groute droute eco final views \
+        check-clock check-clock-selftest check-cells check-cells-selftest check-density \
+        check-density-selftest check-final checks checks-selftest ci-route picture-final \
+        timing check check-selftest \
         picture early runtimes clean FORCE
-all: grt
+all: views
 
 # the flow, its checks and the early sign-off, as CI runs them
 ci: grt timing check check-selftest early
@@ -117,6 +120,142 @@ $(call ODB,grt): $(BUILD)/grt/inputs.sha
 	@python3 flow/route_summary.py $(@D)
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Stages from here on time every mode at the slow and the fast corner.
+SCENES = STAGE_SCENES=1
+TREE   = STAGE_SCENES=1 CLOCK_TREE_BUILT=1
+
+spares: $(call ODB,spares)
+
+$(BUILD)/spares/inputs.sha: $(call ODB,place) FORCE
+	@$(STAMP) $(call ODB,place) $(SDC) flow/spare_cells.tcl flow/report_scenes.tcl $(COMMON)
+
+$(call ODB,spares): $(BUILD)/spares/inputs.sha
+	@echo "== spares"
+	@$(call stage,$(@D),$(SCENES) STAGE_IN=$(abspath $(call ODB,place)) $(call pnr,flow/spare_cells.tcl,$(@D)/log.txt))
+	@grep -E "^spares: .* ties" $(@D)/log.txt
+
+# ----------------------------------------------------------------------------
+# Clock trees, port budgets on the tree, timing repair
+# ----------------------------------------------------------------------------
+cts: $(call ODB,cts)
+
+$(BUILD)/cts/inputs.sha: $(call ODB,spares) FORCE
+	@$(STAMP) $(call ODB,spares) $(SDC) flow/clock_tree.tcl flow/report_scenes.tcl $(COMMON)
+
+$(call ODB,cts): $(BUILD)/cts/inputs.sha
+	@echo "== cts"
+	@$(call stage,$(@D),$(SCENES) STAGE_IN=$(abspath $(call ODB,spares)) $(call pnr,flow/clock_tree.tcl,$(@D)/log.txt))
+	@grep -E "^(clk_axi balance|timing func)" $(@D)/log.txt
+
+# ----------------------------------------------------------------------------
+# Decap
+# ----------------------------------------------------------------------------
+decap: $(call ODB,decap)
+
+$(BUILD)/decap/inputs.sha: $(call ODB,cts) FORCE
+	@$(STAMP) $(call ODB,cts) $(SDC) flow/decap.tcl $(COMMON)
+
+$(call ODB,decap): $(BUILD)/decap/inputs.sha
+	@echo "== decap"
+	@$(call stage,$(@D),$(TREE) STAGE_IN=$(abspath $(call ODB,cts)) $(call pnr,flow/decap.tcl,$(@D)/log.txt))
+	@grep -E "^decap: " $(@D)/log.txt
+
+# ----------------------------------------------------------------------------
+# Global routing, repair on the routes, antennas
+# ----------------------------------------------------------------------------
+groute: $(call ODB,groute)
+
+$(BUILD)/groute/inputs.sha: $(call ODB,decap) FORCE
+	@$(STAMP) $(call ODB,decap) $(SDC) flow/groute.tcl flow/report_scenes.tcl $(COMMON)
+
+$(call ODB,groute): $(BUILD)/groute/inputs.sha
+	@echo "== groute"
+	@$(call stage,$(@D),$(TREE) STAGE_IN=$(abspath $(call ODB,decap)) $(call pnr,flow/groute.tcl,$(@D)/log.txt))
+	@python3 flow/route_summary.py $(@D)
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+droute: $(call ODB,droute)
+
+$(BUILD)/droute/inputs.sha: $(call ODB,groute) FORCE
+	@$(STAMP) $(call ODB,groute) $(SDC) flow/droute.tcl flow/report_scenes.tcl $(COMMON)
+
+$(call ODB,droute): $(BUILD)/droute/inputs.sha
+	@echo "== droute"
+	@$(call stage,$(@D),$(TREE) STAGE_IN=$(abspath $(call ODB,groute)) $(call pnr,flow/droute.tcl,$(@D)/log.txt))
+	@python3 flow/drc_summary.py $(@D)
+
+# ----------------------------------------------------------------------------
+# ECO on the routed design
+# ----------------------------------------------------------------------------
+eco: $(call ODB,eco)
+
+$(BUILD)/eco/inputs.sha: $(call ODB,droute) FORCE
+	@$(STAMP) $(call ODB,droute) $(SDC) flow/eco.tcl $(ECO_HOOK) flow/report_scenes.tcl $(COMMON)
+
+$(call ODB,eco): $(BUILD)/eco/inputs.sha
+	@echo "== eco"
+	@$(call stage,$(@D),$(TREE) STAGE_IN=$(abspath $(call ODB,droute)) $(call pnr,flow/eco.tcl,$(@D)/log.txt))
+	@grep -E "^eco: (setup|round)" $(@D)/log.txt
+	@python3 flow/drc_summary.py $(@D)
+
+# ----------------------------------------------------------------------------
+# Final database, GDS merge and metal fill
+# ----------------------------------------------------------------------------
+FINAL_DEF := $(BUILD)/final/$(DESIGN).def
+FINAL_GDS := $(BUILD)/final/$(DESIGN).gds
+KLAYOUT    = klayout -zz -r
+GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+             $(foreach macro,$(MACROS),$(call macro_view,gds,$(macro).gds))
+
+final: $(FINAL_GDS)
+
+$(BUILD)/final/inputs.sha: $(call ODB,eco) FORCE
+	@$(STAMP) $(call ODB,eco) $(SDC) flow/finish.tcl flow/merge_gds.py flow/fill_gds.py flow/join_gds.py $(COMMON)
+
+$(FINAL_GDS): $(BUILD)/final/inputs.sha
+	@echo "== final"
+	@$(call stage,$(@D),$(TREE) STAGE_IN=$(abspath $(call ODB,eco)) $(call pnr,flow/finish.tcl,$(@D)/log.txt) && \
+	  $(KLAYOUT) flow/merge_gds.py -rd def=$(FINAL_DEF) -rd out=$(@D)/merged.gds -rd top=$(DESIGN) \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" -rd cells="$(GDS_CELLS)" \
+	    -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd map=$(PLATFORM_DIR)/sg13g2.map > $(@D)/merge.log 2>&1 && \
+	  for rule in $(FILL_RULES); do \
+	    layer=$${rule%%:*}; \
+	    $(KLAYOUT) flow/fill_gds.py -rd input=$(@D)/merged.gds -rd out=$(@D)/fill_$$layer.gds -rd top=$(DESIGN) \
+	      -rd rule=$$rule -rd macros="$(MACROS)" -rd margin=$(FILL_MARGIN) > $(@D)/fill_$$layer.log 2>&1 & \
+	  done; \
+	  status=0; for job in $$(jobs -p); do wait $$job || status=1; done; [ $$status = 0 ] && \
+	  $(KLAYOUT) flow/join_gds.py -rd input=$(@D)/merged.gds -rd top=$(DESIGN) -rd out=$@ \
+	    -rd parts="$(foreach rule,$(FILL_RULES),$(@D)/fill_$(firstword $(subst :, ,$(rule))).gds)" > $(@D)/join.log 2>&1)
+	@grep -h "fill_gds.py" $(@D)/fill_*.log
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Each corner's timing model is written in a session of its own, from
+# constraints without the set_driving_cell lines.
+VIEWS_DIR := $(BUILD)/views
+
+views: $(VIEWS_DIR)/done
+
+$(VIEWS_DIR)/inputs.sha: $(FINAL_GDS) FORCE
+	@$(STAMP) $(call ODB,final) $(FINAL_GDS) $(SDC) flow/views.tcl flow/timing_model.tcl flow/scale_spef.py $(COMMON)
+
+$(VIEWS_DIR)/done: $(VIEWS_DIR)/inputs.sha
+	@echo "== views"
+	@$(call stage,$(@D),$(TREE) STAGE_IN=$(abspath $(call ODB,final)) $(call pnr,flow/views.tcl,$(@D)/log.txt) && \
+	  python3 flow/scale_spef.py $(@D)/$(DESIGN).typ.spef $(@D)/$(DESIGN).slow.spef $(RC_SCALE_SLOW) && \
+	  python3 flow/scale_spef.py $(@D)/$(DESIGN).typ.spef $(@D)/$(DESIGN).fast.spef $(RC_SCALE_FAST) && \
+	  for corner in slow typ fast; do \
+	    VIEW_CORNER=$$corner STAGE_IN=$(abspath $(call ODB,final)) STAGE_DIR=$(abspath $(@D)) \
+	      $(call pnr,flow/timing_model.tcl,$(@D)/model_$$corner.log) || exit 1; \
+	  done && cp $(FINAL_GDS) $(@D)/ && touch $@)
+	@ls $(@D) | grep -v -E "log|sha|seconds|done"
+
+# ----------------------------------------------------------------------------
 # Reports and checks on the placed design
 # ----------------------------------------------------------------------------
 TIMING_DIR := $(BUILD)/place/timing
@@ -146,6 +285,90 @@ check-selftest: $(call ODB,place)
 	  python3 flow/damage_def.py --expect $(BUILD)/check/damaged.txt; \
 	fi
 
+# ----------------------------------------------------------------------------
+# Checks on the routed and filled design
+# ----------------------------------------------------------------------------
+CHECK_DIR := $(BUILD)/check
+
+# insertion delay, skew and clk_axi balance on extracted wires
+check-clock: $(call ODB,eco)
+	@mkdir -p $(CHECK_DIR)
+	@$(TREE) PARASITICS=extract STAGE_IN=$(abspath $(call ODB,eco)) STAGE_DIR=$(abspath $(CHECK_DIR)) \
+	  $(call pnr,flow/check_clock.tcl,$(CHECK_DIR)/clock.log) || { cat $(CHECK_DIR)/check_clock.txt; exit 1; }
+	@cat $(CHECK_DIR)/check_clock.txt
+
+# The check must refuse a copy with a string of delay cells ahead of one
+# register's clock pin.
+check-clock-selftest: $(call ODB,eco)
+	@mkdir -p $(CHECK_DIR)/clock_damaged
+	@$(TREE) STAGE_IN=$(abspath $(call ODB,eco)) DAMAGED_DB=$(abspath $(CHECK_DIR))/clock_damaged.odb \
+	  $(call pnr,flow/damage_clock.tcl,$(CHECK_DIR)/clock_damage.log)
+	@if $(TREE) PARASITICS=placement STAGE_IN=$(abspath $(CHECK_DIR))/clock_damaged.odb \
+	    STAGE_DIR=$(abspath $(CHECK_DIR))/clock_damaged \
+	    $(call pnr,flow/check_clock.tcl,$(CHECK_DIR)/clock_damaged.log); then \
+	  echo "check-clock-selftest: the damaged copy passed"; exit 1; \
+	elif grep -q "^FAIL insertion clk_core" $(CHECK_DIR)/clock_damaged/check_clock.txt; then \
+	  echo "check-clock-selftest: the planted late clock pin was found"; \
+	else \
+	  echo "check-clock-selftest: the check failed, but not on insertion"; exit 1; \
+	fi
+
+# decap share and spread, spare count, groups and reach
+check-cells: $(FINAL_GDS)
+	@python3 flow/check_cells.py --def $(FINAL_DEF)
+
+check-cells-selftest: $(FINAL_GDS)
+	@mkdir -p $(CHECK_DIR)
+	@python3 flow/damage_cells.py $(FINAL_DEF) $(CHECK_DIR)/cells_damaged.def $(DECAP_PREFIX) $(SPARE_PREFIX)
+	@if python3 flow/check_cells.py --def $(CHECK_DIR)/cells_damaged.def > $(CHECK_DIR)/cells_damaged.txt; then \
+	  echo "check-cells-selftest: the damaged copy passed"; exit 1; \
+	else \
+	  python3 flow/damage_cells.py --expect $(CHECK_DIR)/cells_damaged.txt; \
+	fi
+
+# density of every block layer on the final GDS, TopMetal2 empty
+DENSITY = $(KLAYOUT) flow/check_density.py -rd top=$(DESIGN) -rd rules="$(DENSITY_RULES)" \
+            -rd window=$(DENSITY_WINDOW) -rd step=$(DENSITY_STEP) -rd empty="$(EMPTY_LAYERS)"
+
+check-density: $(FINAL_GDS)
+	@mkdir -p $(CHECK_DIR)
+	@$(DENSITY) -rd gds=$(FINAL_GDS) -rd report=$(CHECK_DIR)/density.txt > $(CHECK_DIR)/density.log 2>&1 \
+	  || { cat $(CHECK_DIR)/density.txt; exit 1; }
+	@cat $(CHECK_DIR)/density.txt
+
+check-density-selftest: $(FINAL_GDS)
+	@mkdir -p $(CHECK_DIR)
+	@$(KLAYOUT) flow/damage_gds.py -rd input=$(FINAL_GDS) -rd out=$(CHECK_DIR)/density_damaged.gds -rd top=$(DESIGN)
+	@if $(DENSITY) -rd gds=$(CHECK_DIR)/density_damaged.gds -rd report=$(CHECK_DIR)/density_damaged.txt \
+	    > $(CHECK_DIR)/density_damaged.log 2>&1; then \
+	  echo "check-density-selftest: the damaged copy passed"; exit 1; \
+	elif grep -q "^FAIL Metal3 global" $(CHECK_DIR)/density_damaged.txt && \
+	     grep -q "^FAIL TopMetal2 empty" $(CHECK_DIR)/density_damaged.txt; then \
+	  echo "check-density-selftest: the missing fill and the TopMetal2 shape were found"; \
+	else \
+	  echo "check-density-selftest: a planted fault passed"; cat $(CHECK_DIR)/density_damaged.txt; exit 1; \
+	fi
+
+# the floorplan and scan targets held on the final DEF
+check-final: $(FINAL_GDS)
+	@$(CHECK) --def $(FINAL_DEF)
+
+checks: check-clock check-cells check-density check-final
+checks-selftest: check-clock-selftest check-cells-selftest check-density-selftest
+
+# ----------------------------------------------------------------------------
+# CI through detailed routing
+# ----------------------------------------------------------------------------
+# The routed design, after the ECO stage has taken up the router's last
+# markers and antennas, fails on an unconstrained endpoint, a constraint
+# that matches nothing, a loose macro, an open supply pin, an unrouted net,
+# a router violation or negative slack, unless signoff/pending lists its
+# key (route:ITEM).
+ci-route: $(call ODB,eco)
+	@$(TREE) STAGE_IN=$(abspath $(call ODB,eco)) STAGE_DIR=$(abspath $(BUILD)/eco) \
+	  $(call pnr,flow/route_checks.tcl,$(BUILD)/eco/route_checks.log)
+	@python3 flow/ci_route.py --stage $(BUILD)/eco --pending signoff/pending
+
 picture: $(call ODB,place)
 	@mkdir -p $(BUILD)/picture
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(BUILD)/place/$(DESIGN).def) \
@@ -153,11 +376,18 @@ picture: $(call ODB,place)
 	  openroad -exit -no_init -no_splash -threads $(THREADS) flow/picture.tcl > $(BUILD)/picture/log.txt 2>&1
 	@echo "picture: $(BUILD)/$(DESIGN).png"
 
+picture-final: $(FINAL_GDS)
+	@mkdir -p $(BUILD)/picture
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(FINAL_DEF)) \
+	  PICTURE_FILE=$(abspath $(BUILD)/$(DESIGN)_final.png) \
+	  openroad -exit -no_init -no_splash -threads $(THREADS) flow/picture.tcl > $(BUILD)/picture/final.log 2>&1
+	@echo "picture: $(BUILD)/$(DESIGN)_final.png"
+
 early: $(call ODB,place)
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/signoff_early
 
 runtimes:
-	@for stage in synth floorplan swap gpl stitch place grt; do \
+	@for stage in synth floorplan swap gpl stitch place grt spares cts decap groute droute eco final views; do \
 	  printf "%-10s %s s\n" $$stage "$$(cat $(BUILD)/$$stage/seconds.txt 2>/dev/null || echo -)"; \
 	done
 
@@ -166,8 +396,8 @@ clean-%:
 	rm -rf $(BUILD)/$*
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,synth floorplan swap gpl stitch place grt check picture signoff_early) \
-	  $(BUILD)/$(DESIGN).png
+	rm -rf $(addprefix $(BUILD)/,synth floorplan swap gpl stitch place grt check picture signoff_early \
+	  spares cts decap groute droute eco final views) $(BUILD)/$(DESIGN).png
 
 FORCE:
 include flow/verify.mk

@@ -95,7 +95,9 @@ def read_def(path):
     scale = float(units.group(1))
     design["scale"] = scale
     design["die"] = tuple(int(v) / scale for v in die.groups())
-    design["text_layers"] = set(re.findall(r"\b(Metal[1-5]|TopMetal[12])\b", text))
+    # layers that shapes use; rule definitions ahead of the components, such
+    # as the tree's non-default rule, name every layer
+    design["text_layers"] = set(re.findall(r"\b(Metal[1-5]|TopMetal[12])\b", text[text.find("\nCOMPONENTS"):]))
 
     for words in statements(path, "COMPONENTS"):
         name, master = words[1], words[2]
@@ -443,8 +445,10 @@ def check_chains(design, cells):
     off = [n for n in registers if n not in seen]
     if off:
         problems.append(f"{len(off)} scan registers on no chain, such as {off[0]}")
+    # spare flip-flops hang on clk_core with their inputs tied, off the chains
+    spare = env("SPARE_PREFIX")
     plain = [n for n, c in comps.items() if c["master"] == env("SCAN_PLAIN_CELL")
-             and domain(n) in env_list("SCAN_DOMAINS")]
+             and domain(n) in env_list("SCAN_DOMAINS") and not n.startswith(spare)]
     if plain:
         problems.append(f"{len(plain)} plain registers in scan domains, such as {plain[0]}")
     on_chain_tck = [n for n in seen if domain(n) not in env_list("SCAN_DOMAINS")]

@@ -17,6 +17,7 @@ export TECH_LEF      = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 export CELL_LEF      = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 export SLOW_LIB      = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export FAST_LIB      = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export TYP_LIB       = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 export RC_FILE       = $(PLATFORM_DIR)/setRC.tcl
 export SITE          = CoreSite
 export MACROS        = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
@@ -25,6 +26,7 @@ macro_view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)/$(2)) $(MACRO_DIR)/$(1)
 export MACRO_LEFS      = $(foreach macro,$(MACROS),$(call macro_view,lef,$(macro).lef))
 export MACRO_SLOW_LIBS = $(foreach macro,$(MACROS),$(call macro_view,lib,$(macro)_slow_1p08V_125C.lib))
 export MACRO_FAST_LIBS = $(foreach macro,$(MACROS),$(call macro_view,lib,$(macro)_fast_1p32V_m55C.lib))
+export MACRO_TYP_LIBS  = $(foreach macro,$(MACROS),$(call macro_view,lib,$(macro)_typ_1p20V_25C.lib))
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -80,15 +82,132 @@ export PLACE_DENSITY     = 0.70
 export WEST_BAND_WIDTH   = 0.52
 export WEST_BAND_DENSITY = 60
 export PLACE_SEED        = 1
+# the Viterbi's ACS array, found by its registers after a first placement;
+# the box leaves out this share of them on each side
+export ACS_REGISTERS     = u_vit.u_metric.g_state*
+export ACS_SHARE_OUT     = 0.05
+export ACS_MARGIN        = 20
+export ACS_DENSITY       = 55
 # setup repair before the chains are final and the tree is built
 export PLACE_REPAIR_TIMING = 1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+export CLOCK_PORTS       = clk_core clk_axi tck
+# the Liberty fanout limit of 8 binds the leaves too
+export CTS_CLUSTER_SIZE  = 8
+export CTS_BUFFERS       = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_MAX_SKEW      = 0.25
+# SRAM clock pins may be clocked this much early, for their read path
+export CTS_USEFUL_SKEW   = 0.3
+export CTS_BALANCE_CELL  = sg13g2_buf_2
+export SETUP_MARGIN      = 0.05
+# Design repair keeps this percent of the 2.5 ns Liberty slew limit in
+# hand: weak gates on long nets read up to 2.8 ns of slew on global routes
+# and 1.8 ns of setup miss that setup repair judged out of reach.
+export SLEW_MARGIN       = 75
+# hold into the SRAMs needs about 0.1 ns more than the flow's estimate
+export HOLD_MARGIN       = 0.1
+export INSERTION_LIMIT   = 3.0
+# largest gap between the mean arrivals of clk_axi and clk_core
+export BALANCE_LIMIT     = 0.1
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+export SPARE_PREFIX      = spare_
+# percent of the logic instances
+export SPARE_SHARE       = 1.1
+# the grid pitch at most; every cell then lies within 170 um of a grid point
+export SPARE_PITCH       = 240
+export SPARE_DISTANCE    = 200
+export SPARE_GROUP       = sg13g2_dfrbp_1 sg13g2_dfrbp_1 sg13g2_nand2_2 sg13g2_nand2_2 \
+                           sg13g2_nor2_2 sg13g2_nor2_2 sg13g2_inv_2 sg13g2_inv_2 sg13g2_inv_4 \
+                           sg13g2_buf_4 sg13g2_mux2_2 sg13g2_a21oi_2 sg13g2_xor2_1 sg13g2_and2_2
+export SPARE_CLOCK       = clk_core
+export SPARE_CLOCK_PIN   = CLK
+export SPARE_TIE         = sg13g2_tielo
+export SPARE_FLOPS       = sg13g2_dfrbp_\d
+export SPARE_MINIMUM     = 1
+# cells that count neither as logic nor as spares
+export PHYSICAL_CELLS    = sg13g2_(fill|decap)_\d+|sg13g2_antennanp|sg13g2_tie(hi|lo)
+export SPARE_TIE_FANOUT  = 4
+
+# ----------------------------------------------------------------------------
+# Decap
+# ----------------------------------------------------------------------------
+export DECAP_PREFIX      = decap_
+# percent of the row area; the target is 8
+export DECAP_SHARE       = 9
+export DECAP_MINIMUM     = 8
+# largest square of rows that may lack decap, in um
+export DECAP_WINDOW      = 100
+export DECAP_LARGE       = sg13g2_decap_8
+export DECAP_SMALL       = sg13g2_decap_4
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 export ROUTE_SIGNAL      = Metal2-TopMetal1
 export ROUTE_CLOCK       = Metal2-TopMetal1
-export ROUTE_ADJUST      = 0.30
+# Share of each layer's tracks kept from global routing for the detailed
+# router, by layer. At 0.30 a few gcell edges under the TopMetal1 straps,
+# whose via stacks to the rails leave Metal4 seven to nine tracks a gcell,
+# and at macro corners overflowed by one track with tracks still free; the
+# platform itself keeps 0.05.
+export ROUTE_ADJUST      = Metal2 0.20 Metal3 0.20 Metal4 0.15 Metal5 0.20
+# setup slack kept at global route for the detailed router's detours
+export ROUTE_SETUP_MARGIN = 0.1
+export ANTENNA_CELL      = sg13g2_antennanp
+# splits a net whose gates diodes do not protect
+export ANTENNA_BUFFER    = sg13g2_buf_2
+# percent kept below the antenna ratio limits
+export ANTENNA_MARGIN    = 20
+export RCX_RULES         = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# ----------------------------------------------------------------------------
+# ECO on the routed design
+# ----------------------------------------------------------------------------
+export ECO_ROUNDS        = 2
+export ECO_HOLD_MARGIN   = 0.02
+# SRAM pins whose capacitance limit is a fault of the platform's view
+export CAP_VIEW_FAULT    = *u_survivor.g_64x64.u_macro/A_DOUT*
+
+# ----------------------------------------------------------------------------
+# Fill and GDS
+# ----------------------------------------------------------------------------
+export FILL_CELLS        = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+# LAYER:GDS_FILL:SQUARE:GAP:KEEP:OVER, in um. Squares of fill on a grid,
+# cut to the area that lies KEEP from the layer's own shapes; OVER is yes
+# (over SRAMs too), no (not over SRAMs) or none (over no cell). The PDK
+# asks 0.42 um from metal fill to metal (3.0 on TopMetal1) and at most
+# 5 um of width (10 on TopMetal1). Activ fill stays off every cell, and
+# 1.1 um from everything there, as its rules to Activ, GatPoly, Cont and
+# NWell ask; the rows alone come short of its 35%.
+export FILL_RULES        = Metal1:8/22:3.0:1.0:0.45:no Metal2:10/22:3.0:1.0:0.45:no \
+                           Metal3:30/22:3.0:1.0:0.45:no Metal4:50/22:3.0:1.0:0.45:no \
+                           Metal5:67/22:3.0:1.2:0.5:yes TopMetal1:126/22:5.0:3.0:3.0:yes \
+                           Activ:1/22:3.4:1.6:1.1:none
+# fill keeps this far inside the die
+export FILL_MARGIN       = 2.0
+# Density of drawing and fill together, in percent of the die and of each
+# window: LAYER:GDS:GLOBAL_MIN:GLOBAL_MAX:WINDOW_MIN:WINDOW_MAX, as the
+# PDK's density rules give them. TopMetal1 has global limits only.
+export DENSITY_RULES     = Metal1:8:35:60:25:75 Metal2:10:35:60:25:75 Metal3:30:35:60:25:75 \
+                           Metal4:50:35:60:25:75 Metal5:67:35:60:25:75 TopMetal1:126:25:70:0:100
+export DENSITY_WINDOW    = 800
+export DENSITY_STEP      = 400
+# the chip grid owns TopMetal2
+export EMPTY_LAYERS      = TopMetal2:134
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# The platform's extraction rules hold one model; the slow and fast SPEF
+# take its resistance and capacitance scaled by the corners' spread.
+export RC_SCALE_SLOW     = 1.11
+export RC_SCALE_FAST     = 0.89
 
 # ----------------------------------------------------------------------------
 # Timing report

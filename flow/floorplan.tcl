@@ -55,7 +55,10 @@ source $out/outline.tcl
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }
-make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+# TopMetal1 wires are 1.64 um wide and 1.64 um apart, which the LEF's pitch
+# of 2.28 um does not leave: the router jogged between neighbouring tracks
+# and left spacing markers. The tracks take width plus space.
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 
 # ----------------------------------------------------------------------------
 # Macros, keep-outs and rows

@@ -94,6 +94,42 @@ puts "capture registers placed in front of their macros: $placed"
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
+# ----------------------------------------------------------------------------
+# Density limit over the ACS array
+# ----------------------------------------------------------------------------
+# The 64 add-compare-select units close in one cycle and are wired all to
+# all through the trellis, so the placer packs them tight beside the
+# survivor banks, and global routing overflowed there. The first placement
+# shows where the array lands: the box that holds the middle of its
+# registers gets a density limit, and placement goes on from there.
+set xs {}
+set ys {}
+foreach inst [$block getInsts] {
+  if {[string match $::env(ACS_REGISTERS) [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+}
+if {[llength $xs] < 100} {
+  error "global_place.tcl: only [llength $xs] registers match $::env(ACS_REGISTERS)"
+}
+set xs [lsort -integer $xs]
+set ys [lsort -integer $ys]
+set low  [expr {int($::env(ACS_SHARE_OUT) * [llength $xs])}]
+set high [expr {[llength $xs] - 1 - $low}]
+set core [$block getCoreArea]
+set margin [ord::microns_to_dbu $::env(ACS_MARGIN)]
+set box [list [expr {max([$core xMin], [lindex $xs $low] - $margin)}] \
+              [expr {max([$core yMin], [lindex $ys $low] - $margin)}] \
+              [expr {min([$core xMax], [lindex $xs $high] + $margin)}] \
+              [expr {min([$core yMax], [lindex $ys $high] + $margin)}]]
+set blockage [odb::dbBlockage_create $block {*}$box]
+$blockage setMaxDensity $::env(ACS_DENSITY)
+puts "ACS array: density limit $::env(ACS_DENSITY)% over [lmap v $box {ord::dbu_to_microns $v}] um"
+
+global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

@@ -7,7 +7,9 @@ source $::env(FLOW_DIR)/load.tcl
 set out $::env(STAGE_DIR)
 
 set_routing_layers -signal $::env(ROUTE_SIGNAL) -clock $::env(ROUTE_CLOCK)
-set_global_routing_layer_adjustment Metal2-Metal5 $::env(ROUTE_ADJUST)
+foreach {layer share} $::env(ROUTE_ADJUST) {
+  set_global_routing_layer_adjustment $layer $share
+}
 
 # Overflow is reported, not repaired: this stage only judges whether the
 # placement will route.

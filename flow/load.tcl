@@ -10,9 +10,19 @@ foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
 
-read_liberty $::env(SLOW_LIB)
-foreach lib $::env(MACRO_SLOW_LIBS) {
+set slow_libs [list $::env(SLOW_LIB) {*}$::env(MACRO_SLOW_LIBS)]
+set fast_libs [list $::env(FAST_LIB) {*}$::env(MACRO_FAST_LIBS)]
+foreach lib $slow_libs {
   read_liberty $lib
+}
+
+# Stages from the clock tree on time and repair every mode at the slow and
+# the fast corner, each mode with its own constraints.
+set ::multi_scene [info exists ::env(STAGE_SCENES)]
+if {$::multi_scene} {
+  foreach lib $fast_libs {
+    read_liberty $lib
+  }
 }
 
 if {[info exists ::env(STAGE_IN)]} {
@@ -22,7 +32,38 @@ if {[info exists ::env(STAGE_IN)]} {
   link_design $::env(DESIGN)
 }
 
-# The flow times the mission mode; the timing report reads each mode itself.
-set ::env(SIGNOFF_MODE) func
-read_sdc $::env(SDC_FILE)
+# Port budgets follow the tree once it is built: the constraints then take
+# the registers' mean clock arrival as reference.
+proc read_modes {} {
+  foreach mode $::env(REPORT_MODES) {
+    set ::env(SIGNOFF_MODE) $mode
+    read_sdc -mode $mode $::env(SDC_FILE)
+    if {$::clock_tree_built} {
+      set_mode $mode
+      set_propagated_clock [all_clocks]
+    }
+  }
+  set_mode func
+}
+
+if {$::multi_scene} {
+  foreach mode $::env(REPORT_MODES) {
+    set_mode $mode
+  }
+  foreach mode $::env(REPORT_MODES) {
+    define_scene ${mode}_slow -mode $mode -liberty $slow_libs
+    define_scene ${mode}_fast -mode $mode -liberty $fast_libs
+  }
+  set ::clock_tree_built [info exists ::env(CLOCK_TREE_BUILT)]
+  read_modes
+} else {
+  # The flow times the mission mode; the timing report reads each mode itself.
+  set ::env(SIGNOFF_MODE) func
+  read_sdc $::env(SDC_FILE)
+}
 source $::env(RC_FILE)
+
+# settings of the tool at hand, from its hook
+if {[info exists ::env(PNR_SETTINGS)]} {
+  source $::env(PNR_SETTINGS)
+}

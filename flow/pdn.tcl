@@ -68,16 +68,23 @@ pdngen
 # run them into a ring on their own layer. Each strap is therefore drawn
 # again over the whole core height. The inner ring's net meets its ring
 # side on TopMetal1; the outer ring's net stops short of the inner ring and
-# passes under it on a Metal5 jumper with TopVia1 cuts at both ends.
+# passes under it on Metal5 jumpers with TopVia1 cuts at both ends.
+#
+# The jumpers keep out of the core, where the SRAM grids' Metal5 straps run
+# along the macro edges. Each is split into pieces narrower than the
+# MINIMUMCUT width of Metal5, since every cut is a via of its own.
 set tech   [[ord::get_db] getTech]
 set top1   [$tech findLayer TopMetal1]
 set metal5 [$tech findLayer Metal5]
 set cut    [$tech findVia TopVia1EWNS]
 set core   [$block getCoreArea]
 set width  [ord::microns_to_dbu $::env(STRAPT1_WIDTH)]
-set gap    [ord::microns_to_dbu 3.0]
+set gap    [ord::microns_to_dbu 1.7]
 set step   [ord::microns_to_dbu 0.84]
-set edge   [ord::microns_to_dbu 0.84]
+set pad    [ord::microns_to_dbu 0.75]
+set inset  [ord::microns_to_dbu 0.31]
+set pieces 3
+set piece  [ord::microns_to_dbu 1.16]
 
 # {yMin yMax} of a net's ring side above (north) or below (south) the core
 proc ring_side {net side} {
@@ -114,12 +121,19 @@ proc strap_centres {net} {
   lsort -integer -unique $found
 }
 
-# TopVia1 cuts over the overlap of a jumper and a TopMetal1 shape
-proc cuts {swire x0 y0 x1 y1} {
-  global cut step edge
-  for {set x [expr {$x0 + $edge}]} {$x <= $x1 - $edge} {incr x $step} {
-    for {set y [expr {$y0 + $edge}]} {$y <= $y1 - $edge} {incr y $step} {
-      odb::dbSBox_create $swire $cut $x $y STRIPE
+# Metal5 jumper pieces across a strap, from y0 to y1, with a column of
+# TopVia1 cuts in each piece between c0 and c1
+proc jumper {swire x0 x1 y0 y1 spans} {
+  global metal5 cut step pieces piece
+  set space [expr {(($x1 - $x0) - $pieces * $piece) / ($pieces - 1)}]
+  for {set k 0} {$k < $pieces} {incr k} {
+    set left [expr {$x0 + $k * ($piece + $space)}]
+    odb::dbSBox_create $swire $metal5 $left $y0 [expr {$left + $piece}] $y1 STRIPE
+    set x [expr {$left + $piece / 2}]
+    foreach {c0 c1} $spans {
+      for {set y $c0} {$y <= $c1} {incr y $step} {
+        odb::dbSBox_create $swire $cut $x $y STRIPE
+      }
     }
   }
 }
@@ -150,13 +164,14 @@ foreach net [list $inner $outer] {
     set low  [expr {$inner_south_high + $gap}]
     set high [expr {$inner_north_low - $gap}]
     odb::dbSBox_create $swire $top1 $x0 $low $x1 $high STRIPE
-    # jumpers under the inner ring
-    odb::dbSBox_create $swire $metal5 $x0 $own_south_low $x1 [expr {$low + $gap}] STRIPE
-    odb::dbSBox_create $swire $metal5 $x0 [expr {$high - $gap}] $x1 $own_north_high STRIPE
-    cuts $swire $x0 $low $x1 [expr {$low + $gap}]
-    cuts $swire $x0 $own_south_low $x1 $own_south_high
-    cuts $swire $x0 [expr {$high - $gap}] $x1 $high
-    cuts $swire $x0 $own_north_low $x1 $own_north_high
+    # Cuts under the strap's ends keep their TopMetal1 pads clear of the
+    # inner ring and their Metal5 inside the band outside the core.
+    jumper $swire $x0 $x1 $own_south_low [$core yMin] [list \
+      [expr {$own_south_low + $pad}] [expr {$own_south_high - $pad}] \
+      [expr {$inner_south_high + $gap + $pad}] [expr {[$core yMin] - $inset}]]
+    jumper $swire $x0 $x1 [$core yMax] $own_north_high [list \
+      [expr {$own_north_low + $pad}] [expr {$own_north_high - $pad}] \
+      [expr {[$core yMax] + $inset}] [expr {$inner_north_low - $gap - $pad}]]
   }
 }
 
