@@ -100,15 +100,18 @@ pass); placement figures are those of run ``f4-place``.
    L1, L2   pass (``test=resets``)
    L3       passes (``test=overflow``)
    L4       ``test=mbist`` passes with the wrappers' and controller's sequence
-            assertions; ``mbist`` timing at placement +0.119 ns at the slow
-            corner; routed timing at both corners open
+            assertions; ``mbist`` timing after the ECO +0.060 ns setup at the
+            slow corner and +0.080 ns hold at the fast one, with the router's
+            extraction (``route-1``); sign-off timing open
    L5       passes (``test=commit``)
    B1       placed instance count 102,674 at ``FINGERS`` = 4
-   B2       open: 1 overflow at placement, over the Viterbi's ACS array; SRAM
-            read paths met at placement
+   B2       global route after the clock tree has no overflow (``route-1``);
+            SRAM read paths met
    B3       starting utilization 62.1%
-   B4, B5   open: the clock-tree and spare-cell stages and their scripts are
-            not run yet
+   B4       clk_core insertion delay 1.867 ns at most, by the project's script
+            (``route-1``)
+   B5       1.22% spares in 88 groups (``route-1``); the distance check on
+            the final database is open
    R1       passes (``test=buffer``)
    R2       passes (``test=commit`` and ``test=resets``)
    R3       passes (``test=repeats``)

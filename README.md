@@ -21,7 +21,7 @@ findings of the plan reviews in [doc/design_review.rst](doc/design_review.rst).
 
 The table gives each target against the figure measured, with the run that
 measured it. Runs are recorded in [runs/](runs/). The figures come from
-commit `f8fa0d2` and the flow and sign-off runs named.
+commits `f8fa0d2` to `401b0f9` and the runs named.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -34,21 +34,30 @@ commit `f8fa0d2` and the flow and sign-off runs named.
 | Aspect | 1.4 | 1.401 | `f4-place` |
 | Starting utilization | 62% | 62.1% | `f4-place` |
 | Placed setup WNS, slow corner, func / mbist / shift | above -0.31 ns; shift met | +0.119 / +0.119 / +4.558 ns | `f4-place` |
-| Global-route overflow at placement | 0 | 1 (Metal4 over the ACS array) | `f4-place` |
+| Global-route overflow | 0 | 0 after the clock tree, decap and spares | `route-1` |
 | Equivalence, placed netlist against RTL | proved | proved | `verify-place` |
 | Early sign-off on the placed design | pass in all modes | partial, with the `trst_n` limit row listed | `f4-place` |
+| clk_core insertion delay, slow corner | at most 3.0 ns | 1.867 ns (skew 0.422 ns) | `route-1` |
+| Decap share of rows | at least 8% | 9.03% | `route-1` |
+| Spare cells | 1% of instances | 1.22% in 88 groups | `route-1` |
+| Router DRC and antenna after the ECO | 0 | 0 and 0 | `route-1` |
+| Routed setup / hold WNS, func, slow / fast | not negative | +0.060 / +0.080 ns (router's extraction) | `route-1` |
 
 ## What is closed and what is open
 
 Closed: the specification and review table, the reference model, the RTL of
-every unit at full size, the self-checking bench (11 runs), constraints by
-mode, and the flow through placement and the global-route check, with the
-floorplan and scan checks, equivalence, scan shift simulation and the
-four-state reset check.
+every unit at full size, the self-checking bench (11 runs), coverage and
+mutants, constraints by mode, and the flow through placement, clock trees,
+spares, decap, routing and the ECO stage, with the floorplan, scan,
+insertion-delay and route checks, equivalence of the placed netlist, scan
+shift simulation and the four-state reset check.
 
-Open items stand in [signoff/pending](signoff/pending), each with its reason.
-The clock trees, routing, fill, GDS, hand-off views and the whole sign-off
-run are not done yet, and the design is not signed off.
+Open: the whole sign-off run on the filled GDS in every mode at both
+corners, IR drop from the five taps per rail, DRC and LVS of the GDS, the
+hand-off views, equivalence and gate-level simulation of the routed netlist,
+and RTL freeze. Open items of sign-off stand in
+[signoff/pending](signoff/pending), each with its reason. The design is not
+signed off.
 
 ## Building and testing
 
@@ -60,9 +69,11 @@ It runs the model's self-test, sign-off's lock, design, bench, coverage and
 mutant checks on the RTL, the flow at full size through placement and the
 global-route check, the timing report per mode, the floorplan and scan
 check with its planted-fault self-test, sign-off's early run on the placed
-design, equivalence, the scan shift simulation and the reset check. `make`
-alone builds the flow through the global-route check; each stage keeps its
-database under `build/` and is redone only when its inputs change.
+design, the flow on through the clock trees, routing and the ECO stage with
+its route checks, equivalence, the scan shift simulation and the reset
+check. `make` alone builds everything through the hand-off views; each stage
+keeps its database under `build/` and is redone only when its inputs
+change.
 
 Tools needed: the `signoff` command (the project's sign-off), the team's
 synthesis, place-and-route, simulation and equivalence tools listed in
