@@ -4,3 +4,10 @@ flow-bringup-wrappers,empty units with their SRAM wrappers,grt,0.175,0.000,-0.28
 flow-rtl-preview (capture registers placed freely),units as written,place,-0.707,-103.552,-0.287,-,-,3927580,159456
 flow-rtl-preview,units as written,grt,0.097,0.000,-0.284,33,-,3991554,159456
 f4-place,complete RTL FINGERS=4,grt,0.119,0.000,-0.281,1,-,3018669,102674
+backend-acs-density,complete RTL FINGERS=4,grt,-,-,-,4,-,3026554,102674
+backend-clock-balance,complete RTL FINGERS=4,cts,0.162,0.000,0.085,-,-,3121333,-
+backend-route-first,complete RTL FINGERS=4,droute,-0.575,-6.349,0.038,15,1240,-,-
+backend-route-grid,complete RTL FINGERS=4,droute,-0.690,-32.092,0.049,4,2,-,-
+backend-eco-trials,complete RTL FINGERS=4,eco,-0.693,-30.841,0.049,4,2,-,-
+backend-wire-length,complete RTL FINGERS=4,droute,-0.963,-16.626,0.049,6,23,-,-
+route-1,commit 401b0f9 FINGERS=4,eco (routed),0.060,0.000,0.080,0,0,-,102102
