@@ -33,7 +33,8 @@ commits `f8fa0d2` to `401b0f9` and the runs named.
 | Die area | under 7 mm2 | 4.97 mm2 (2,638.1 x 1,882.4 um) | `f4-place` |
 | Aspect | 1.4 | 1.401 | `f4-place` |
 | Starting utilization | 62% | 62.1% | `f4-place` |
-| Placed setup WNS, slow corner, func / mbist / shift | above -0.31 ns; shift met | +0.119 / +0.119 / +4.558 ns | `f4-place` |
+| Placed setup WNS, slow corner, func / mbist / shift | above -0.31 ns; shift met | +0.119 / +0.119 / +4.558 ns with wire estimates from layer RC | `f4-place` |
+| Same, with the extraction rules as wire estimates (flow as committed) | above -0.31 ns; shift met | -0.777 / -0.777 / +4.560 ns: not met | `ci-c966234` |
 | Global-route overflow | 0 | 0 after the clock tree, decap and spares | `route-1` |
 | Equivalence, placed netlist against RTL | proved | proved | `verify-place` |
 | Early sign-off on the placed design | pass in all modes | partial, with the `trst_n` limit row listed | `f4-place` |
@@ -52,7 +53,10 @@ spares, decap, routing and the ECO stage, with the floorplan, scan,
 insertion-delay and route checks, equivalence of the placed netlist, scan
 shift simulation and the four-state reset check.
 
-Open: the whole sign-off run on the filled GDS in every mode at both
+Open: placed timing with the extraction rules as wire estimates misses the
+-0.31 ns bound (run `ci-c966234`: a 0.5 pF net from the combiner's write
+data to LLR bank 0, 2.2 ns slew, is left to the repair after the clock tree,
+where the design meets timing); the whole sign-off run on the filled GDS in every mode at both
 corners, IR drop from the five taps per rail, DRC and LVS of the GDS, the
 hand-off views, equivalence and gate-level simulation of the routed netlist,
 and RTL freeze. Open items of sign-off stand in
