@@ -16,7 +16,8 @@ export SDC_FILE := $(CURDIR)/$(firstword $(SDC))
 export NETLIST  := $(CURDIR)/$(BUILD)/synth/$(DESIGN).v
 
 STAMP  = python3 flow/stamp.py $@
-COMMON = flow/config.mk tools/tools.mk tools/pnr_settings.tcl flow/load.tcl --value "$(TOOL_VERSIONS)" --value "$(THREADS)"
+COMMON = flow/config.mk tools/tools.mk tools/pnr_settings.tcl tools/pnr_procs.tcl flow/load.tcl \
+         flow/procs.tcl --value "$(TOOL_VERSIONS)" --value "$(THREADS)"
 ODB    = $(BUILD)/$(1)/$(DESIGN).odb
 
 # $(call stage,DIR,COMMAND): runs a stage in its folder and keeps its time
@@ -328,7 +329,8 @@ check-cells-selftest: $(FINAL_GDS)
 
 # density of every block layer on the final GDS, TopMetal2 empty
 DENSITY = $(KLAYOUT) flow/check_density.py -rd top=$(DESIGN) -rd rules="$(DENSITY_RULES)" \
-            -rd window=$(DENSITY_WINDOW) -rd step=$(DENSITY_STEP) -rd empty="$(EMPTY_LAYERS)"
+            -rd window=$(DENSITY_WINDOW) -rd step=$(DENSITY_STEP) -rd empty="$(EMPTY_LAYERS)" \
+            -rd fill="$(FILL_CHECKS)"
 
 check-density: $(FINAL_GDS)
 	@mkdir -p $(CHECK_DIR)
@@ -343,8 +345,9 @@ check-density-selftest: $(FINAL_GDS)
 	    > $(CHECK_DIR)/density_damaged.log 2>&1; then \
 	  echo "check-density-selftest: the damaged copy passed"; exit 1; \
 	elif grep -q "^FAIL Metal3 global" $(CHECK_DIR)/density_damaged.txt && \
-	     grep -q "^FAIL TopMetal2 empty" $(CHECK_DIR)/density_damaged.txt; then \
-	  echo "check-density-selftest: the missing fill and the TopMetal2 shape were found"; \
+	     grep -q "^FAIL TopMetal2 empty" $(CHECK_DIR)/density_damaged.txt && \
+	     grep -q "^FAIL Metal2 fill" $(CHECK_DIR)/density_damaged.txt; then \
+	  echo "check-density-selftest: the missing fill, the fill sliver and the TopMetal2 shape were found"; \
 	else \
 	  echo "check-density-selftest: a planted fault passed"; cat $(CHECK_DIR)/density_damaged.txt; exit 1; \
 	fi

@@ -8,7 +8,7 @@ set out $::env(STAGE_DIR)
 file mkdir $out
 
 if {$::env(PARASITICS) eq "extract"} {
-  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  extract_for_timing
 } else {
   estimate_parasitics -$::env(PARASITICS)
 }
@@ -21,23 +21,7 @@ proc record {ok item detail} {
 # ----------------------------------------------------------------------------
 # Arrivals
 # ----------------------------------------------------------------------------
-# Latency of a clock pin at the slow corner, derates included: the latest
-# rising arrival less the time of the source edge, so that a register
-# behind an inverted clock counts from the falling edge.
-proc latency {pin} {
-  with_output_to_variable text {report_arrival -scene func_slow -digits 4 $pin}
-  set found {}
-  foreach line [split $text \n] {
-    if {[scan $line "(%s %1s) r %f:%f" clock edge early late] != 4} {
-      continue
-    }
-    set waveform [[lindex [get_clocks $clock] 0] waveform]
-    set start [sta::time_sta_ui [lindex $waveform [expr {$edge eq "^" ? 0 : 1}]]]
-    dict set found $clock [expr {$late - $start}]
-  }
-  return $found
-}
-
+# clock_latency gives each clock's latency at a pin at the slow corner.
 set sinks [all_registers -clock_pins]
 set macros [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
@@ -65,7 +49,7 @@ set unclocked {}
 foreach pin $sinks {
   set cell [get_cells -of_objects $pin]
   set kind [expr {[dict exists $macros [string map {\\ ""} [get_full_name $cell]]] ? "macro" : "register"}]
-  set found [latency $pin]
+  set found [clock_latency $pin]
   if {![dict size $found]} {
     lappend unclocked [get_full_name $pin]
     continue
@@ -131,7 +115,7 @@ foreach cell [all_registers -clock clk_core -cells] {
   dict set core_names [get_full_name $cell] 1
 }
 set crossing [dict create]
-foreach pin [get_fanout -from [get_pins -of_objects $axi_cells -filter "direction == output"] -endpoints_only -flat] {
+foreach pin [fanout_endpoints [get_pins -of_objects $axi_cells -filter "direction == output"]] {
   set name [get_full_name [get_cells -of_objects $pin]]
   if {[dict exists $core_names $name]} {
     dict set crossing $name 1
@@ -140,7 +124,7 @@ foreach pin [get_fanout -from [get_pins -of_objects $axi_cells -filter "directio
 set core_times {}
 foreach name [dict keys $crossing] {
   foreach pin [get_pins -of_objects [get_cells $name] -filter "is_register_clock == 1"] {
-    lappend core_times [dict get [latency $pin] clk_core]
+    lappend core_times [dict get [clock_latency $pin] clk_core]
   }
 }
 set axi_times [lmap entry [dict get $arrivals clk_axi] {lindex $entry 0}]

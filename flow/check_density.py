@@ -5,6 +5,7 @@
 # Run as: klayout -zz -r flow/check_density.py -rd gds=... -rd top=...
 # -rd rules="LAYER:GDS:GLOBAL_MIN:GLOBAL_MAX:LOCAL_MIN:LOCAL_MAX ..."
 # -rd window=UM -rd step=UM -rd empty="LAYER:GDS ..." -rd report=...
+# -rd fill="LAYER:GDS:WIDTH:SPACE ..."
 import os
 import sys
 
@@ -22,7 +23,7 @@ def fail_input(message):
     sys.exit(2)
 
 
-for name in ("gds", "top", "rules", "window", "step", "empty", "report"):
+for name in ("gds", "top", "rules", "window", "step", "empty", "report", "fill"):
     if name not in globals():
         fail_input(f"missing -rd {name}")
 if not os.path.isfile(gds):
@@ -86,6 +87,19 @@ for rule in rules.split():
            f"allowed {local_min} to {local_max}%"
            + (f"; lowest at ({worst_low[1].left * dbu:.0f}, {worst_low[1].bottom * dbu:.0f}) um"
               if lowest < low else ""))
+
+# ----------------------------------------------------------------------------
+# Fill shapes
+# ----------------------------------------------------------------------------
+# Each layer's fill (datatype 22) against the PDK's least fill width and
+# space.
+for item in fill.split():
+    name, layer, width, space = item.split(":")
+    shapes = region_of(int(layer), (22,))
+    narrow = shapes.width_check(int(round(float(width) / dbu))).count()
+    close = shapes.space_check(int(round(float(space) / dbu))).count()
+    record(shapes.count() > 0 and narrow == 0 and close == 0, f"{name} fill",
+           f"{shapes.count()} shapes, {narrow} narrower than {width} um, {close} closer than {space} um")
 
 # ----------------------------------------------------------------------------
 # Layers the block must leave empty

@@ -14,10 +14,7 @@ set block [ord::get_db_block]
 # The SRAM read path binds, so the tree may clock a macro up to
 # CTS_USEFUL_SKEW early where that pays.
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -buf_list $::env(CTS_BUFFERS) \
-  -max_skew $::env(CTS_MAX_SKEW) \
-  -useful_skew $::env(CTS_USEFUL_SKEW)
+build_clock_trees
 report_cts -out_file $out/cts.rpt
 estimate_parasitics -placement
 
@@ -45,7 +42,8 @@ foreach port $::env(CLOCK_PORTS) {
 # synchronous, so buffers go ahead of the clk_axi tree until its mean
 # arrival meets that of the clk_core registers that exchange data with it.
 proc late_arrival {pin} {
-  get_property $pin arrival_max_rise
+  set found [clock_latency $pin]
+  expr {[dict size $found] ? [tcl::mathfunc::max {*}[dict values $found]] : 0.0}
 }
 
 proc mean_arrival {pins} {
@@ -69,14 +67,14 @@ set core_cells [all_registers -clock clk_core -cells]
 set core_names [lmap cell $core_cells {get_full_name $cell}]
 set crossing [dict create]
 set axi_outputs [get_pins -of_objects $axi_cells -filter "direction == output"]
-foreach pin [get_fanout -from $axi_outputs -endpoints_only -flat] {
+foreach pin [fanout_endpoints $axi_outputs] {
   set cell [get_full_name [get_cells -of_objects $pin]]
   if {$cell in $core_names} {
     dict set crossing $cell 1
   }
 }
 set axi_inputs [get_pins -of_objects $axi_cells -filter "direction == input"]
-foreach pin [get_fanin -to $axi_inputs -startpoints_only -flat] {
+foreach pin [fanin_startpoints $axi_inputs] {
   set cells [get_cells -quiet -of_objects $pin]
   if {[llength $cells] && [get_full_name $cells] in $core_names} {
     dict set crossing [get_full_name $cells] 1

@@ -178,17 +178,18 @@ export CAP_VIEW_FAULT    = *u_survivor.g_64x64.u_macro/A_DOUT*
 # Fill and GDS
 # ----------------------------------------------------------------------------
 export FILL_CELLS        = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
-# LAYER:GDS_FILL:SQUARE:GAP:KEEP:OVER, in um. Squares of fill on a grid,
-# cut to the area that lies KEEP from the layer's own shapes; OVER is yes
-# (over SRAMs too), no (not over SRAMs) or none (over no cell). The PDK
-# asks 0.42 um from metal fill to metal (3.0 on TopMetal1) and at most
-# 5 um of width (10 on TopMetal1). Activ fill stays off every cell, and
-# 1.1 um from everything there, as its rules to Activ, GatPoly, Cont and
-# NWell ask; the rows alone come short of its 35%.
-export FILL_RULES        = Metal1:8/22:3.0:1.0:0.45:no Metal2:10/22:3.0:1.0:0.45:no \
-                           Metal3:30/22:3.0:1.0:0.45:no Metal4:50/22:3.0:1.0:0.45:no \
-                           Metal5:67/22:3.0:1.2:0.5:yes TopMetal1:126/22:5.0:3.0:3.0:yes \
-                           Activ:1/22:3.4:1.6:1.1:none
+# LAYER:GDS_FILL:SQUARE:GAP:KEEP:WIDTH:OVER, in um. Squares of fill on a
+# grid, cut to the area that lies KEEP from the layer's own shapes, and no
+# piece narrower than WIDTH; OVER is yes (over SRAMs too), no (not over
+# SRAMs) or none (over no cell). The PDK asks of metal fill 0.42 um to
+# metal and 1 to 5 um of width, and of TopMetal1 fill 3.0 um and 5 to
+# 10 um. Activ fill stays off every cell, and 1.1 um from everything
+# there, as its rules to Activ, GatPoly, Cont and NWell ask; the rows
+# alone come short of its 35%.
+export FILL_RULES        = Metal1:8/22:3.0:1.0:0.45:1.0:no Metal2:10/22:3.0:1.0:0.45:1.0:no \
+                           Metal3:30/22:3.0:1.0:0.45:1.0:no Metal4:50/22:3.0:1.0:0.45:1.0:no \
+                           Metal5:67/22:3.0:1.2:0.5:1.0:yes TopMetal1:126/22:5.0:3.0:3.0:5.0:yes \
+                           Activ:1/22:3.4:1.6:1.1:1.0:none
 # fill keeps this far inside the die
 export FILL_MARGIN       = 2.0
 # Density of drawing and fill together, in percent of the die and of each
@@ -200,6 +201,9 @@ export DENSITY_WINDOW    = 800
 export DENSITY_STEP      = 400
 # the chip grid owns TopMetal2
 export EMPTY_LAYERS      = TopMetal2:134
+# least width and space of each layer's fill, LAYER:GDS:WIDTH:SPACE in um
+export FILL_CHECKS       = Metal1:8:1.0:0.42 Metal2:10:1.0:0.42 Metal3:30:1.0:0.42 Metal4:50:1.0:0.42 \
+                           Metal5:67:1.0:0.42 TopMetal1:126:5.0:3.0 Activ:1:1.0:0.42
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -47,10 +47,10 @@ with open(source) as handle, open(target, "w") as out:
                 dropped_groups.add(match.groups())
                 planted.update(("spare count", "spare reach"))
                 continue
-        if section == "NETS" and not untied and re.match(r"\s*- " + re.escape(spare_prefix) + r"\d+_\d+_tie\d+ ", line):
+        if section == "NETS" and not untied and re.match(r"\s*- " + re.escape(spare_prefix) + r"\d+_\d+_low\d+ ", line):
             # one spare input off its tie cell
-            cut = re.sub(r"\( " + re.escape(spare_prefix) + r"\S+ [A-Z_0-9]+ \)", "", line, count=1)
-            if cut != line and "_tie" in cut:
+            cut = re.sub(r"\( " + re.escape(spare_prefix) + r"\d+_\d+_\d+ [A-Z_0-9]+ \)", "", line, count=1)
+            if cut != line:
                 line = cut
                 untied = True
                 planted.add("spare groups")

@@ -3,7 +3,8 @@
 # ============================================================================
 
 # Run as: klayout -zz -r flow/damage_gds.py -rd input=... -rd out=... -rd top=...
-# The copy loses its Metal3 fill and gains one TopMetal2 shape.
+# The copy loses its Metal3 fill and gains a Metal2 fill sliver and one
+# TopMetal2 shape.
 import sys
 
 import pya
@@ -19,5 +20,7 @@ top_cell.shapes(fill).clear()
 box = top_cell.bbox()
 top_cell.shapes(layout.layer(134, 0)).insert(pya.Box(box.center().x, box.center().y,
                                                    box.center().x + 10000, box.center().y + 10000))
+top_cell.shapes(layout.layer(10, 22)).insert(pya.Box(box.left + 5000, box.bottom + 5000,
+                                                    box.left + 5300, box.bottom + 8000))
 layout.write(out)
 print(f"damage_gds.py: wrote {out}")

@@ -183,13 +183,12 @@ if {$forced} {
 }
 puts [format "decap: %d cells, %.2f%% of the rows in all" $added [expr {100.0 * $decap_area / $row_area}]]
 
-# Later legalizers take spacer cells out where they need room, decap
-# included, and a routed round lost 113 of them. Decap is therefore held
-# where it stands.
+# The repair rounds on the routed design take spacer cells out where they
+# need room, decap included: a run lost 111 of them, FIRM and dont_touch
+# notwithstanding. Locked decap stays.
 foreach inst [$block getInsts] {
   if {[string match $::env(DECAP_PREFIX)* [$inst getName]]} {
-    $inst setPlacementStatus FIRM
-    $inst setDoNotTouch 1
+    $inst setPlacementStatus LOCKED
   }
 }
 

@@ -18,5 +18,5 @@ check_antennas -report_file $out/antenna.rpt
 write_db  $out/$::env(DESIGN).odb
 write_def $out/$::env(DESIGN).def
 
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+extract_for_timing
 report_scenes $out

@@ -28,7 +28,7 @@ proc load_violations {} {
 }
 
 proc faults {} {
-  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  extract_for_timing
   set setup [worst_slack -max]
   set hold  [worst_slack -min]
   set slew  [sta::max_slew_violation_count]

@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Run as: klayout -zz -r flow/fill_gds.py -rd input=MERGED.gds -rd out=FILL.gds
-# -rd top=... -rd rule=LAYER:GDS:SQUARE:GAP:KEEP:OVER -rd macros="..."
+# -rd top=... -rd rule=LAYER:GDS:SQUARE:GAP:KEEP:WIDTH:OVER -rd macros="..."
 # -rd margin=UM; OUT then holds the top cell with the fill alone.
 import os
 import sys
@@ -34,7 +34,7 @@ def um(value):
     return int(round(float(value) / dbu))
 
 
-name, gds, square, gap, keep, over_macros = rule.split(":")
+name, gds, square, gap, keep, least, over_macros = rule.split(":")
 layer, datatype = (int(v) for v in gds.split("/"))
 
 # ----------------------------------------------------------------------------
@@ -67,16 +67,18 @@ if over_macros != "yes":
 # Fill
 # ----------------------------------------------------------------------------
 # Squares on a grid, cut to the open area. The gap between squares keeps
-# pieces apart, so no piece is wider than a square; slivers narrower than
-# 0.3 um and pieces under 0.5 um2 are dropped.
+# pieces apart, so no piece is wider than a square; pieces narrower than
+# the least fill width are dropped, which on a layer whose least width is
+# the square's keeps whole squares alone.
 squares = pya.Region()
 squares.merged_semantics = False
 pitch = um(square) + um(gap)
 for x in range(die.left, die.right, pitch):
     for y in range(die.bottom, die.top, pitch):
         squares.insert(pya.Box(x, y, x + um(square), y + um(square)))
-fill = (open_area & squares).sized(-um(0.15)).sized(um(0.15))
-fill = fill.with_area(um(1.0) * um(0.5), None, False)
+shrink = um(least) // 2 - 5
+fill = (open_area & squares).sized(-shrink).sized(shrink)
+fill = fill.with_area(um(least) * um(least), None, False)
 
 result = pya.Layout()
 result.dbu = dbu

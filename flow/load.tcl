@@ -67,3 +67,6 @@ source $::env(RC_FILE)
 if {[info exists ::env(PNR_SETTINGS)]} {
   source $::env(PNR_SETTINGS)
 }
+
+# steps whose commands differ from tool to tool
+source $::env(FLOW_DIR)/procs.tcl

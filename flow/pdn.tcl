@@ -199,7 +199,9 @@ dict for {edge nets} $plan {
       $bterm setSpecial
     }
     lassign [ring_side $net $edge] x0 y0 x1 y1
-    set middle [expr {$x0 + ($x1 - $x0) * (2 * $slot + 1) / (2 * $slots)}]
+    # snapped to 10 nm, so that the pin's edges lie on the manufacturing
+    # grid, which the PDK's pin check asks of every TopMetal1 pin
+    set middle [expr {(($x0 + ($x1 - $x0) * (2 * $slot + 1) / (2 * $slots)) / 10) * 10}]
     set pin [odb::dbBPin_create [lindex $bterm 0]]
     odb::dbBox_create $pin $top1 [expr {$middle - $length / 2}] $y0 [expr {$middle + $length / 2}] $y1
     $pin setPlacementStatus FIRM

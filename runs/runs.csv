@@ -10,5 +10,7 @@ backend-route-first,complete RTL FINGERS=4,droute,-0.575,-6.349,0.038,15,1240,-,
 backend-route-grid,complete RTL FINGERS=4,droute,-0.690,-32.092,0.049,4,2,-,-
 backend-eco-trials,complete RTL FINGERS=4,eco,-0.693,-30.841,0.049,4,2,-,-
 backend-wire-length,complete RTL FINGERS=4,droute,-0.963,-16.626,0.049,6,23,-,-
+backend-slew-margin,complete RTL FINGERS=4,groute,0.051,0.000,0.086,1,-,-,-
+backend-full-0,complete RTL FINGERS=4,final,0.050,0.000,0.083,0,0,-,-
 route-1,commit 401b0f9 FINGERS=4,eco (routed),0.060,0.000,0.080,0,0,-,102102
-ci-c966234,commit c966234 FINGERS=4,grt,-0.777,-26.202,-0.278,0,-,-,102102
+backend-full,complete RTL FINGERS=4,final,0.060,0.000,0.080,0,0,3169647,145098
