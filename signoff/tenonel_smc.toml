@@ -35,6 +35,17 @@ sdc  = ["constraints/tenonel_smc.sdc"]
 name = "mbist"
 sdc  = ["constraints/tenonel_smc.sdc"]
 
+# ---------------------------------------------------------------- structure
+[[allow]]
+what   = "unread_input"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "register addresses are byte addresses of 32-bit words and bits 1:0 are ignored (interface, Section 6.1)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_wdata[15]", "axi_wdata[30]", "axi_wdata[31]"]
+reason = "no writable register has a field in bits 15, 30 or 31; a write there changes nothing (interface, Section 6.2)"
+
 # ---------------------------------------------------------------- scan
 [[inserted]]
 hold   = { scan_en = 0 }
