@@ -251,37 +251,45 @@ module smc_comb
   end
 
   // ------------------------------------------------------------------ port A
+  // Each bank adds the sums to its own read word, so the write data is
+  // formed beside the bank and no sum crosses the die after the adder.
   logic [31:0] a_dout [8];
+  logic [31:0] a_din  [8];
   logic [7:0]  a_men;
   logic        a_wen;
-  logic [31:0] a_din;
   logic [31:0] a_bm;
   logic [2:0]  bank;
-  logic [31:0] old_word;
-  logic [15:0] old_pair;
-  logic [15:0] new_pair;
   logic        port_access;
 
   assign bank        = symbol_word[10:8];
-  assign old_word    = a_dout[bank];
-  assign old_pair    = symbol_half ? old_word[31:16] : old_word[15:0];
   assign port_access = write_first || read_old || modify[3];
 
   always_comb begin
-    if (modify[3]) begin
-      new_pair[15:8] = old_pair[15:8] + 8'(symbol_sum_sys);
-      new_pair[7:0]  = old_pair[7:0] + 8'(symbol_sum_par);
-    end else begin
-      new_pair[15:8] = 8'(symbol_sum_sys);
-      new_pair[7:0]  = 8'(symbol_sum_par);
-    end
     for (int i = 0; i < 8; i++) begin
       a_men[i] = port_access && (bank == 3'(i));
     end
   end
 
+  for (genvar i = 0; i < 8; i++) begin : g_write
+    logic [15:0] old_pair;
+    logic [15:0] new_pair;
+
+    assign old_pair = symbol_half ? a_dout[i][31:16] : a_dout[i][15:0];
+
+    always_comb begin
+      if (modify[3]) begin
+        new_pair[15:8] = old_pair[15:8] + 8'(symbol_sum_sys);
+        new_pair[7:0]  = old_pair[7:0] + 8'(symbol_sum_par);
+      end else begin
+        new_pair[15:8] = 8'(symbol_sum_sys);
+        new_pair[7:0]  = 8'(symbol_sum_par);
+      end
+    end
+
+    assign a_din[i] = {new_pair, new_pair};
+  end
+
   assign a_wen = write_first || modify[3];
-  assign a_din = {new_pair, new_pair};
   assign a_bm  = symbol_half ? 32'hffff_0000 : 32'h0000_ffff;
 
   // ------------------------------------------------------------------ banks
@@ -297,7 +305,7 @@ module smc_comb
       .a_men        (a_men[i]),
       .a_wen        (a_wen),
       .a_addr       (symbol_word[7:0]),
-      .a_din        (a_din),
+      .a_din        (a_din[i]),
       .a_bm         (a_bm),
       .a_dout       (a_dout[i]),
       .b_men        (b_men[i]),
