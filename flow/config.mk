@@ -35,9 +35,10 @@ export MACRO_TYP_LIBS  = $(foreach macro,$(MACROS),$(call macro_view,lib,$(macro
 export CORE_UTILIZATION  = 62
 # die width over die height
 export DIE_ASPECT        = 1.4
-# core to die, room for the TopMetal1 ring
-export CORE_SPACE_X      = 24.0
-export CORE_SPACE_Y      = 22.68
+# core to die, room for the TopMetal1 ring: offset, two ring sides and
+# their space, and a margin to the die edge, on the site and track grids
+export CORE_SPACE_X      = 32.16
+export CORE_SPACE_Y      = 60.48
 export KEEPOUT_PIN       = 15
 export KEEPOUT_OTHER     = 20
 # rows in front of every macro pin edge
@@ -52,13 +53,18 @@ export PIN_LAYER_SOUTH   = Metal4
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
-export RING_WIDTH        = 6.0
+# The north and south ring sides carry each tap's current along the edge
+# to the straps, and stay under the 30 um at which TopMetal1 needs slits.
+export RING_WIDTH_NS     = 24.0
+export RING_WIDTH_EW     = 10.0
 export RING_SPACING      = 3.0
 export RING_OFFSET       = 4.0
 export RAIL_WIDTH        = 0.44
 export STRAP5_WIDTH      = 2.0
-export STRAPT1_WIDTH     = 4.0
+export STRAPT1_WIDTH     = 10.0
 export STRAPT1_PITCH     = 100.0
+# most columns of cuts in a rail-to-strap stack
+export STACK_COLUMNS     = 9
 export SRAM_STRAP5_PITCH = 10.0
 export SUPPLY_PIN_LENGTH = 20.0
 
@@ -90,6 +96,8 @@ export ACS_MARGIN        = 20
 export ACS_DENSITY       = 55
 # setup repair before the chains are final and the tree is built
 export PLACE_REPAIR_TIMING = 1
+# buffer on every data port
+export PORT_BUFFER       = sg13g2_buf_2
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -186,8 +194,8 @@ export FILL_CELLS        = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill
 # 10 um. Activ fill stays off every cell, and 1.1 um from everything
 # there, as its rules to Activ, GatPoly, Cont and NWell ask; the rows
 # alone come short of its 35%.
-export FILL_RULES        = Metal1:8/22:3.0:1.0:0.45:1.0:no Metal2:10/22:3.0:1.0:0.45:1.0:no \
-                           Metal3:30/22:3.0:1.0:0.45:1.0:no Metal4:50/22:3.0:1.0:0.45:1.0:no \
+export FILL_RULES        = Metal1:8/22:4.5:0.8:0.45:1.0:no Metal2:10/22:4.5:0.8:0.45:1.0:no \
+                           Metal3:30/22:4.5:0.8:0.45:1.0:no Metal4:50/22:4.5:0.8:0.45:1.0:no \
                            Metal5:67/22:3.0:1.2:0.5:1.0:yes TopMetal1:126/22:5.0:3.0:3.0:5.0:yes \
                            Activ:1/22:3.4:1.6:1.1:1.0:none
 # fill keeps this far inside the die

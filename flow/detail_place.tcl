@@ -32,6 +32,29 @@ foreach inst [$block getInsts] {
   }
 }
 
+# port buffers
+# Every data port meets one buffer beside its pin. The buffering command
+# leaves out inputs under case analysis, which get theirs one by one; the
+# clock ports get the root buffers of their trees.
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" ||
+      [lsearch -exact $::env(CLOCK_PORTS) [$bterm getName]] >= 0} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match $::env(PORT_BUFFER) [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) -location [list $x $y] \
+    -buffer_name port_buf -net_name port_net
+}
+
 # The scan enable reaches every scan register; repair builds its buffer
 # tree along with the other fanout, slew and load faults.
 estimate_parasitics -placement

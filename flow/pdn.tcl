@@ -17,7 +17,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE
 
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal1} \
-  -widths $::env(RING_WIDTH) -spacings $::env(RING_SPACING) -core_offsets $::env(RING_OFFSET)
+  -widths [list $::env(RING_WIDTH_NS) $::env(RING_WIDTH_EW)] -spacings $::env(RING_SPACING) -core_offsets $::env(RING_OFFSET)
 
 add_pdn_stripe -grid core -layer Metal1 -width $::env(RAIL_WIDTH) -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $::env(STRAPT1_WIDTH) \
@@ -26,7 +26,9 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $::env(STRAPT1_WIDTH) \
 # The rails join the TopMetal1 straps through a stack of vias. Metal5 straps
 # over the rows would run along the rails and block those stacks, so Metal5
 # carries straps only over the SRAMs.
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# The stacks keep to a few columns of cuts, as under a 4 um strap, since
+# their Metal2 and Metal4 pads block vertical routing across their width.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $::env(STACK_COLUMNS)
 
 # ----------------------------------------------------------------------------
 # SRAM grids
@@ -83,8 +85,9 @@ set gap    [ord::microns_to_dbu 1.7]
 set step   [ord::microns_to_dbu 0.84]
 set pad    [ord::microns_to_dbu 0.75]
 set inset  [ord::microns_to_dbu 0.31]
-set pieces 3
 set piece  [ord::microns_to_dbu 1.16]
+# as many pieces as fit across the strap 0.26 um apart
+set pieces [expr {int(($width + [ord::microns_to_dbu 0.26]) / ($piece + [ord::microns_to_dbu 0.26]))}]
 
 # {yMin yMax} of a net's ring side above (north) or below (south) the core
 proc ring_side {net side} {
@@ -127,7 +130,8 @@ proc jumper {swire x0 x1 y0 y1 spans} {
   global metal5 cut step pieces piece
   set space [expr {(($x1 - $x0) - $pieces * $piece) / ($pieces - 1)}]
   for {set k 0} {$k < $pieces} {incr k} {
-    set left [expr {$x0 + $k * ($piece + $space)}]
+    # on the 10 nm grid, as every via cut must be
+    set left [expr {(($x0 + $k * ($piece + $space)) / 10) * 10}]
     odb::dbSBox_create $swire $metal5 $left $y0 [expr {$left + $piece}] $y1 STRIPE
     set x [expr {$left + $piece / 2}]
     foreach {c0 c1} $spans {
