@@ -715,6 +715,28 @@ south, interleaved evenly. Static drop is at most 2% at 1.25 times the peak
 workload's power, which is 1.6% at the workload's own power, since static
 drop is linear in current.
 
+Taps 1,055 um apart on each edge feed the straps through the ring, so the
+ring's north and south sides carry most of the lateral current. They are
+24 um wide, under the 30 um at which TopMetal1 needs slits; the east and
+west sides are 10 um, the straps 10 um at a 100 um pitch. The outer ring's
+straps pass under the inner ring on Metal5 jumpers, seven pieces a strap.
+A first grid with a 6 um ring and 4 um straps measured 3.33% on VDD
+(40 mV, west edge, mid-height) and 2.18% on VSS (run ``signoff-first``).
+
+.. table:: Power grid
+
+   ============================ =========================
+   Figure                       Value
+   ============================ =========================
+   ring, north and south sides  24 um TopMetal1
+   ring, east and west sides    10 um TopMetal1
+   ring spacing, core offset    3 um, 4 um
+   straps                       10 um TopMetal1, pitch 100 um
+   rails                        0.44 um Metal1
+   SRAM straps                  2 um Metal5, pitch 10 um
+   core to die                  32.16 um east and west, 60.48 um north and south
+   ============================ =========================
+
 16 Clock trees
 ==============
 

@@ -14,3 +14,4 @@ backend-slew-margin,complete RTL FINGERS=4,groute,0.051,0.000,0.086,1,-,-,-
 backend-full-0,complete RTL FINGERS=4,final,0.050,0.000,0.083,0,0,-,-
 route-1,commit 401b0f9 FINGERS=4,eco (routed),0.060,0.000,0.080,0,0,-,102102
 backend-full,complete RTL FINGERS=4,final,0.060,0.000,0.080,0,0,3169647,145098
+signoff-checks-2,per-bank write data FINGERS=4,final,0.055,0.000,0.070,1,0,-,-

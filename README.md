@@ -53,15 +53,27 @@ spares, decap, routing and the ECO stage, with the floorplan, scan,
 insertion-delay and route checks, equivalence of the placed netlist, scan
 shift simulation and the four-state reset check.
 
-Open: placed timing with the extraction rules as wire estimates misses the
--0.31 ns bound (run `ci-c966234`: a 0.5 pF net from the combiner's write
-data to LLR bank 0, 2.2 ns slew, is left to the repair after the clock tree,
-where the design meets timing); the whole sign-off run on the filled GDS in every mode at both
-corners, IR drop from the five taps per rail, DRC and LVS of the GDS, the
-hand-off views, equivalence and gate-level simulation of the routed netlist,
-and RTL freeze. Open items of sign-off stand in
-[signoff/pending](signoff/pending), each with its reason. The design is not
-signed off.
+Open, from the first whole sign-off (run `signoff-first`, SIGNOFF FAIL,
+figures in [runs/signoff-first.rst](runs/signoff-first.rst)) and the
+checks since (run `signoff-checks-2`, on the flow with the per-bank write
+data, port buffers and the widened grid):
+
+- setup at the slow corner in func and mbist: -0.092 ns, 3 endpoints, from
+  the combiner's sum registers to LLR bank 0's write-data registers across
+  the die (`signoff-checks-2`); a registered copy of the sums beside each
+  bank is the next RTL change, so RTL is not frozen;
+- slew at the slow corner: 7 pins at up to 2.661 ns against 2.507 ns
+  (`signoff-checks-2`);
+- IR drop on the widened grid and DRC of the new GDS: not yet measured;
+  the first grid read 3.33% (VDD) and 2.18% (VSS) against 1.6%
+  (`signoff-first`);
+- global route after the clock tree: 1 gcell edge over by 1 track,
+  detailed routing clean (`signoff-checks-2`);
+- the `trst_n` input budget, which the locked limits do not give.
+
+Port buffers and unread inputs now pass (`signoff-checks-2`). Open items of
+sign-off stand in [signoff/pending](signoff/pending), each with its
+reason. The design is not signed off.
 
 ## Building and testing
 
