@@ -153,36 +153,27 @@ module smc_comb
   // back 3 cycles later, before the next symbol can load it.
   logic              symbol_valid;
   logic [11:0]       symbol_word;
-  logic              symbol_half;
   logic              symbol_repeat0;
   logic              symbol_first;
   logic              symbol_last;
   logic              symbol_ks_err;
-  logic signed [4:0] symbol_sum_sys;
-  logic signed [4:0] symbol_sum_par;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       symbol_valid   <= 1'b0;
       symbol_word    <= '0;
-      symbol_half    <= 1'b0;
       symbol_repeat0 <= 1'b0;
       symbol_first   <= 1'b0;
       symbol_last    <= 1'b0;
       symbol_ks_err  <= 1'b0;
-      symbol_sum_sys <= '0;
-      symbol_sum_par <= '0;
     end else begin
       symbol_valid <= in_valid;
       if (in_valid) begin
         symbol_word    <= this_word;
-        symbol_half    <= this_pair[0];
         symbol_repeat0 <= (this_repeat == 3'd0);
         symbol_first   <= in_first;
         symbol_last    <= frame_end;
         symbol_ks_err  <= in_ks_err;
-        symbol_sum_sys <= in_sum_sys;
-        symbol_sum_par <= in_sum_par;
       end
     end
   end
@@ -257,7 +248,6 @@ module smc_comb
   logic [31:0] a_din  [8];
   logic [7:0]  a_men;
   logic        a_wen;
-  logic [31:0] a_bm;
   logic [2:0]  bank;
   logic        port_access;
 
@@ -270,27 +260,47 @@ module smc_comb
     end
   end
 
-  for (genvar i = 0; i < 8; i++) begin : g_write
-    logic [15:0] old_pair;
-    logic [15:0] new_pair;
+  // Each bank keeps its own copy of the sums and the half select, loaded
+  // with the symbol register for a symbol bound to that bank, so the net to
+  // a distant bank has a whole cycle ahead of the adder.
+  logic [31:0] a_bm [8];
 
-    assign old_pair = symbol_half ? a_dout[i][31:16] : a_dout[i][15:0];
+  for (genvar i = 0; i < 8; i++) begin : g_write
+    logic              bank_half;
+    logic signed [4:0] bank_sum_sys;
+    logic signed [4:0] bank_sum_par;
+    logic [15:0]       old_pair;
+    logic [15:0]       new_pair;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_half    <= 1'b0;
+        bank_sum_sys <= '0;
+        bank_sum_par <= '0;
+      end else if (in_valid && (this_word[10:8] == 3'(i))) begin
+        bank_half    <= this_pair[0];
+        bank_sum_sys <= in_sum_sys;
+        bank_sum_par <= in_sum_par;
+      end
+    end
+
+    assign old_pair = bank_half ? a_dout[i][31:16] : a_dout[i][15:0];
 
     always_comb begin
       if (modify[3]) begin
-        new_pair[15:8] = old_pair[15:8] + 8'(symbol_sum_sys);
-        new_pair[7:0]  = old_pair[7:0] + 8'(symbol_sum_par);
+        new_pair[15:8] = old_pair[15:8] + 8'(bank_sum_sys);
+        new_pair[7:0]  = old_pair[7:0] + 8'(bank_sum_par);
       end else begin
-        new_pair[15:8] = 8'(symbol_sum_sys);
-        new_pair[7:0]  = 8'(symbol_sum_par);
+        new_pair[15:8] = 8'(bank_sum_sys);
+        new_pair[7:0]  = 8'(bank_sum_par);
       end
     end
 
     assign a_din[i] = {new_pair, new_pair};
+    assign a_bm[i]  = bank_half ? 32'hffff_0000 : 32'h0000_ffff;
   end
 
   assign a_wen = write_first || modify[3];
-  assign a_bm  = symbol_half ? 32'hffff_0000 : 32'h0000_ffff;
 
   // ------------------------------------------------------------------ banks
   logic [31:0] b_dout [8];
@@ -306,7 +316,7 @@ module smc_comb
       .a_wen        (a_wen),
       .a_addr       (symbol_word[7:0]),
       .a_din        (a_din[i]),
-      .a_bm         (a_bm),
+      .a_bm         (a_bm[i]),
       .a_dout       (a_dout[i]),
       .b_men        (b_men[i]),
       .b_wen        (1'b0),
