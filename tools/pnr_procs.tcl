@@ -3,12 +3,14 @@
 # ============================================================================
 
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it;
-# -useful_skew lets it clock the SRAMs early for their read path.
+# -useful_skew lets it clock the SRAMs early for their read path, and
+# -latency_as_skew builds a clock pin's set_clock_latency as skew.
 proc build_clock_trees {} {
   clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -buf_list $::env(CTS_BUFFERS) \
     -max_skew $::env(CTS_MAX_SKEW) \
-    -useful_skew $::env(CTS_USEFUL_SKEW)
+    -useful_skew $::env(CTS_USEFUL_SKEW) \
+    -latency_as_skew
 }
 
 # The timer takes the extraction directly.

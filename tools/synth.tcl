@@ -53,6 +53,10 @@ read_rtl -top $top $sources
 
 read_sdc -read_dir /opt/signoff $sdc
 
+# Cells count 10% late, 5% over the layout's derate, as room for what
+# placement and routing lose on paths that the estimate calls met.
+set_timing_derate -late -cell_delay 1.10
+
 # Instantiated clock gates stay, also where an enable is constant.
 set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 if {[llength $gates]} {
