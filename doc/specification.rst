@@ -370,9 +370,13 @@ address after block ``i`` ends, modulo 4,096, so no word holds pairs of two
 blocks. The decoder frees each word when it reads it.
 
 Repeat 0 writes a half word with the byte mask. Later repeats read the word,
-add and write it back. The combiner uses port A and the decoder port B. A
-read and a write of one word never meet in one cycle, because the combiner
-writes only words that it has allocated and the decoder has not read.
+add and write it back. Each bank forms its own write data: it keeps a copy
+of the chain sums and the half select, loaded with the symbol for a symbol
+bound to that bank, and adds them to its own read word, so no sum crosses
+the die in the cycle of the add. The combiner uses port A and the decoder
+port B. A read and a write of one word never meet in one cycle, because the
+combiner writes only words that it has allocated and the decoder has not
+read.
 
 6.3 Overflow
 ------------
@@ -719,7 +723,8 @@ Taps 1,055 um apart on each edge feed the straps through the ring, so the
 ring's north and south sides carry most of the lateral current. They are
 24 um wide, under the 30 um at which TopMetal1 needs slits; the east and
 west sides are 10 um, the straps 10 um at a 100 um pitch. The outer ring's
-straps pass under the inner ring on Metal5 jumpers, seven pieces a strap.
+straps pass under the inner ring on Metal5 jumpers, seven pieces a strap,
+with two rows of cuts at each end kept clear of the edge rail's via stack.
 A first grid with a 6 um ring and 4 um straps measured 3.33% on VDD
 (40 mV, west edge, mid-height) and 2.18% on VSS (run ``signoff-first``).
 
@@ -730,7 +735,7 @@ A first grid with a 6 um ring and 4 um straps measured 3.33% on VDD
    ============================ =========================
    ring, north and south sides  24 um TopMetal1
    ring, east and west sides    10 um TopMetal1
-   ring spacing, core offset    3 um, 4 um
+   ring spacing, core offset    3 um, 5 um
    straps                       10 um TopMetal1, pitch 100 um
    rails                        0.44 um Metal1
    SRAM straps                  2 um Metal5, pitch 10 um
@@ -744,7 +749,10 @@ The ``clk_core`` tree starts at its pin in the south pin window and runs as
 a balanced tree with at most 8 sinks a buffer, the Liberty fanout limit.
 Insertion delay is at most 3.0 ns at the slow corner to every register and
 macro clock pin, because the block shares the chip clock tree with the front
-end and MAC. The SRAM clock pins may be clocked up to 0.3 ns early.
+end and MAC. The SRAM clock pins may be clocked up to 0.3 ns early. The LLR
+banks' read clock pins are aimed 0.2 ns early, because their read data
+(5.6 ns clock to output at the slow corner) reach the capture registers
+late in the cycle.
 ``clk_axi`` has its own tree, balanced to the ``clk_core`` arrival at the
 crossing registers, and ``tck`` has its own.
 

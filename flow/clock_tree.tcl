@@ -12,7 +12,18 @@ set block [ord::get_db_block]
 # Trees
 # ----------------------------------------------------------------------------
 # The SRAM read path binds, so the tree may clock a macro up to
-# CTS_USEFUL_SKEW early where that pays.
+# CTS_USEFUL_SKEW early where that pays. The LLR banks' read data reach
+# their capture registers 5.6 ns after the clock at the slow corner, and
+# routing takes back what placement shows there, so their read clock pins
+# are aimed CTS_SRAM_EARLY ahead of the tree as a latency that the builder
+# turns into skew.
+set read_clocks [get_pins -of_objects \
+  [get_cells -hierarchical -filter "ref_name == $::env(LLR_MACRO)"] -filter "lib_pin_name == B_CLK"]
+if {[llength $read_clocks] != 8} {
+  error "clock_tree.tcl: [llength $read_clocks] LLR bank read clock pins, not 8"
+}
+set_clock_latency -$::env(CTS_SRAM_EARLY) $read_clocks
+
 estimate_parasitics -placement
 build_clock_trees
 report_cts -out_file $out/cts.rpt

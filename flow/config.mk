@@ -21,6 +21,7 @@ export TYP_LIB       = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 export RC_FILE       = $(PLATFORM_DIR)/setRC.tcl
 export SITE          = CoreSite
 export MACROS        = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+export LLR_MACRO     = RM_IHPSG13_2P_256x32_c2_bm_bist
 
 macro_view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)/$(2)) $(MACRO_DIR)/$(1)/$(2))
 export MACRO_LEFS      = $(foreach macro,$(MACROS),$(call macro_view,lef,$(macro).lef))
@@ -58,7 +59,8 @@ export PIN_LAYER_SOUTH   = Metal4
 export RING_WIDTH_NS     = 24.0
 export RING_WIDTH_EW     = 10.0
 export RING_SPACING      = 3.0
-export RING_OFFSET       = 4.0
+# 5 um off the core: two rows of jumper cuts fit beside the edge rail's stack
+export RING_OFFSET       = 5.0
 export RAIL_WIDTH        = 0.44
 export STRAP5_WIDTH      = 2.0
 export STRAPT1_WIDTH     = 10.0
@@ -109,6 +111,8 @@ export CTS_BUFFERS       = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_MAX_SKEW      = 0.25
 # SRAM clock pins may be clocked this much early, for their read path
 export CTS_USEFUL_SKEW   = 0.3
+# aim for the LLR banks' read clock ahead of the tree
+export CTS_SRAM_EARLY    = 0.2
 export CTS_BALANCE_CELL  = sg13g2_buf_2
 export SETUP_MARGIN      = 0.05
 # Design repair keeps this percent of the 2.5 ns Liberty slew limit in
@@ -160,11 +164,12 @@ export DECAP_SMALL       = sg13g2_decap_4
 export ROUTE_SIGNAL      = Metal2-TopMetal1
 export ROUTE_CLOCK       = Metal2-TopMetal1
 # Share of each layer's tracks kept from global routing for the detailed
-# router, by layer. At 0.30 a few gcell edges under the TopMetal1 straps,
-# whose via stacks to the rails leave Metal4 seven to nine tracks a gcell,
-# and at macro corners overflowed by one track with tracks still free; the
-# platform itself keeps 0.05.
-export ROUTE_ADJUST      = Metal2 0.20 Metal3 0.20 Metal4 0.15 Metal5 0.20
+# router, by layer. The TopMetal1 straps' via stacks to the rails leave
+# Metal4 seven to nine tracks a gcell. Where a strap passes the east corners
+# of the survivor banks, whose pins draw the ACS array's wires, gcell edges
+# overflowed by one track with tracks still free at 0.10 on Metal4 and 0.20
+# on Metal5; the platform itself keeps 0.05.
+export ROUTE_ADJUST      = Metal2 0.20 Metal3 0.20 Metal4 0.05 Metal5 0.15
 # setup slack kept at global route for the detailed router's detours
 export ROUTE_SETUP_MARGIN = 0.1
 export ANTENNA_CELL      = sg13g2_antennanp

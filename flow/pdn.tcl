@@ -85,6 +85,8 @@ set gap    [ord::microns_to_dbu 1.7]
 set step   [ord::microns_to_dbu 0.84]
 set pad    [ord::microns_to_dbu 0.75]
 set inset  [ord::microns_to_dbu 0.31]
+# a rail's stack at the core's edge holds TopVia1 cuts and a Metal5 pad
+set clear  [ord::microns_to_dbu 1.4]
 set piece  [ord::microns_to_dbu 1.16]
 # as many pieces as fit across the strap 0.26 um apart
 set pieces [expr {int(($width + [ord::microns_to_dbu 0.26]) / ($piece + [ord::microns_to_dbu 0.26]))}]
@@ -169,13 +171,14 @@ foreach net [list $inner $outer] {
     set high [expr {$inner_north_low - $gap}]
     odb::dbSBox_create $swire $top1 $x0 $low $x1 $high STRIPE
     # Cuts under the strap's ends keep their TopMetal1 pads clear of the
-    # inner ring and their Metal5 inside the band outside the core.
-    jumper $swire $x0 $x1 $own_south_low [$core yMin] [list \
+    # inner ring, and the jumpers keep clear of the stack where the edge
+    # rail is the strap's own net.
+    jumper $swire $x0 $x1 $own_south_low [expr {[$core yMin] - $clear + $inset}] [list \
       [expr {$own_south_low + $pad}] [expr {$own_south_high - $pad}] \
-      [expr {$inner_south_high + $gap + $pad}] [expr {[$core yMin] - $inset}]]
-    jumper $swire $x0 $x1 [$core yMax] $own_north_high [list \
+      [expr {$inner_south_high + $gap + $pad}] [expr {[$core yMin] - $clear}]]
+    jumper $swire $x0 $x1 [expr {[$core yMax] + $clear - $inset}] $own_north_high [list \
       [expr {$own_north_low + $pad}] [expr {$own_north_high - $pad}] \
-      [expr {[$core yMax] + $inset}] [expr {$inner_north_low - $gap - $pad}]]
+      [expr {[$core yMax] + $clear}] [expr {$inner_north_low - $gap - $pad}]]
   }
 }
 
