@@ -15,3 +15,9 @@ backend-full-0,complete RTL FINGERS=4,final,0.050,0.000,0.083,0,0,-,-
 route-1,commit 401b0f9 FINGERS=4,eco (routed),0.060,0.000,0.080,0,0,-,102102
 backend-full,complete RTL FINGERS=4,final,0.060,0.000,0.080,0,0,3169647,145098
 signoff-checks-2,per-bank write data FINGERS=4,final,0.055,0.000,0.070,1,0,-,-
+flow-bank-copy,commit d9f3c71 FINGERS=4,final,-0.268,-1.392,0.079,5,24,-,-
+flow-derate,commit d9f3c71 FINGERS=4,final,-0.049,-0.217,0.076,3,4,-,-
+acs-box,commit d9f3c71 FINGERS=4,groute,-,-,-,3,-,-,-
+flow-early-read,commits d9f3c71 to 0830138 FINGERS=4,final,0.030,0.000,0.079,4,0,3202941,102894
+east-islands,commit d9f3c71 FINGERS=4,groute,-,-,-,3,-,-,-
+ci-pieces,commits d9f3c71 to 0830138 FINGERS=4,grt (placed),-0.288,-3.867,-0.287,8,-,-,-
