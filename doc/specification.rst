@@ -727,6 +727,8 @@ straps pass under the inner ring on Metal5 jumpers, seven pieces a strap,
 with two rows of cuts at each end kept clear of the edge rail's via stack.
 A first grid with a 6 um ring and 4 um straps measured 3.33% on VDD
 (40 mV, west edge, mid-height) and 2.18% on VSS (run ``signoff-first``).
+This grid measures 1.55% on VDD (18.6 mV) and 0.95% on VSS (11.4 mV) at
+the workload's power (run ``signoff-second``).
 
 .. table:: Power grid
 

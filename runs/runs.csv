@@ -21,3 +21,4 @@ acs-box,commit d9f3c71 FINGERS=4,groute,-,-,-,3,-,-,-
 flow-early-read,commits d9f3c71 to 0830138 FINGERS=4,final,0.030,0.000,0.079,4,0,3202941,102894
 east-islands,commit d9f3c71 FINGERS=4,groute,-,-,-,3,-,-,-
 ci-pieces,commits d9f3c71 to 0830138 FINGERS=4,grt (placed),-0.288,-3.867,-0.287,8,-,-,-
+signoff-second,commits d9f3c71 to 89907ed FINGERS=4,signoff (whole),-0.067,-0.292,-0.052,4,11972,3202941,102894

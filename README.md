@@ -11,7 +11,7 @@ combines chains and up to eight repeats in a circular LLR buffer, and decodes
 with a Viterbi decoder (K=3 and K=7) and an RS(63,55) decoder. It is one flat
 block, `tenonel_smc`, in IHP SG13G2 at 160 MHz, with 15 SRAM macros.
 
-![Placed design, run f4-place](doc/layout_placed.png)
+![Routed design, run flow-early-read](doc/layout_final.png)
 
 The design is specified in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), and the
@@ -21,59 +21,76 @@ findings of the plan reviews in [doc/design_review.rst](doc/design_review.rst).
 
 The table gives each target against the figure measured, with the run that
 measured it. Runs are recorded in [runs/](runs/). The figures come from
-commits `f8fa0d2` to `401b0f9` and the runs named.
+the RTL of commit `d9f3c71` and the flow of commit `0830138`, except where a
+row names an older run.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Placed instances | about 103,000 | 102,674 (`FINGERS` = 4) | `f4-place` |
-| Sustained chips per chain per cycle | at least 4.0 | 4.0 | `bench-mutfix` |
-| Bench runs on the RTL | all pass | 16 of 16 items | `bench-mutfix` |
-| Coverage of lines and branches | at least 90% | 99.7% lines, 99.3% branches | `bench-mutfix` |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | `bench-mutfix` |
-| Die area | under 7 mm2 | 4.97 mm2 (2,638.1 x 1,882.4 um) | `f4-place` |
-| Aspect | 1.4 | 1.401 | `f4-place` |
-| Starting utilization | 62% | 62.1% | `f4-place` |
-| Placed setup WNS, slow corner, func / mbist / shift | above -0.31 ns; shift met | +0.119 / +0.119 / +4.558 ns with wire estimates from layer RC | `f4-place` |
-| Same, with the extraction rules as wire estimates (flow as committed) | above -0.31 ns; shift met | -0.777 / -0.777 / +4.560 ns: not met | `ci-c966234` |
-| Global-route overflow | 0 | 0 after the clock tree, decap and spares | `route-1` |
-| Equivalence, placed netlist against RTL | proved | proved | `verify-place` |
-| Early sign-off on the placed design | pass in all modes | partial, with the `trst_n` limit row listed | `f4-place` |
-| clk_core insertion delay, slow corner | at most 3.0 ns | 1.867 ns (skew 0.422 ns) | `route-1` |
-| Decap share of rows | at least 8% | 9.03% | `route-1` |
-| Spare cells | 1% of instances | 1.22% in 88 groups | `route-1` |
-| Router DRC and antenna after the ECO | 0 | 0 and 0 | `route-1` |
-| Routed setup / hold WNS, func, slow / fast | not negative | +0.060 / +0.080 ns (router's extraction) | `route-1` |
+| Placed instances | about 103,000 | 102,894 (`FINGERS` = 4) | `flow-early-read` |
+| Sustained chips per chain per cycle | at least 4.0 | 4.0 | `signoff-second` |
+| Bench runs on the RTL | all pass | 16 of 16 items | `signoff-second` |
+| Coverage of lines and branches | at least 90% | 99.7% lines, 99.3% branches | `signoff-second` |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20 | `signoff-second` |
+| Die area | under 7 mm2 | 5.23 mm2 (2,709.12 x 1,931.58 um) | `flow-early-read` |
+| Aspect | 1.4 | 1.4025 | `flow-early-read` |
+| Starting utilization | 62% | 62.1% | `flow-early-read` |
+| Placed setup WNS, slow corner, func / mbist / shift | above -0.31 ns; shift met | -0.288 / -0.288 / +4.429 ns | `ci-pieces` |
+| Global-route overflow after placement | 0 | 8 gcell edges: not met | `ci-pieces` |
+| Global-route overflow after the clock tree | 0 | 4 gcell edges, 1 after repair: not met | `flow-early-read` |
+| Early sign-off on the placed design | pass in all modes | partial, with the `trst_n` limit row listed | `ci-pieces` |
+| clk_core insertion delay, slow corner | at most 3.0 ns | 2.286 ns (skew 0.363 ns) | `flow-early-read` |
+| Decap share of rows | at least 8% | 9.03% | `flow-early-read` |
+| Spare cells | 1% of instances | 1.31% in 96 groups | `flow-early-read` |
+| Router DRC and antenna after the ECO | 0 | 0 and 0 | `flow-early-read` |
+| Setup / hold WNS, flow timer, slow / fast | not negative | +0.030 / +0.079 ns | `flow-early-read` |
+| Setup / hold WNS, sign-off, slow / fast | not negative | -0.067 / -0.052 ns: not met | `signoff-second` |
+| Static IR drop, VDD / VSS | at most 1.6% | 1.55% / 0.95% | `signoff-second` |
+| Equivalence, final netlist against RTL | proved | proved (6 of 6) | `signoff-second` |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: drc fails (fill width and space, TopMetal2 density); slack and sdc open | `signoff-second` |
 
 ## What is closed and what is open
 
+RTL is frozen at commit `d9f3c71`, with the outline fixed at 2,709.12 x
+1,931.58 um (5.23 mm2) from the measured cell area at 62% starting
+utilization. A later RTL change needs a reason from a report, a review or a
+failing test.
+
 Closed: the specification and review table, the reference model, the RTL of
-every unit at full size, the self-checking bench (11 runs), coverage and
-mutants, constraints by mode, and the flow through placement, clock trees,
-spares, decap, routing and the ECO stage, with the floorplan, scan,
-insertion-delay and route checks, equivalence of the placed netlist, scan
-shift simulation and the four-state reset check.
+every unit at full size, the self-checking bench, coverage and mutants,
+constraints by mode, and the flow from synthesis through placement, scan,
+clock trees, spares, decap, routing, the ECO stage, metal fill and the GDS
+merge, with the floorplan, scan, insertion-delay, density and route checks,
+equivalence, scan shift simulation and the four-state reset check.
 
-Open, from the first whole sign-off (run `signoff-first`, SIGNOFF FAIL,
-figures in [runs/signoff-first.rst](runs/signoff-first.rst)) and the
-checks since (run `signoff-checks-2`, on the flow with the per-bank write
-data, port buffers and the widened grid):
+Open, from the whole sign-off (run `signoff-second`, figures in
+[runs/signoff-second.rst](runs/signoff-second.rst)):
 
-- setup at the slow corner in func and mbist: -0.092 ns, 3 endpoints, from
-  the combiner's sum registers to LLR bank 0's write-data registers across
-  the die (`signoff-checks-2`); a registered copy of the sums beside each
-  bank is the next RTL change, so RTL is not frozen;
-- slew at the slow corner: 7 pins at up to 2.661 ns against 2.507 ns
-  (`signoff-checks-2`);
-- IR drop on the widened grid and DRC of the new GDS: not yet measured;
-  the first grid read 3.33% (VDD) and 2.18% (VSS) against 1.6%
-  (`signoff-first`);
-- global route after the clock tree: 1 gcell edge over by 1 track,
-  detailed routing clean (`signoff-checks-2`);
-- the `trst_n` input budget, which the locked limits do not give.
+- setup at the slow corner in func and mbist: -0.067 ns, 6 endpoints, from
+  the Viterbi branch metrics to the ACS metric registers, where the flow's
+  timer reads +0.030 ns;
+- hold at the fast corner in func and mbist: -0.052 ns, 10 endpoints, into
+  the survivor banks' BIST write enable, where the flow's timer reads
+  +0.079 ns; both misses come from the gap between the flow's extraction
+  and sign-off's, which the ECO rounds do not close;
+- global-route overflow of a few gcell edges at the east corners of the
+  survivor banks, under the TopMetal1 straps, with tracks still free;
+  detailed routing ends clean;
+- the `trst_n` input budget, which the locked limits do not give;
+- DRC of the filled GDS: fill pieces under the least fill width and space
+  on Metal1 to Metal5 (3 to 6,065 a rule), and the global TopMetal2
+  density, which the chip's grid meets since the block leaves TopMetal2
+  empty;
+- a weakness of the bench: it resets the core only while the LLR reader is
+  idle, so a lost reset of a reader register that returns to its reset
+  value at the end of each block goes untested. The two surviving mutants
+  of the draw (the result buffer select of the RS decoder loaded while
+  idle, and the reader's word count without a reset) leave every port
+  unchanged, by a formal check of each unit that is not part of the
+  repository.
 
-Port buffers and unread inputs now pass (`signoff-checks-2`). Open items of
-sign-off stand in [signoff/pending](signoff/pending), each with its
-reason. The design is not signed off.
+Open items of sign-off stand in [signoff/pending](signoff/pending), each
+with its reason. The design is not signed off. The hand-off views were last
+built in run `backend-full`, before the RTL freeze.
 
 ## Building and testing
 
