@@ -21,8 +21,7 @@ findings of the plan reviews in [doc/design_review.rst](doc/design_review.rst).
 
 The table gives each target against the figure measured, with the run that
 measured it. Runs are recorded in [runs/](runs/). The figures come from
-the RTL of commit `d9f3c71` and the flow of commit `0830138`, except where a
-row names an older run.
+the RTL of commit `d9f3c71` and the flow of commit `0830138`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -59,7 +58,7 @@ Closed: the specification and review table, the reference model, the RTL of
 every unit at full size, the self-checking bench, coverage and mutants,
 constraints by mode, and the flow from synthesis through placement, scan,
 clock trees, spares, decap, routing, the ECO stage, metal fill and the GDS
-merge, with the floorplan, scan, insertion-delay, density and route checks,
+merge, with the floorplan, scan, insertion-delay and route checks,
 equivalence, scan shift simulation and the four-state reset check.
 
 Open, from the whole sign-off (run `signoff-second`, figures in
@@ -70,8 +69,9 @@ Open, from the whole sign-off (run `signoff-second`, figures in
   timer reads +0.030 ns;
 - hold at the fast corner in func and mbist: -0.052 ns, 10 endpoints, into
   the survivor banks' BIST write enable, where the flow's timer reads
-  +0.079 ns; both misses come from the gap between the flow's extraction
-  and sign-off's, which the ECO rounds do not close;
+  +0.079 ns; the flow's extraction reads the survivor banks' clock pins
+  at 0.17 ns of slew where sign-off's reads 0.29 ns, and the ECO rounds,
+  which see both paths as met, leave them;
 - global-route overflow of a few gcell edges at the east corners of the
   survivor banks, under the TopMetal1 straps, with tracks still free;
   detailed routing ends clean;
