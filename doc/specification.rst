@@ -772,4 +772,10 @@ Decap cells fill at least 8% of the row area before detailed routing, with
 no 100 um square of rows without one. Spare groups of gates and flip-flops,
 tied off, make up 1% of the instances on a grid of at most 240 um, so that
 every standard cell is within 200 um of a group. Metal fill brings every
-block-owned layer within the density rules on the final GDS.
+block-owned layer within the density rules on the final GDS. It is laid as
+squares on a grid (4.5 um squares 0.6 um apart on Metal1 to Metal4, 3 um
+squares 1.2 um apart on Metal5, 5 um squares 3 um apart on TopMetal1), kept
+0.45 um from the layer's own shapes and off the SRAMs below Metal5. Where a
+square is cut by a shape, the largest rectangle in each piece stays if it is
+at least 1 um wide both ways, so every fill shape is a rectangle that meets
+the fill width and space rules.

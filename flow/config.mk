@@ -192,15 +192,16 @@ export CAP_VIEW_FAULT    = *u_survivor.g_64x64.u_macro/A_DOUT*
 # ----------------------------------------------------------------------------
 export FILL_CELLS        = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # LAYER:GDS_FILL:SQUARE:GAP:KEEP:WIDTH:OVER, in um. Squares of fill on a
-# grid, cut to the area that lies KEEP from the layer's own shapes, and no
-# piece narrower than WIDTH; OVER is yes (over SRAMs too), no (not over
-# SRAMs) or none (over no cell). The PDK asks of metal fill 0.42 um to
+# grid, cut to the area that lies KEEP from the layer's own shapes; each
+# piece leaves its largest rectangle if that is WIDTH or more both ways.
+# OVER is yes (over SRAMs too), no (not over SRAMs) or none (over no
+# cell). The PDK asks of metal fill 0.42 um to
 # metal and 1 to 5 um of width, and of TopMetal1 fill 3.0 um and 5 to
 # 10 um. Activ fill stays off every cell, and 1.1 um from everything
 # there, as its rules to Activ, GatPoly, Cont and NWell ask; the rows
 # alone come short of its 35%.
-export FILL_RULES        = Metal1:8/22:4.5:0.8:0.45:1.0:no Metal2:10/22:4.5:0.8:0.45:1.0:no \
-                           Metal3:30/22:4.5:0.8:0.45:1.0:no Metal4:50/22:4.5:0.8:0.45:1.0:no \
+export FILL_RULES        = Metal1:8/22:4.5:0.6:0.45:1.0:no Metal2:10/22:4.5:0.6:0.45:1.0:no \
+                           Metal3:30/22:4.5:0.6:0.45:1.0:no Metal4:50/22:4.5:0.6:0.45:1.0:no \
                            Metal5:67/22:3.0:1.2:0.5:1.0:yes TopMetal1:126/22:5.0:3.0:3.0:5.0:yes \
                            Activ:1/22:3.4:1.6:1.1:1.0:none
 # fill keeps this far inside the die

@@ -66,19 +66,52 @@ if over_macros != "yes":
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
-# Squares on a grid, cut to the open area. The gap between squares keeps
-# pieces apart, so no piece is wider than a square; pieces narrower than
-# the least fill width are dropped, which on a layer whose least width is
-# the square's keeps whole squares alone.
+# Squares on a grid, cut to the open area. A cut square can leave a piece
+# with notches and jogs that break the fill width and space rules, so each
+# piece is replaced by the largest rectangle inside it, and kept only if
+# that is at least the least fill width both ways. The gap between squares
+# keeps their pieces apart.
 squares = pya.Region()
 squares.merged_semantics = False
 pitch = um(square) + um(gap)
 for x in range(die.left, die.right, pitch):
     for y in range(die.bottom, die.top, pitch):
         squares.insert(pya.Box(x, y, x + um(square), y + um(square)))
-shrink = um(least) // 2 - 5
-fill = (open_area & squares).sized(-shrink).sized(shrink)
-fill = fill.with_area(um(least) * um(least), None, False)
+
+
+def slabs(polygon):
+    """Rectangles inside the horizontal trapezoids of a polygon."""
+    found = []
+    for part in polygon.decompose_trapezoids():
+        points = list(part.each_point())
+        bottom = min(point.y for point in points)
+        top = max(point.y for point in points)
+        left = max(min(point.x for point in points if point.y == level) for level in (bottom, top))
+        right = min(max(point.x for point in points if point.y == level) for level in (bottom, top))
+        if right > left and top > bottom:
+            found.append(pya.Box(left, bottom, right, top))
+    return found
+
+
+turn = pya.Trans(pya.Trans.R90)
+back = turn.inverted()
+fill = pya.Region()
+for piece in (open_area & squares).each():
+    if piece.is_box():
+        candidates = [piece.bbox()]
+    else:
+        candidates = slabs(piece) + [box.transformed(back) for box in slabs(piece.transformed(turn))]
+    best = max(candidates, key=lambda box: box.area(), default=None)
+    if best is not None and best.width() >= um(least) and best.height() >= um(least):
+        fill.insert(best)
+
+# Two pieces of one square can face each other across the corner of a
+# drawn shape closer than the keep distance. The smaller one goes.
+dropped = pya.Region()
+for pair in fill.space_check(um(keep)).each():
+    sides = [fill.interacting(pya.Region(edge.bbox().enlarged(1))) for edge in (pair.first, pair.second)]
+    dropped += min(sides, key=lambda side: side.area())
+fill -= dropped
 
 result = pya.Layout()
 result.dbu = dbu
