@@ -22,3 +22,10 @@ flow-early-read,commits d9f3c71 to 0830138 FINGERS=4,final,0.030,0.000,0.079,4,0
 east-islands,commit d9f3c71 FINGERS=4,groute,-,-,-,3,-,-,-
 ci-pieces,commits d9f3c71 to 0830138 FINGERS=4,grt (placed),-0.288,-3.867,-0.287,8,-,-,-
 signoff-second,commits d9f3c71 to 89907ed FINGERS=4,signoff (whole),-0.067,-0.292,-0.052,4,11972,3202941,102894
+fill-rect,commit d9f3c71 FINGERS=4,final (fill only),-,-,-,-,-,-,-
+eco-margin-2,commit d9f3c71 FINGERS=4,eco (trial),0.028,-,0.013,-,-,-,-
+eco-rcx,commit d9f3c71 FINGERS=4,eco (trial; sign-off slack),-0.238,-0.875,0.033,-,-,-,-
+eco-hold,commit d9f3c71 FINGERS=4,eco (trial; sign-off slack),-0.322,-1.172,0.034,-,-,-,-
+eco-pads,commit d9f3c71 FINGERS=4,eco (trial; sign-off slack),-0.142,-0.261,0.037,-,-,-,-
+flow-repair-derate,commit d9f3c71 FINGERS=4,final (trial; sign-off slack),-0.663,-10.74,0.003,2,0,-,-
+east-band,commit d9f3c71 FINGERS=4,eco (trial),-0.365,-,0.074,0,0,-,-
