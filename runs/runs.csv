@@ -29,3 +29,4 @@ eco-hold,commit d9f3c71 FINGERS=4,eco (trial; sign-off slack),-0.322,-1.172,0.03
 eco-pads,commit d9f3c71 FINGERS=4,eco (trial; sign-off slack),-0.142,-0.261,0.037,-,-,-,-
 flow-repair-derate,commit d9f3c71 FINGERS=4,final (trial; sign-off slack),-0.663,-10.74,0.003,2,0,-,-
 east-band,commit d9f3c71 FINGERS=4,eco (trial),-0.365,-,0.074,0,0,-,-
+signoff-third,commits d9f3c71 to 42a41e1 FINGERS=4,signoff (whole),-0.067,-0.292,-0.052,4,1,3202941,102894
