@@ -413,7 +413,11 @@ For the state ``x`` after a step, the predecessors are
 and the input bit is bit ``K - 2`` of ``x``. The new metric is the larger of
 ``PM[x0] + bm(x0 -> x)`` and ``PM[x1] + bm(x1 -> x)``. The decision bit is 1
 only when the second is strictly larger. One step takes two cycles, and the
-64 ACS units close in one cycle.
+64 ACS units close in one cycle. The compare takes the sign of
+``PM[x0] - PM[x1] + (bm0 - bm1)``, which equals the candidates' 14-bit
+difference, and the gap ``bm0 - bm1`` is registered with the branch metrics
+(four gaps for K=7, four for K=3), so the compare does not wait for the
+candidates' sums.
 
 7.2 Traceback
 -------------

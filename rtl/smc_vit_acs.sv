@@ -11,6 +11,7 @@ module smc_vit_acs #(
   input  logic [13:0]       metric1,
   input  logic signed [8:0] branch0,
   input  logic signed [8:0] branch1,
+  input  logic signed [9:0] branch_gap,
   output logic              decision,
   output logic [13:0]       metric
 );
@@ -25,8 +26,13 @@ module smc_vit_acs #(
   // The sign of candidate0 - candidate1 alone gives the strict rule, ties
   // included, because two candidates never differ by 2^13. The metric
   // spread starts at 1,024 and, with branch metrics of at most 256, stays
-  // below 3,600.
-  assign decision = 14'(candidate0 - candidate1) >= 14'h2000;
+  // below 3,600. The difference is taken as metric0 - metric1 plus the
+  // registered branch0 - branch1, equal modulo 2^14, so that the compare
+  // does not wait for the candidates.
+  logic [13:0] lead;
+
+  assign lead     = metric0 - metric1 + {{4{branch_gap[9]}}, branch_gap};
+  assign decision = lead[13];
 
   // path metric, clocked only on steps and block starts
   always_ff @(posedge clk_metric or negedge rst_n) begin

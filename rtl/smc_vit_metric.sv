@@ -29,22 +29,36 @@ module smc_vit_metric (
   // ------------------------------------------------------------------ branch metrics
   logic signed [8:0] sys_wide;
   logic signed [8:0] par_wide;
+  logic signed [8:0] branch_next [4];
   logic signed [8:0] branch [4];
+  logic signed [9:0] gap_k7 [4];
+  logic signed [9:0] gap_k3 [4];
 
-  assign sys_wide = {pair_sys[7], pair_sys};
-  assign par_wide = {pair_par[7], pair_par};
+  assign sys_wide       = {pair_sys[7], pair_sys};
+  assign par_wide       = {pair_par[7], pair_par};
+  assign branch_next[0] = sys_wide + par_wide;
+  assign branch_next[1] = sys_wide - par_wide;
+  assign branch_next[2] = par_wide - sys_wide;
+  assign branch_next[3] = -sys_wide - par_wide;
 
+  // Gaps between the two branch metrics that meet at a state, for the ACS
+  // compare. The two predecessors of a state differ in the bit that leaves
+  // the register, which both K=7 generators tap and only the second K=3
+  // generator taps, so their codes are complements at K=7 and differ in c1
+  // at K=3.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      branch[0] <= '0;
-      branch[1] <= '0;
-      branch[2] <= '0;
-      branch[3] <= '0;
+      for (int c = 0; c < 4; c++) begin
+        branch[c] <= '0;
+        gap_k7[c] <= '0;
+        gap_k3[c] <= '0;
+      end
     end else if (load) begin
-      branch[0] <= sys_wide + par_wide;
-      branch[1] <= sys_wide - par_wide;
-      branch[2] <= par_wide - sys_wide;
-      branch[3] <= -sys_wide - par_wide;
+      for (int c = 0; c < 4; c++) begin
+        branch[c] <= branch_next[c];
+        gap_k7[c] <= 10'(branch_next[c]) - 10'(branch_next[3 - c]);
+        gap_k3[c] <= 10'(branch_next[c]) - 10'(branch_next[c ^ 1]);
+      end
     end
   end
 
@@ -80,6 +94,7 @@ module smc_vit_metric (
     logic [13:0]       metric1;
     logic signed [8:0] branch0;
     logic signed [8:0] branch1;
+    logic signed [9:0] gap;
     logic              clk_metric;
 
     if (x < 4) begin : g_shared
@@ -91,12 +106,14 @@ module smc_vit_metric (
       assign metric1    = k7 ? metric[PRED_K7 + 1] : metric[PRED_K3 + 1];
       assign branch0    = k7 ? branch[CODE0_K7] : branch[CODE0_K3];
       assign branch1    = k7 ? branch[CODE1_K7] : branch[CODE1_K3];
+      assign gap        = k7 ? gap_k7[CODE0_K7] : gap_k3[CODE0_K3];
       assign clk_metric = clk_low;
     end else begin : g_k7
       assign metric0    = metric[PRED_K7];
       assign metric1    = metric[PRED_K7 + 1];
       assign branch0    = branch[CODE0_K7];
       assign branch1    = branch[CODE1_K7];
+      assign gap        = gap_k7[CODE0_K7];
       assign clk_metric = clk_high;
     end
 
@@ -110,6 +127,7 @@ module smc_vit_metric (
       .metric1    (metric1),
       .branch0    (branch0),
       .branch1    (branch1),
+      .branch_gap (gap),
       .decision   (decisions[x]),
       .metric     (metric[x])
     );
