@@ -36,6 +36,9 @@ export MACRO_TYP_LIBS  = $(foreach macro,$(MACROS),$(call macro_view,lib,$(macro
 export CORE_UTILIZATION  = 62
 # die width over die height
 export DIE_ASPECT        = 1.4
+# die width and height as fixed at RTL freeze; left empty, the outline
+# follows the cell area
+export DIE_SIZE          = 2709.12 1931.58
 # core to die, room for the TopMetal1 ring: offset, two ring sides and
 # their space, and a margin to the die edge, on the site and track grids
 export CORE_SPACE_X      = 32.16
@@ -96,8 +99,15 @@ export ACS_REGISTERS     = u_vit.u_metric.g_state*
 export ACS_SHARE_OUT     = 0.05
 export ACS_MARGIN        = 20
 export ACS_DENSITY       = 55
+# the rows east of the survivor banks
+export SURVIVOR_BANKS    = u_vit.g_bank*.u_survivor.*
+export EAST_BAND_DENSITY = 55
 # setup repair before the chains are final and the tree is built
 export PLACE_REPAIR_TIMING = 1
+# Design repair keeps this percent of the 2.5 ns Liberty slew limit in
+# hand: weak gates on long nets read up to 2.8 ns of slew on global routes
+# and 1.8 ns of setup miss that setup repair judged out of reach.
+export SLEW_MARGIN       = 75
 # buffer on every data port
 export PORT_BUFFER       = sg13g2_buf_2
 
@@ -115,10 +125,6 @@ export CTS_USEFUL_SKEW   = 0.3
 export CTS_SRAM_EARLY    = 0.2
 export CTS_BALANCE_CELL  = sg13g2_buf_2
 export SETUP_MARGIN      = 0.05
-# Design repair keeps this percent of the 2.5 ns Liberty slew limit in
-# hand: weak gates on long nets read up to 2.8 ns of slew on global routes
-# and 1.8 ns of setup miss that setup repair judged out of reach.
-export SLEW_MARGIN       = 75
 # hold into the SRAMs needs about 0.1 ns more than the flow's estimate
 export HOLD_MARGIN       = 0.1
 export INSERTION_LIMIT   = 3.0

@@ -56,12 +56,17 @@ foreach bterm [$block getBTerms] {
 }
 
 # The scan enable reaches every scan register; repair builds its buffer
-# tree along with the other fanout, slew and load faults.
+# tree along with the other fanout, slew and load faults. Design repair
+# keeps the same slew margin as after the clock tree, because a long net
+# left on one driver (2.6 ns of slew at the LLR banks' write enables) costs
+# more setup than timing repair wins back. Rebuffering can leave such a
+# net, so design repair runs again after it.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN)
 
 if {$::env(PLACE_REPAIR_TIMING)} {
   repair_timing -setup
+  repair_design -slew_margin $::env(SLEW_MARGIN)
 }
 
 # The legalizer takes a partial blockage for a full one, so the west band's

@@ -345,9 +345,14 @@ def main():
     cells = cell_area(masters, scan_size)
     blocks = sum(m["width"] * m["height"] for m in macros)
 
-    # Outline at the starting utilization; grown only where the macro plan
-    # needs more room, which the record then shows as a lower utilization.
-    width, height = outline((cells + blocks) / util, aspect, space_x, space_y)
+    # Outline at the starting utilization, or as fixed at RTL freeze; grown
+    # only where the macro plan needs more room, which the record then shows
+    # as a lower utilization.
+    fixed = os.environ.get("DIE_SIZE", "").split()
+    if fixed:
+        width, height = (float(value) for value in fixed)
+    else:
+        width, height = outline((cells + blocks) / util, aspect, space_x, space_y)
     grown = 0
     while True:
         die, core, rows, sites = sized_core(width, height, space_x, space_y)

@@ -128,6 +128,30 @@ set blockage [odb::dbBlockage_create $block {*}$box]
 $blockage setMaxDensity $::env(ACS_DENSITY)
 puts "ACS array: density limit $::env(ACS_DENSITY)% over [lmap v $box {ord::dbu_to_microns $v}] um"
 
+# ----------------------------------------------------------------------------
+# Density limit east of the survivor banks
+# ----------------------------------------------------------------------------
+# The rows between the survivor banks' east keep-out and the core's east
+# edge are the only way past the banks on Metal2 and Metal4, and the via
+# stacks under a TopMetal1 strap there leave 12 vertical tracks a gcell.
+# Filled to 80% they overflowed at global route, so they get a limit.
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match $::env(SURVIVOR_BANKS) [$inst getName]]} {
+    lappend banks [$inst getBBox]
+  }
+}
+if {[llength $banks] != 3} {
+  error "global_place.tcl: [llength $banks] survivor banks match $::env(SURVIVOR_BANKS), not 3"
+}
+set band [list [expr {[tcl::mathfunc::max {*}[lmap b $banks {$b xMax}]] + [ord::microns_to_dbu $::env(KEEPOUT_OTHER)]}] \
+               [tcl::mathfunc::min {*}[lmap b $banks {$b yMin}]] \
+               [$core xMax] \
+               [tcl::mathfunc::max {*}[lmap b $banks {$b yMax}]]]
+set blockage [odb::dbBlockage_create $block {*}$band]
+$blockage setMaxDensity $::env(EAST_BAND_DENSITY)
+puts "survivor banks: density limit $::env(EAST_BAND_DENSITY)% over [lmap v $band {ord::dbu_to_microns $v}] um"
+
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
 estimate_parasitics -placement
