@@ -62,7 +62,8 @@ nearest the planned 103,000 (Section 1.2).
 The plan put 12 fingers per chain at about 103,000 placed instances. The
 units came out larger than their estimates, so the planned size is corrected
 here: at 12 fingers the block synthesizes to about 160,000 cells and places
-183,000 instances, and at 4 fingers it places 102,674 (run ``f4-place``).
+183,000 instances, and at 4 fingers it places 102,674 (run ``f4-place``),
+and 107,246 with the registered ACS gaps of Section 7.1 (run ``acs-gap``).
 A finger costs about 3,500 synthesized cells per chain, of which its 64:1
 tap selectors are about half. The table gives each unit's synthesized size
 as its own run measured it.
@@ -660,20 +661,21 @@ the RTL.
 
 The outline is a rectangle 1.4 times as wide as high, sized so that the
 standard cells (every scan-domain flip-flop counted at its scan size) and
-the macros fill 62% of the core. It is fixed at RTL freeze from the measured
-cell area. The figures below are those of run ``f4-place``.
+the macros fill 62% of the core. It was fixed at RTL freeze from the
+measured cell area, and later RTL changes keep it. The figures below are
+those of run ``acs-gap``.
 
 .. table:: Outline
 
    ============================ =========================
    Figure                       Value
    ============================ =========================
-   standard-cell area           1,919,670 um2
+   standard-cell area           1,958,041 um2
    macro area                   1,034,109 um2
-   core                         2,590.1 x 1,837.1 um
-   die                          2,638.1 x 1,882.4 um
-   die area                     4.97 mm2 (cap 7 mm2)
-   starting utilization         62.1%
+   core                         2,644.8 x 1,810.6 um
+   die                          2,709.1 x 1,931.6 um
+   die area                     5.23 mm2 (cap 7 mm2)
+   starting utilization         62.5%
    ============================ =========================
 
 After the clock tree and repair (15 to 20% growth), decap (8% of the rows)

@@ -30,3 +30,8 @@ eco-pads,commit d9f3c71 FINGERS=4,eco (trial; sign-off slack),-0.142,-0.261,0.03
 flow-repair-derate,commit d9f3c71 FINGERS=4,final (trial; sign-off slack),-0.663,-10.74,0.003,2,0,-,-
 east-band,commit d9f3c71 FINGERS=4,eco (trial),-0.365,-,0.074,0,0,-,-
 signoff-third,commits d9f3c71 to 42a41e1 FINGERS=4,signoff (whole),-0.067,-0.292,-0.052,4,1,3202941,102894
+acs-gap-placed,commits 84565f7 to e6f44bf FINGERS=4,grt (placed),-0.279,-1.975,-0.285,0,-,-,107246
+acs-gap,commits 84565f7 to e6f44bf FINGERS=4,final,0.123,0.000,0.085,1,0,3201279,107246
+acs-gap-slack,commits 84565f7 to e6f44bf FINGERS=4,final (sign-off slack),0.110,-,0.074,-,-,-,-
+survivor-clock-buffer,commits 84565f7 to e6f44bf FINGERS=4,eco (trial),-0.328,-,-0.119,0,1142,-,-
+signoff-fourth,commits 84565f7 to 7407707 FINGERS=4,signoff (whole),0.110,0.000,0.074,1,1,3201279,107246
