@@ -96,7 +96,8 @@
       "+test=overflow",
       "+test=commit",
       "+test=buffer",
-      "+test=repeats"
+      "+test=repeats",
+      "+test=reset_read"
     ]
   },
   "spec": "doc/specification.rst",

@@ -145,7 +145,7 @@ def write_case(out, name, title, frames, configs, stream):
         segment = spec.gap_beats + spec.beats
         starts = len(spec.extra_starts or [])
         w4 = (len(result.output) | (index_of[id(spec.cfg)] << 16) | (int(spec.accepted) << 24)
-              | (int(spec.dropped) << 25) | (int(spec.lost) << 26) | (error << 27))
+              | (int(spec.dropped) << 25) | (int(spec.lost) << 26) | (error << 27) | (int(spec.cut) << 28))
         w5 = (result.rs_failed & 0xFF) | ((starts & 0xFF) << 8) | (result.floors[0] << 16) | (result.floors[1] << 24)
         w6 = (result.rs_corrected & 0xFFFF) | ((result.ks_underruns & 0xFFFF) << 16)
         frame_words.append([first_segment, spec.first_beat, payload_beats, segment, w4, w5, w6, offset])
@@ -161,7 +161,8 @@ def write_case(out, name, title, frames, configs, stream):
         handle.write(head)
         handle.write("// header: fingers, configurations, bytes, beats, frames\n")
         handle.write("// per frame: byte offset, underruns|corrected, floor1|floor0|starts|failed,\n")
-        handle.write("// error|lost|dropped|accepted|config|bytes, segment beats, payload beats, first beat, segment start\n")
+        handle.write("// cut|error|lost|dropped|accepted|config|bytes, segment beats, payload beats, first beat, "
+                     "segment start\n")
         for words8 in [header] + frame_words:
             handle.write("".join(f"{w & 0xFFFFFFFF:08x}" for w in reversed(words8)) + "\n")
 
@@ -435,6 +436,22 @@ def case_resets(rng):
     return "each reset alone in mid traffic", frames, configs, near, {}
 
 
+def case_reset_read(rng):
+    near = channel_pair(SHORT_DELAYS, decay=1.5, seed=120)
+    late = channel_pair(LATE_DELAYS, decay=1.5, seed=122)
+    long_block = config(near, 0, 7, 1, 120, n=1400, seed=0x1A2B)
+    next_block = config(late, 0, 3, 2, 30, seed=0x2B3C)
+    # A core reset stops the decoding of frame 0 while its block is read out
+    # of the LLR buffer, and cuts frame 1 in its payload. Frame 2 starts in
+    # the first cycle after the reset.
+    frames = [
+        sm.FrameSpec(long_block, payload(rng, 120), cut=True),
+        sm.FrameSpec(long_block, payload(rng, 120), lost=True),
+        sm.FrameSpec(next_block, payload(rng, 30), channels=late, tail_beats=16),
+    ]
+    return "core reset while the LLR reader feeds the Viterbi decoder", frames, [long_block, next_block], near, {}
+
+
 def case_mbist(rng):
     near = channel_pair(SHORT_DELAYS, decay=1.5, seed=70)
     cfg_a = config(near, 0, 7, 2, 80)
@@ -538,6 +555,7 @@ CASES = {
     "commit": case_commit,
     "buffer": case_buffer,
     "repeats": case_repeats,
+    "reset_read": case_reset_read,
 }
 
 

@@ -700,7 +700,8 @@ class FrameSpec:
     tail_beats: int = 0           # idle valid beats after the payload
     accepted: bool = True         # False: sent while the receiver is not armed
     dropped: bool = False         # dropped by overflow
-    lost: bool = False            # cut by a core reset
+    lost: bool = False            # cut by a core reset before its bytes
+    cut: bool = False             # decoding stopped by a core reset, after some of its bytes
     symbol_errors: dict = None
     short: bool = False           # N below the coded bits plus K - 1
     invert: object = None

@@ -860,7 +860,7 @@ module tb_tenonel_smc;
     corrected = 0;
     failed    = 0;
     for (int i = first; i <= last; i++) begin
-      if (!frames[i].accepted || frames[i].lost)
+      if (!frames[i].accepted || frames[i].lost || frames[i].cut)
         continue;
       done++;
       dropped   += frames[i].dropped;
@@ -914,7 +914,7 @@ module tb_tenonel_smc;
     logic [4:0] bits;
     bits = '0;
     for (int i = first; i <= last; i++) begin
-      if (!frames[i].accepted || frames[i].lost)
+      if (!frames[i].accepted || frames[i].lost || frames[i].cut)
         continue;
       bits[IRQ_FRAME_DONE] = 1'b1;
       if (frames[i].error)
@@ -1615,6 +1615,85 @@ module tb_tenonel_smc;
     finish_frames(0, frame_count - 1, 0, 5'b0);
   endtask
 
+  // ---------------------------------------------------------------- reset_read
+  task automatic test_reset_read();
+    logic [31:0] status;
+    logic [1:0]  response;
+    bit          lost;
+    longint      reset_cycle;
+    longint      release_cycle;
+    int          steps;
+    int          cut_bytes;
+    load_case("reset_read");
+    check(frames[0].cut && frames[1].lost && !frames[2].cut && !frames[2].lost,
+          "reset_read: frame 0 is not the cut one or frame 1 not the lost one");
+    steps = int'(config_memory[frames[0].config_index * CONFIG_WORDS + 1][11:0]) + 1;
+    measure_handover_beat = frames[0].first_beat + frames[0].payload_beats - 1;
+    commit_config(frames[0].config_index, 0);
+    reg_write(REG_CTRL, 32'h1);
+
+    // frame 1 follows frame 0 back to back and is still in its payload at the reset
+    fork
+      begin
+        send_segment(0);
+        send_segment(1);
+      end
+    join_none
+    wait_commit_taken();
+
+    // set-up of frame 2 in the shadow
+    write_config(frames[2].config_index);
+
+    // The core reset comes once frame 0 has given bytes, before the decoder
+    // has taken half the pairs of its block, so the reader is in mid-block.
+    wait_bytes(frames[0].byte_offset + 16);
+    reg_expect(REG_STATUS, 32'h0000_000C, 32'h0000_000C, "RX_BUSY and DEC_BUSY before the core reset");
+    core_drive_point();
+    rst_core_n  = 1'b0;
+    reset_cycle = core_cycle;
+    wait (core_in_reset);
+    cut_bytes = byte_index - frames[0].byte_offset;
+    check(cut_bytes < frames[0].bytes, $sformatf("reset_read: all %0d bytes of frame 0 left before the reset", cut_bytes));
+    check(reset_cycle < measure_handover_cycle + 16 + steps,
+          $sformatf("reset_read: the reset at cycle %0d is past half of block 0 (%0d steps from cycle %0d)",
+                    reset_cycle, steps, measure_handover_cycle + 16));
+    check(source_last_beat < frames[1].first_beat + frames[1].payload_beats - 16,
+          "reset_read: frame 1 is not in its payload at the reset");
+    note($sformatf("core reset at cycle %0d, %0d of %0d bytes of frame 0 out", reset_cycle, cut_bytes,
+                   frames[0].bytes));
+
+    // the rest of frame 0 and all of frame 1 never leave
+    byte_index = frames[2].byte_offset;
+    core_wait(4);
+    reg_expect(REG_STATUS, 32'h0000_00FF, 32'h0000_0080, "STATUS during the core reset");
+    command(CMD_COMMIT);
+    reg_expect(REG_STATUS, 32'h0000_00FF, 32'h0000_0081, "COMMIT_PENDING during the core reset");
+    core_wait(6);
+    core_drive_point();
+    rst_core_n = 1'b1;
+    wait (!core_in_reset);
+    release_cycle = core_cycle;
+
+    // Frame 2 starts in the first cycle after the reset, and STATUS is read
+    // from the first clk_axi edge. Its processing begins 16 beats later, so
+    // no decoder may be busy before then.
+    source_remaining   = 0;
+    committed_config   = frames[2].config_index;
+    commit_outstanding = 1'b1;
+    commit_taker       = 2;
+    fork
+      send_segment(2);
+    join_none
+    axi_read_start(REG_STATUS, clk_axi === 1'b1, status, response, lost);
+    check(!lost && response === RESP_OKAY, $sformatf("STATUS read after the core reset: response %b", response));
+    check(core_cycle - release_cycle < 16, $sformatf("STATUS read after the core reset took %0d cycles",
+                                                     core_cycle - release_cycle));
+    check(status[3] === 1'b0, $sformatf("DEC_BUSY set after the core reset, before frame 2 (STATUS %08x)", status));
+    reg_expect(REG_FRAMES_DONE, 32'hFFFF_FFFF, 32'h0, "FRAMES_DONE after the core reset");
+    wait_commit_taken();
+    finish_frames(2, 2, 0, 5'b0);
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -1702,6 +1781,7 @@ module tb_tenonel_smc;
       "commit":     test_commit();
       "buffer":     test_buffer();
       "repeats":    test_repeats();
+      "reset_read": test_reset_read();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 
