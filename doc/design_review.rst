@@ -85,8 +85,9 @@ plusargs (``test=NAME``); their results are in Section 2.
 ========
 
 The table below gives, for each finding, the state of the test or run that
-covers it. Bench results are those of run ``bench-signoff`` (all 11 runs
-pass); placement figures are those of run ``f4-place``.
+covers it. Bench results are those of run ``bench-reset-read`` (all 12
+runs pass). Layout figures are those of run ``acs-gap`` and sign-off
+figures those of run ``signoff-fourth``.
 
 .. table:: Coverage status
 
@@ -97,26 +98,25 @@ pass); placement figures are those of run ``f4-place``.
    O2       passes (``test=stalls``, with the bench's handshake assertions)
    O3       passes: the Viterbi's step assertion held in every run
    O4       passes (``test=repeats``)
-   L1, L2   pass (``test=resets``)
+   L1, L2   pass (``test=resets``, and ``test=reset_read`` for a core reset
+            while the LLR reader is active)
    L3       passes (``test=overflow``)
    L4       ``test=mbist`` passes with the wrappers' and controller's sequence
-            assertions; ``mbist`` timing after the ECO +0.060 ns setup at the
-            slow corner and +0.080 ns hold at the fast one, with the router's
-            extraction (``route-1``); sign-off timing open
+            assertions; ``mbist`` timing at sign-off +0.110 ns setup at the
+            slow corner and +0.074 ns hold at the fast one
    L5       passes (``test=commit``)
-   B1       placed instance count 102,674 at ``FINGERS`` = 4
-   B2       global route after the clock tree has no overflow (``route-1``);
-            SRAM read paths met
-   B3       starting utilization 62.1%
-   B4       clk_core insertion delay 1.867 ns at most, by the project's script
-            (``route-1``)
-   B5       1.22% spares in 88 groups (``route-1``); the distance check on
-            the final database is open
+   B1       placed instance count 107,246 at ``FINGERS`` = 4, its lower bound
+   B2       global route after placement has no overflow; after the clock
+            tree 1 gcell edge is 1 track over its adjusted capacity (open);
+            SRAM read paths met at sign-off (+0.110 ns, an LLR bank read)
+   B3       starting utilization 62.5%, outline as fixed at RTL freeze
+   B4       clk_core insertion delay 2.201 ns at most, by the project's script
+   B5       1.20% spares in 96 groups, every cell within 166.1 um of a group
    R1       passes (``test=buffer``)
    R2       passes (``test=commit`` and ``test=resets``)
    R3       passes (``test=repeats``)
    R4       passes (``test=resets``); reset paths timed at placement
-   R5       the workload run prints the power window (183,580 to 192,330 ns);
-            the sign-off power run is open
+   R5       the workload run prints the power window (183,580 to 192,330 ns),
+            and sign-off's power run over it reads 259.75 mW
    R6       passes (``test=formats`` and ``test=format4096``)
    ======== =====================================================================

@@ -92,6 +92,19 @@ resistance, so the flow keeps no more hold margin at the SRAM pins than
 before. The four slack rows of signoff/pending were removed, since nothing
 failed under them.
 
+The project's own checks on the routed database and the GDS (``make
+checks THREADS=8``) pass 6 of 6 clock items, 5 of 5 cell items and 20 of 20
+density items. The floorplan and scan check passes 14 of 14 items, and its
+planted faults are all found.
+
+::
+
+   PASS insertion clk_core: 17286 sinks (46 macro pins), latest 2.201 ns
+   PASS decap share: 31484 cells, 306810 um2 over 3395361 um2 of rows, 9.04%
+   PASS spare count: 1344 spare gates and flip-flops in 96 groups, 1.20%
+   PASS spare reach: worst distance from a cell to its nearest group 166.1 um
+   PASS Metal2 global: 38.3% of the die, allowed 35 to 60%
+
 5 What failed or stayed open
 ============================
 

@@ -11,7 +11,7 @@ combines chains and up to eight repeats in a circular LLR buffer, and decodes
 with a Viterbi decoder (K=3 and K=7) and an RS(63,55) decoder. It is one flat
 block, `tenonel_smc`, in IHP SG13G2 at 160 MHz, with 15 SRAM macros.
 
-![Routed design, run flow-early-read](doc/layout_final.png)
+![Routed design, run acs-gap](doc/layout_final.png)
 
 The design is specified in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), and the
@@ -20,79 +20,79 @@ findings of the plan reviews in [doc/design_review.rst](doc/design_review.rst).
 ## Targets and results
 
 The table gives each target against the figure measured, with the run that
-measured it. Runs are recorded in [runs/](runs/). The figures come from
-the RTL of commit `d9f3c71` and the flow of commit `0830138`, with the fill
-of commit `86a474c` (run `signoff-third`).
+measured it. Runs are recorded in [runs/](runs/). The layout figures come
+from the RTL of commit `84565f7` and the flow of commit `e6f44bf` (runs
+`acs-gap` and `signoff-fourth`); the bench figures of run
+`bench-reset-read` come from the bench of commit `6d241ca` on that RTL.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Placed instances | about 103,000 | 102,894 (`FINGERS` = 4) | `flow-early-read` |
-| Sustained chips per chain per cycle | at least 4.0 | 4.0 | `signoff-third` |
-| Bench runs on the RTL | all pass | 16 of 16 items | `signoff-third` |
-| Coverage of lines and branches | at least 90% | 99.7% lines, 99.3% branches | `signoff-third` |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20 | `signoff-third` |
-| Die area | under 7 mm2 | 5.23 mm2 (2,709.12 x 1,931.58 um) | `flow-early-read` |
-| Aspect | 1.4 | 1.4025 | `flow-early-read` |
-| Starting utilization | 62% | 62.1% | `flow-early-read` |
-| Placed setup WNS, slow corner, func / mbist / shift | above -0.31 ns; shift met | -0.288 / -0.288 / +4.429 ns | `ci-pieces` |
-| Global-route overflow after placement | 0 | 8 gcell edges: not met (0 with a density limit east of the survivor banks, which misses the placed timing limit) | `ci-pieces`, `east-band` |
-| Global-route overflow after the clock tree | 0 | 4 gcell edges, 1 after repair: not met | `flow-early-read` |
-| Early sign-off on the placed design | pass in all modes | partial, with the `trst_n` limit row listed | `ci-pieces` |
-| clk_core insertion delay, slow corner | at most 3.0 ns | 2.286 ns (skew 0.363 ns) | `flow-early-read` |
-| Decap share of rows | at least 8% | 9.03% | `flow-early-read` |
-| Spare cells | 1% of instances | 1.31% in 96 groups | `flow-early-read` |
-| Router DRC and antenna after the ECO | 0 | 0 and 0 | `flow-early-read` |
-| Setup / hold WNS, flow timer, slow / fast | not negative | +0.030 / +0.079 ns | `flow-early-read` |
-| Setup / hold WNS, sign-off, slow / fast | not negative | -0.067 / -0.052 ns: not met | `signoff-third` |
-| Metal fill, width / space / density | rules met | 0 narrow, 0 close, 38.2% to 48.4% of the die | `fill-rect`, `signoff-third` |
-| Static IR drop, VDD / VSS | at most 1.6% | 1.55% / 0.95% | `signoff-third` |
-| Equivalence, final netlist against RTL | proved | proved (6 of 6) | `signoff-third` |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass; drc (TopMetal2 density), slack and sdc open | `signoff-third` |
+| Placed instances | about 103,000 | 107,246 (`FINGERS` = 4, its lower bound) | `acs-gap` |
+| Sustained chips per chain per cycle | at least 4.0 | 4.0 | `signoff-fourth` |
+| Bench runs on the RTL | all pass | 17 of 17 items (12 runs) | `bench-reset-read` |
+| Coverage of lines and branches | at least 90% | 99.7% lines, 99.3% branches | `signoff-fourth` |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20 | `signoff-fourth` |
+| Die area | under 7 mm2 | 5.23 mm2 (2,709.12 x 1,931.58 um) | `acs-gap` |
+| Aspect | 1.4 | 1.4025 | `acs-gap` |
+| Starting utilization | 62% | 62.5% | `acs-gap` |
+| Placed setup WNS, slow corner, func / mbist / shift | above -0.31 ns; shift met | -0.279 / -0.279 / +4.420 ns | `acs-gap` |
+| Global-route overflow after placement | 0 | 0 | `acs-gap` |
+| Global-route overflow after the clock tree | 0 | 1 gcell edge over its adjusted capacity, 1 after repair: not met | `acs-gap` |
+| Early sign-off on the placed design | pass in all modes | partial, open only on the `trst_n` limit rows | `acs-gap` |
+| clk_core insertion delay, slow corner | at most 3.0 ns | 2.201 ns (skew 0.476 ns) | `acs-gap` |
+| Decap share of rows | at least 8% | 9.04% | `acs-gap` |
+| Spare cells | 1% of instances | 1.20% in 96 groups, every cell within 166.1 um | `acs-gap` |
+| Router DRC and antenna after the ECO | 0 | 0 and 0 | `acs-gap` |
+| Setup / hold WNS, flow timer, slow / fast | not negative | +0.123 / +0.085 ns | `acs-gap` |
+| Setup / hold WNS, sign-off, slow / fast | not negative | +0.110 / +0.074 ns | `signoff-fourth` |
+| Metal fill, width / space / density | rules met | 0 narrow, 0 close, 38.3% to 48.2% of the die on Metal1 to Metal5 | `acs-gap` |
+| Static IR drop, VDD / VSS | at most 1.6% | 1.54% / 0.96% | `signoff-fourth` |
+| Equivalence, final netlist against RTL | proved | proved (6 of 6) | `signoff-fourth` |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; drc (TopMetal2 density) and sdc (`trst_n` budget) open | `signoff-fourth` |
 
 ## What is closed and what is open
 
-RTL is frozen at commit `d9f3c71`, with the outline fixed at 2,709.12 x
-1,931.58 um (5.23 mm2) from the measured cell area at 62% starting
-utilization. A later RTL change needs a reason from a report, a review or a
-failing test.
+RTL was frozen at commit `d9f3c71`, with the outline fixed at 2,709.12 x
+1,931.58 um (5.23 mm2). One change followed, at commit `84565f7`, for the
+setup miss of run `signoff-third` at the Viterbi decoder's ACS compare: the
+branch-metric gaps are registered, and the decisions are unchanged. The
+outline stays as frozen.
 
 Closed: the specification and review table, the reference model, the RTL of
 every unit at full size, the self-checking bench, coverage and mutants,
 constraints by mode, and the flow from synthesis through placement, scan,
 clock trees, spares, decap, routing, the ECO stage, metal fill and the GDS
 merge, with the floorplan, scan, insertion-delay and route checks,
-equivalence, scan shift simulation and the four-state reset check.
+equivalence, scan shift simulation and the four-state reset check. Setup
+and hold at sign-off are met in every mode and corner.
 
-Open, from the whole sign-off (run `signoff-third`, figures in
-[runs/signoff-third.rst](runs/signoff-third.rst)):
+Open, from the whole sign-off (run `signoff-fourth`, figures in
+[runs/signoff-fourth.rst](runs/signoff-fourth.rst)) and run `acs-gap`:
 
-- setup at the slow corner in func and mbist: -0.067 ns, 6 endpoints, from
-  the Viterbi branch metrics to the ACS metric registers, where the flow's
-  timer reads +0.030 ns;
-- hold at the fast corner in func and mbist: -0.052 ns, 10 endpoints, into
-  the survivor banks' BIST write enable, where the flow's timer reads
-  +0.079 ns; the flow's extraction leaves out the vias' resistance, and
-  repairs of both paths on the routed design cost other paths 0.14 to
-  0.66 ns in the crowded channel east of the survivor banks (run
-  records [runs/flow-fourth.rst](runs/flow-fourth.rst));
-- global-route overflow of a few gcell edges in that channel, where the
-  via stacks under the TopMetal1 straps leave 12 vertical tracks a gcell;
-  a density limit on its rows clears it but misses the placed timing
-  limit by 9 ps, and detailed routing ends clean without it;
 - the `trst_n` input budget, which the locked limits do not give;
 - the global TopMetal2 density rule of DRC, which the chip's grid meets
   since the block leaves TopMetal2 empty;
-- a weakness of the bench: it resets the core only while the LLR reader is
-  idle, so a lost reset of a reader register that returns to its reset
-  value at the end of each block goes untested. The two surviving mutants
-  of the draw (the result buffer select of the RS decoder loaded while
-  idle, and the reader's word count without a reset) leave every port
-  unchanged, by a formal check of each unit that is not part of the
-  repository.
+- global-route overflow after the clock tree of 1 gcell edge, 1 track over
+  its adjusted capacity, where the router reports free tracks and detailed
+  routing ends with no violation;
+- the placed instance count, 107,246 against the planned 103,000, with
+  `FINGERS` at its lower bound of 4, so the specification's size section
+  gives the corrected figure;
+- the two surviving mutants of the draw (the result buffer select of the RS
+  decoder loaded while idle, and the LLR reader's word count without a
+  reset), which leave every port unchanged, by a formal check of each unit
+  that is not part of the repository. The bench now resets the core while
+  the LLR reader is active (run `bench-reset-read`); a word read in flight
+  in the very cycle of the reset is not checked, since the bench sees only
+  the ports;
+- the bench run `test=reset_read` joined after run `signoff-fourth`, so
+  the whole sign-off ran 11 of the 12 bench runs. CI runs coverage and
+  mutants with all 12, and the gate-level simulation of the new run has not
+  been made.
 
 Open items of sign-off stand in [signoff/pending](signoff/pending), each
 with its reason. The design is not signed off. The hand-off views are
-built by `make views` from the layout of run `signoff-third`.
+built by `make views` from the layout of run `acs-gap`.
 
 ## Building and testing
 
