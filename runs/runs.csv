@@ -36,3 +36,5 @@ acs-gap-slack,commits 84565f7 to e6f44bf FINGERS=4,final (sign-off slack),0.110,
 survivor-clock-buffer,commits 84565f7 to e6f44bf FINGERS=4,eco (trial),-0.328,-,-0.119,0,1142,-,-
 signoff-fourth,commits 84565f7 to 7407707 FINGERS=4,signoff (whole),0.110,0.000,0.074,1,1,3201279,107246
 bench-reset-read,commit d9f3c71 FINGERS=4,bench,-,-,-,-,-,-,-
+gatesim-reset-read,commits 84565f7 to 6d241ca FINGERS=4,signoff (gatesim only),-,-,-,-,-,-,-
+ci-2b46ac2,commits 84565f7 to 2b46ac2 FINGERS=4,eco (clean-clone CI; 948 s),0.123,0.000,0.085,1,0,-,-

@@ -119,4 +119,10 @@ of the RTL against the netlist (check ``rtl``) rests on 20,000 random
 cycles at 252 of 57,597 compare points, in the noise-floor scaler, as
 sign-off notes. The bench of this run has 11 runs. The run
 ``test=reset_read`` came later (run ``bench-reset-read``) and was not part
-of it.
+of it. Run ``gatesim-reset-read``, ``signoff run signoff/tenonel_smc.toml
+--only gatesim -j 4`` afterwards on the same netlists with the bench
+of commit ``6d241ca``, passes 24 of 24 items, the 12 runs on the
+synthesized and on the final netlist. Coverage and mutants with the 12
+runs, in the clean-clone CI run ``ci-2b46ac2``, read 99.7% of lines, 99.3%
+of branches, and 28 of 30 and 20 of 20 caught, with the same two
+survivors.

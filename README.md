@@ -86,9 +86,10 @@ Open, from the whole sign-off (run `signoff-fourth`, figures in
   in the very cycle of the reset is not checked, since the bench sees only
   the ports;
 - the bench run `test=reset_read` joined after run `signoff-fourth`, so
-  the whole sign-off ran 11 of the 12 bench runs. CI runs coverage and
-  mutants with all 12, and the gate-level simulation of the new run has not
-  been made.
+  the whole sign-off ran 11 of the 12 bench runs. With all 12, sign-off's
+  gate-level check on the same netlists passes 24 of 24 items (run
+  `gatesim-reset-read`), and coverage and mutants in CI read as in the
+  table (run `ci-2b46ac2`).
 
 Open items of sign-off stand in [signoff/pending](signoff/pending), each
 with its reason. The design is not signed off. The hand-off views are
