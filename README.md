@@ -55,8 +55,8 @@ from the RTL of commit `84565f7` and the flow of commit `e6f44bf` (runs
 RTL was frozen at commit `d9f3c71`, with the outline fixed at 2,709.12 x
 1,931.58 um (5.23 mm2). One change followed, at commit `84565f7`, for the
 setup miss of run `signoff-third` at the Viterbi decoder's ACS compare: the
-branch-metric gaps are registered, and the decisions are unchanged. The
-outline stays as frozen.
+branch-metric gaps are registered, and the decisions are unchanged. The RTL
+is frozen again at that commit, and the outline stays as frozen.
 
 Closed: the specification and review table, the reference model, the RTL of
 every unit at full size, the self-checking bench, coverage and mutants,
