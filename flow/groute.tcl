@@ -15,8 +15,12 @@ foreach {layer share} $::env(ROUTE_ADJUST) {
 # ----------------------------------------------------------------------------
 # Routes
 # ----------------------------------------------------------------------------
-# No congestion is allowed here: an overflow stops the stage.
-global_route -verbose -congestion_report_file $out/congestion.rpt
+# No congestion is allowed here: an overflow stops the stage. Nets are
+# routed by length alone: routed by slack, the critical nets overfilled one
+# gcell edge beside the survivor banks, which the untimed route leaves
+# free. Repair on the routes and the ECO stage then take up the slack.
+global_route -verbose -critical_nets_percentage 0 \
+  -congestion_report_file $out/congestion.rpt
 
 estimate_parasitics -global_routing
 file mkdir $out/routed
