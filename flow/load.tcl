@@ -10,6 +10,17 @@ foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
 
+# The platform's wire values also set each cut layer's resistance for the
+# estimates, and leave Via1 to Via4 at 2 ohm where the technology gives 20;
+# a stage's database keeps them so, and extraction reads them from there.
+# The technology's values are taken here and given back to extraction.
+set ::cut_resistance [dict create]
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "CUT"} {
+    dict set ::cut_resistance [$layer getName] [$layer getResistance]
+  }
+}
+
 set slow_libs [list $::env(SLOW_LIB) {*}$::env(MACRO_SLOW_LIBS)]
 set fast_libs [list $::env(FAST_LIB) {*}$::env(MACRO_FAST_LIBS)]
 foreach lib $slow_libs {

@@ -10,8 +10,16 @@ proc build_clock_trees {} {
   clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -buf_list $::env(CTS_BUFFERS)
 }
 
+# the technology's resistance of each cut layer, for extraction
+proc technology_cuts {} {
+  dict for {name ohms} $::cut_resistance {
+    [[ord::get_db_tech] findLayer $name] setResistance $ohms
+  }
+}
+
 # extracted parasitics of the routed wires, handed to the timer
 proc extract_for_timing {} {
+  technology_cuts
   set spef [file join $::env(STAGE_DIR) extracted.spef]
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef

@@ -16,5 +16,6 @@ foreach mode $::env(REPORT_MODES) {
 }
 
 # The extraction rules hold one model, the typical one.
+technology_cuts
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $out/$design.typ.spef
