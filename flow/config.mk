@@ -190,6 +190,9 @@ export RCX_RULES         = $(PLATFORM_DIR)/rcx_patterns.rules
 # ----------------------------------------------------------------------------
 export ECO_ROUNDS        = 2
 export ECO_HOLD_MARGIN   = 0.02
+# Setup aimed for on the routed design: the flow's extraction gave an ACS
+# path 0.050 ns more slack than sign-off's (run untimed-route)
+export ECO_SETUP_MARGIN  = 0.05
 # SRAM pins whose capacitance limit is a fault of the platform's view
 export CAP_VIEW_FAULT    = *u_survivor.g_64x64.u_macro/A_DOUT*
 

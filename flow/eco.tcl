@@ -73,7 +73,7 @@ if {[info exists ::env(ECO_HOOK)]} {
 
     global_route -start_incremental
     repair_design -slew_margin $::env(SLEW_MARGIN)
-    repair_timing -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN)
+    repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
 
     set locked {}
     foreach inst [$block getInsts] {
