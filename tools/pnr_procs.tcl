@@ -15,6 +15,7 @@ proc build_clock_trees {} {
 
 # The timer takes the extraction directly.
 proc extract_for_timing {} {
+  technology_cuts
   extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 }
 
