@@ -38,3 +38,9 @@ signoff-fourth,commits 84565f7 to 7407707 FINGERS=4,signoff (whole),0.110,0.000,
 bench-reset-read,commit d9f3c71 FINGERS=4,bench,-,-,-,-,-,-,-
 gatesim-reset-read,commits 84565f7 to 6d241ca FINGERS=4,signoff (gatesim only),-,-,-,-,-,-,-
 ci-2b46ac2,commits 84565f7 to 2b46ac2 FINGERS=4,eco (clean-clone CI; 948 s),0.123,0.000,0.085,1,0,-,-
+untimed-route-first,commits 84565f7 and aa0c1db FINGERS=4,final (trial; sign-off slack),-0.028,-0.156,0.019,0,0,-,107246
+untimed-route-cuts,commits 84565f7 to dc21728 FINGERS=4,eco (trial),-0.040,-,0.022,0,0,-,107246
+untimed-route-margin,commits 84565f7 to dc21728 FINGERS=4,final (trial; sign-off slack),-0.014,-0.021,0.063,0,0,-,107246
+untimed-route,commits 84565f7 to 59779fa FINGERS=4,final,0.106,0.000,0.052,0,0,3199147,107246
+untimed-route-slack,commits 84565f7 to 59779fa FINGERS=4,final (sign-off slack),0.052,-,0.063,-,-,-,-
+signoff-fifth,commits 84565f7 to 59779fa FINGERS=4,signoff (whole),0.052,0.000,0.063,0,1,3199147,107246
