@@ -86,8 +86,8 @@ plusargs (``test=NAME``); their results are in Section 2.
 
 The table below gives, for each finding, the state of the test or run that
 covers it. Bench results are those of run ``bench-reset-read`` (all 12
-runs pass). Layout figures are those of run ``acs-gap`` and sign-off
-figures those of run ``signoff-fourth``.
+runs pass). Layout figures are those of run ``untimed-route`` and sign-off
+figures those of run ``signoff-fifth``.
 
 .. table:: Coverage status
 
@@ -102,21 +102,21 @@ figures those of run ``signoff-fourth``.
             while the LLR reader is active)
    L3       passes (``test=overflow``)
    L4       ``test=mbist`` passes with the wrappers' and controller's sequence
-            assertions; ``mbist`` timing at sign-off +0.110 ns setup at the
-            slow corner and +0.074 ns hold at the fast one
+            assertions; ``mbist`` timing at sign-off +0.052 ns setup at the
+            slow corner and +0.063 ns hold at the fast one
    L5       passes (``test=commit``)
    B1       placed instance count 107,246 at ``FINGERS`` = 4, its lower bound
-   B2       global route after placement has no overflow; after the clock
-            tree 1 gcell edge is 1 track over its adjusted capacity (open);
-            SRAM read paths met at sign-off (+0.110 ns, an LLR bank read)
+   B2       global route has no overflow after placement or after the clock
+            tree; SRAM read paths met at sign-off (worst setup +0.052 ns is
+            in the ACS array)
    B3       starting utilization 62.5%, outline as fixed at RTL freeze
-   B4       clk_core insertion delay 2.201 ns at most, by the project's script
-   B5       1.20% spares in 96 groups, every cell within 166.1 um of a group
+   B4       clk_core insertion delay 2.315 ns at most, by the project's script
+   B5       1.19% spares in 96 groups, every cell within 166.1 um of a group
    R1       passes (``test=buffer``)
    R2       passes (``test=commit`` and ``test=resets``)
    R3       passes (``test=repeats``)
    R4       passes (``test=resets``); reset paths timed at placement
    R5       the workload run prints the power window (183,580 to 192,330 ns),
-            and sign-off's power run over it reads 259.75 mW
+            and sign-off's power run over it reads 255.37 mW
    R6       passes (``test=formats`` and ``test=format4096``)
    ======== =====================================================================

@@ -11,7 +11,7 @@ combines chains and up to eight repeats in a circular LLR buffer, and decodes
 with a Viterbi decoder (K=3 and K=7) and an RS(63,55) decoder. It is one flat
 block, `tenonel_smc`, in IHP SG13G2 at 160 MHz, with 15 SRAM macros.
 
-![Routed design, run acs-gap](doc/layout_final.png)
+![Routed design, run untimed-route](doc/layout_final.png)
 
 The design is specified in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), and the
@@ -21,34 +21,35 @@ findings of the plan reviews in [doc/design_review.rst](doc/design_review.rst).
 
 The table gives each target against the figure measured, with the run that
 measured it. Runs are recorded in [runs/](runs/). The layout figures come
-from the RTL of commit `84565f7` and the flow of commit `e6f44bf` (runs
-`acs-gap` and `signoff-fourth`); the bench figures of run
-`bench-reset-read` come from the bench of commit `6d241ca` on that RTL.
+from the RTL of commit `84565f7` and the flow of commit `59779fa` (runs
+`untimed-route` and `signoff-fifth`); placement is that of run `acs-gap`,
+which the later flow commits leave unchanged. The bench figures come from
+the bench of commit `6d241ca` on that RTL.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Placed instances | about 103,000 | 107,246 (`FINGERS` = 4, its lower bound) | `acs-gap` |
-| Sustained chips per chain per cycle | at least 4.0 | 4.0 | `signoff-fourth` |
-| Bench runs on the RTL | all pass | 17 of 17 items (12 runs) | `bench-reset-read` |
-| Coverage of lines and branches | at least 90% | 99.7% lines, 99.3% branches | `signoff-fourth` |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20 | `signoff-fourth` |
+| Sustained chips per chain per cycle | at least 4.0 | 4.0 | `signoff-fifth` |
+| Bench runs on the RTL | all pass | 17 of 17 items (12 runs) | `signoff-fifth` |
+| Coverage of lines and branches | at least 90% | 99.7% lines, 99.3% branches | `signoff-fifth` |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20 | `signoff-fifth` |
 | Die area | under 7 mm2 | 5.23 mm2 (2,709.12 x 1,931.58 um) | `acs-gap` |
 | Aspect | 1.4 | 1.4025 | `acs-gap` |
 | Starting utilization | 62% | 62.5% | `acs-gap` |
 | Placed setup WNS, slow corner, func / mbist / shift | above -0.31 ns; shift met | -0.279 / -0.279 / +4.420 ns | `acs-gap` |
 | Global-route overflow after placement | 0 | 0 | `acs-gap` |
-| Global-route overflow after the clock tree | 0 | 1 gcell edge over its adjusted capacity, 1 after repair: not met | `acs-gap` |
+| Global-route overflow after the clock tree | 0 | 0, and 0 after repair | `untimed-route` |
 | Early sign-off on the placed design | pass in all modes | partial, open only on the `trst_n` limit rows | `acs-gap` |
-| clk_core insertion delay, slow corner | at most 3.0 ns | 2.201 ns (skew 0.476 ns) | `acs-gap` |
-| Decap share of rows | at least 8% | 9.04% | `acs-gap` |
-| Spare cells | 1% of instances | 1.20% in 96 groups, every cell within 166.1 um | `acs-gap` |
-| Router DRC and antenna after the ECO | 0 | 0 and 0 | `acs-gap` |
-| Setup / hold WNS, flow timer, slow / fast | not negative | +0.123 / +0.085 ns | `acs-gap` |
-| Setup / hold WNS, sign-off, slow / fast | not negative | +0.110 / +0.074 ns | `signoff-fourth` |
-| Metal fill, width / space / density | rules met | 0 narrow, 0 close, 38.3% to 48.2% of the die on Metal1 to Metal5 | `acs-gap` |
-| Static IR drop, VDD / VSS | at most 1.6% | 1.54% / 0.96% | `signoff-fourth` |
-| Equivalence, final netlist against RTL | proved | proved (6 of 6) | `signoff-fourth` |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; drc (TopMetal2 density) and sdc (`trst_n` budget) open | `signoff-fourth` |
+| clk_core insertion delay, slow corner | at most 3.0 ns | 2.315 ns (skew 0.405 ns) | `untimed-route` |
+| Decap share of rows | at least 8% | 9.04% | `untimed-route` |
+| Spare cells | 1% of instances | 1.19% in 96 groups, every cell within 166.1 um | `untimed-route` |
+| Router DRC and antenna after the ECO | 0 | 0 and 0 | `untimed-route` |
+| Setup / hold WNS, flow timer, slow / fast | not negative | +0.106 / +0.052 ns | `untimed-route` |
+| Setup / hold WNS, sign-off, slow / fast | not negative | +0.052 / +0.063 ns | `signoff-fifth` |
+| Metal fill, width / space / density | rules met | 0 narrow, 0 close, 38.3% to 48.2% of the die on Metal1 to Metal5 | `untimed-route` |
+| Static IR drop, VDD / VSS | at most 1.6% | 1.50% / 0.92% | `signoff-fifth` |
+| Equivalence, final netlist against RTL | proved | proved (6 of 6) | `signoff-fifth` |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; drc (TopMetal2 density) and sdc (`trst_n` budget) open | `signoff-fifth` |
 
 ## What is closed and what is open
 
@@ -64,17 +65,15 @@ constraints by mode, and the flow from synthesis through placement, scan,
 clock trees, spares, decap, routing, the ECO stage, metal fill and the GDS
 merge, with the floorplan, scan, insertion-delay and route checks,
 equivalence, scan shift simulation and the four-state reset check. Setup
-and hold at sign-off are met in every mode and corner.
+and hold at sign-off are met in every mode and corner, and global route has
+no overflow after placement or after the clock tree.
 
-Open, from the whole sign-off (run `signoff-fourth`, figures in
-[runs/signoff-fourth.rst](runs/signoff-fourth.rst)) and run `acs-gap`:
+Open, from the whole sign-off (run `signoff-fifth`, figures in
+[runs/signoff-fifth.rst](runs/signoff-fifth.rst)) and run `untimed-route`:
 
 - the `trst_n` input budget, which the locked limits do not give;
 - the global TopMetal2 density rule of DRC, which the chip's grid meets
   since the block leaves TopMetal2 empty;
-- global-route overflow after the clock tree of 1 gcell edge, 1 track over
-  its adjusted capacity, where the router reports free tracks and detailed
-  routing ends with no violation;
 - the placed instance count, 107,246 against the planned 103,000, with
   `FINGERS` at its lower bound of 4, so the specification's size section
   gives the corrected figure;
@@ -85,15 +84,13 @@ Open, from the whole sign-off (run `signoff-fourth`, figures in
   the LLR reader is active (run `bench-reset-read`); a word read in flight
   in the very cycle of the reset is not checked, since the bench sees only
   the ports;
-- the bench run `test=reset_read` joined after run `signoff-fourth`, so
-  the whole sign-off ran 11 of the 12 bench runs. With all 12, sign-off's
-  gate-level check on the same netlists passes 24 of 24 items (run
-  `gatesim-reset-read`), and coverage and mutants in CI read as in the
-  table (run `ci-2b46ac2`).
+- sign-off's setup margin is +0.052 ns, inside the ACS array; the flow's
+  extraction gave that array up to 0.050 ns more slack than sign-off's,
+  and the ECO stage aims at 0.05 ns for that reason.
 
 Open items of sign-off stand in [signoff/pending](signoff/pending), each
 with its reason. The design is not signed off. The hand-off views are
-built by `make views` from the layout of run `acs-gap`.
+built by `make views` from the layout of run `untimed-route`.
 
 ## Building and testing
 
