@@ -87,7 +87,7 @@ plusargs (``test=NAME``); their results are in Section 2.
 The table below gives, for each finding, the state of the test or run that
 covers it. Bench results are those of run ``bench-reset-read`` (all 12
 runs pass). Layout figures are those of run ``untimed-route`` and sign-off
-figures those of run ``signoff-fifth``.
+figures those of run ``signoff-sixth``.
 
 .. table:: Coverage status
 

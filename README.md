@@ -22,17 +22,17 @@ findings of the plan reviews in [doc/design_review.rst](doc/design_review.rst).
 The table gives each target against the figure measured, with the run that
 measured it. Runs are recorded in [runs/](runs/). The layout figures come
 from the RTL of commit `84565f7` and the flow of commit `59779fa` (runs
-`untimed-route` and `signoff-fifth`); placement is that of run `acs-gap`,
+`untimed-route` and `signoff-sixth`); placement is that of run `acs-gap`,
 which the later flow commits leave unchanged. The bench figures come from
 the bench of commit `6d241ca` on that RTL.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Placed instances | about 103,000 | 107,246 (`FINGERS` = 4, its lower bound) | `acs-gap` |
-| Sustained chips per chain per cycle | at least 4.0 | 4.0 | `signoff-fifth` |
-| Bench runs on the RTL | all pass | 17 of 17 items (12 runs) | `signoff-fifth` |
-| Coverage of lines and branches | at least 90% | 99.7% lines, 99.3% branches | `signoff-fifth` |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20 | `signoff-fifth` |
+| Sustained chips per chain per cycle | at least 4.0 | 4.0 | `signoff-sixth` |
+| Bench runs on the RTL | all pass | 17 of 17 items (12 runs) | `signoff-sixth` |
+| Coverage of lines and branches | at least 90% | 99.7% lines, 99.3% branches | `signoff-sixth` |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20 | `signoff-sixth` |
 | Die area | under 7 mm2 | 5.23 mm2 (2,709.12 x 1,931.58 um) | `acs-gap` |
 | Aspect | 1.4 | 1.4025 | `acs-gap` |
 | Starting utilization | 62% | 62.5% | `acs-gap` |
@@ -45,11 +45,11 @@ the bench of commit `6d241ca` on that RTL.
 | Spare cells | 1% of instances | 1.19% in 96 groups, every cell within 166.1 um | `untimed-route` |
 | Router DRC and antenna after the ECO | 0 | 0 and 0 | `untimed-route` |
 | Setup / hold WNS, flow timer, slow / fast | not negative | +0.106 / +0.052 ns | `untimed-route` |
-| Setup / hold WNS, sign-off, slow / fast | not negative | +0.052 / +0.063 ns | `signoff-fifth` |
+| Setup / hold WNS, sign-off, slow / fast | not negative | +0.052 / +0.063 ns | `signoff-sixth` |
 | Metal fill, width / space / density | rules met | 0 narrow, 0 close, 38.3% to 48.2% of the die on Metal1 to Metal5 | `untimed-route` |
-| Static IR drop, VDD / VSS | at most 1.6% | 1.50% / 0.92% | `signoff-fifth` |
-| Equivalence, final netlist against RTL | proved | proved (6 of 6) | `signoff-fifth` |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; drc (TopMetal2 density) and sdc (`trst_n` budget) open | `signoff-fifth` |
+| Static IR drop, VDD / VSS | at most 1.6% | 1.50% / 0.92% | `signoff-sixth` |
+| Equivalence, final netlist against RTL | proved | proved (6 of 6) | `signoff-sixth` |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; drc (TopMetal2 density, a tool item) and sdc (`trst_n` budget, a limit item) open | `signoff-sixth` |
 
 ## What is closed and what is open
 
@@ -68,12 +68,15 @@ equivalence, scan shift simulation and the four-state reset check. Setup
 and hold at sign-off are met in every mode and corner, and global route has
 no overflow after placement or after the clock tree.
 
-Open, from the whole sign-off (run `signoff-fifth`, figures in
-[runs/signoff-fifth.rst](runs/signoff-fifth.rst)) and run `untimed-route`:
+Open, from the whole sign-off (run `signoff-sixth`, figures in
+[runs/signoff-sixth.rst](runs/signoff-sixth.rst)) and run `untimed-route`:
 
 - the `trst_n` input budget, which the locked limits do not give;
-- the global TopMetal2 density rule of DRC, which the chip's grid meets
-  since the block leaves TopMetal2 empty;
+- the global TopMetal2 density rule of DRC: sign-off applies it to the
+  block although the block's top layer is TopMetal1 and TopMetal2 belongs
+  to the chip grid, so the item is the tool's. The project's density check
+  of the final GDS (`make checks`) stands in: Metal1 to TopMetal1 meet
+  their density rules and TopMetal2 is empty (run `untimed-route`);
 - the placed instance count, 107,246 against the planned 103,000, with
   `FINGERS` at its lower bound of 4, so the specification's size section
   gives the corrected figure;
