@@ -28,7 +28,7 @@ stage = mkdir -p $(1) && SECONDS=0 && STAGE_DIR=$(abspath $(1)) $(2); status=$$?
         check-clock check-clock-selftest check-cells check-cells-selftest check-density \
         check-density-selftest check-final checks checks-selftest ci-route picture-final \
         timing check check-selftest \
-        picture early runtimes clean FORCE
+        picture congestion early runtimes clean FORCE
 all: views
 
 # the flow, its checks and the early sign-off, as CI runs them
@@ -385,6 +385,16 @@ picture-final: $(FINAL_GDS)
 	  PICTURE_FILE=$(abspath $(BUILD)/$(DESIGN)_final.png) \
 	  openroad -exit -no_init -no_splash -threads $(THREADS) flow/picture.tcl > $(BUILD)/picture/final.log 2>&1
 	@echo "picture: $(BUILD)/$(DESIGN)_final.png"
+
+# Routing congestion of the placed design around the rake's tap selectors
+CONGESTION_DIR := $(BUILD)/congestion
+congestion: $(call ODB,place)
+	@mkdir -p $(CONGESTION_DIR)
+	QT_QPA_PLATFORM=offscreen CONGESTION_DEF=$(abspath $(BUILD)/place/$(DESIGN).def) \
+	  CONGESTION_CSV=$(abspath $(CONGESTION_DIR)/routing.csv) \
+	  openroad -gui -no_init -no_splash -threads $(THREADS) flow/congestion.tcl > $(CONGESTION_DIR)/log.txt 2>&1
+	@python3 flow/congestion_map.py $(CONGESTION_DIR)/routing.csv $(BUILD)/place/$(DESIGN).def \
+	  $(CONGESTION_DIR)/congestion.txt $(CONGESTION_DIR)/congestion.png $(MACRO_LEFS)
 
 early: $(call ODB,place)
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/signoff_early
