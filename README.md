@@ -38,6 +38,7 @@ the bench of commit `6d241ca` on that RTL.
 | Starting utilization | 62% | 62.5% | `acs-gap` |
 | Placed setup WNS, slow corner, func / mbist / shift | above -0.31 ns; shift met | -0.279 / -0.279 / +4.420 ns | `acs-gap` |
 | Global-route overflow after placement | 0 | 0 | `acs-gap` |
+| Congestion around the rake's tap selectors | read the map | no gcell over capacity; 99th percentile 87.5% in each rake's selector area, 91.2% over the die ([map](doc/congestion_placed.png)) | `congestion-rake` |
 | Global-route overflow after the clock tree | 0 | 0, and 0 after repair | `untimed-route` |
 | Early sign-off on the placed design | pass in all modes | partial, open only on the `trst_n` limit rows | `acs-gap` |
 | clk_core insertion delay, slow corner | at most 3.0 ns | 2.315 ns (skew 0.405 ns) | `untimed-route` |
@@ -109,7 +110,9 @@ design, the flow on through the clock trees, routing and the ECO stage with
 its route checks, equivalence, the scan shift simulation and the reset
 check. `make` alone builds everything through the hand-off views; each stage
 keeps its database under `build/` and is redone only when its inputs
-change.
+change. `make congestion` maps the global-route congestion of the placed
+design around the rake's tap selectors, with the open router, since the
+flow's router draws no map.
 
 Tools needed: the `signoff` command (the project's sign-off), the team's
 synthesis, place-and-route, simulation and equivalence tools listed in
