@@ -48,3 +48,4 @@ ci-4170d03,commits 84565f7 to 4170d03 FINGERS=4,eco (clean-clone CI; 1156 s),0.1
 signoff-sixth,commits 84565f7 to 59779fa FINGERS=4,signoff (whole),0.052,0.000,0.063,0,1,3199147,107246
 congestion-rake,commit 84565f7 FINGERS=4,grt (placed; open router's map),-,-,-,0,-,-,107246
 ci-11a64ca,commits 84565f7 to 11a64ca FINGERS=4,eco (clean-clone CI; 1252 s),0.106,0.000,0.052,0,0,-,-
+ci-7dd1e00,commits 84565f7 to 7dd1e00 FINGERS=4,eco (clean-clone CI; 1311 s),0.106,0.000,0.052,0,0,-,-
