@@ -642,6 +642,8 @@ The budgets below follow.
    Decoded bytes            3.1 ns in (``byte_ready``) and out
    Registers                5.6 ns each way against ``clk_axi``
    JTAG                     50% of the TCK period in, 20% out, against the pin
+   JTAG reset (``trst_n``)  released at most 40% into the TCK period, against the mean clock arrival,
+                            so that the falling-edge TDO register keeps its recovery time
    Scan                     40% of the shift clock
    tck crossings            one ``clk_core`` period, bounded by ``set_max_delay``
    ======================== ==============================================================================
@@ -789,3 +791,10 @@ squares 1.2 um apart on Metal5, 5 um squares 3 um apart on TopMetal1), kept
 square is cut by a shape, the largest rectangle in each piece stays if it is
 at least 1 um wide both ways, so every fill shape is a rectangle that meets
 the fill width and space rules.
+
+Density is measured by the project's own check of the final GDS
+(``make check-density``). It holds Metal1 to TopMetal1 to their global and
+window density rules, checks the fill's width and space, and requires
+TopMetal2 to be empty. Sign-off does not run the kit's density deck,
+because that deck also holds TopMetal2 to its global minimum, and TopMetal2
+is the chip grid's layer. Its density is a chip-level item.

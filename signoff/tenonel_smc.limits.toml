@@ -13,8 +13,17 @@ ir_drop_pct = 1.6
 top_layer        = "TopMetal1"
 top_supply_layer = "TopMetal1"
 
-[decks]
-density = true
+# Density: the kit's density deck also holds TopMetal2 to its global
+# minimum, and TopMetal2 is the chip grid's layer, left empty in the block.
+# The block's own layers, Metal1 to TopMetal1, are held to their density
+# rules on the final GDS by the project's own check, so [decks] density
+# stays off here.
+
+[power]
+# the peak workload: both decoders on one long block while the rakes and
+# the combiner take the next frame, a window that the workload run prints
+from_ns = "power_from_ns"
+to_ns   = "power_to_ns"
 
 # ---------------------------------------------------------------- clocks
 [[timing.clock]]
@@ -80,6 +89,12 @@ output_pct = [0.0, 20.0]
 against    = "pin"
 
 [[timing.port]]
+# JTAG reset, released at most 40% into the TCK period, so that the
+# falling-edge TDO register keeps its recovery time
+name      = ["trst_n"]
+input_pct = [0.0, 40.0]
+
+[[timing.port]]
 # scan access, south edge
 name       = ["scan_*", "test_mode"]
 input_pct  = [0.0, 40.0]
@@ -104,9 +119,11 @@ figure = "bench_chips_per_cycle"
 min    = 4.0
 
 [[goal]]
-# under 7 mm2; the outline at RTL freeze replaces this bound
+# outline fixed at RTL freeze: 2,709.12 x 1,931.58 um from 62% starting
+# utilization and width 1.4 times height, under 7 mm2
 figure = "die_area_um2"
-max    = 6999999.0
+min    = 5232000.0
+max    = 5233000.0
 
 [[goal]]
 # rectangle, width 1.4 times height
