@@ -26,7 +26,7 @@ stage = mkdir -p $(1) && SECONDS=0 && STAGE_DIR=$(abspath $(1)) $(2); status=$$?
 
 .PHONY: all ci synth floorplan swap gpl stitch place grt spares cts decap groute droute eco final views \
         check-clock check-clock-selftest check-cells check-cells-selftest check-density \
-        check-density-selftest check-final checks checks-selftest ci-route picture-final \
+        check-density-selftest check-final check-final-selftest checks checks-selftest ci-route picture-final \
         timing check check-selftest \
         picture congestion early runtimes clean FORCE
 all: views
@@ -256,6 +256,8 @@ $(VIEWS_DIR)/done: $(VIEWS_DIR)/inputs.sha
 	  done && cp $(FINAL_GDS) $(@D)/ && touch $@)
 	@ls $(@D) | grep -v -E "log|sha|seconds|done"
 
+include flow/views_check.mk
+
 # ----------------------------------------------------------------------------
 # Reports and checks on the placed design
 # ----------------------------------------------------------------------------
@@ -275,16 +277,18 @@ CHECK = python3 flow/check_layout.py --plan $(BUILD)/floorplan/plan.json \
 check: $(call ODB,place)
 	@$(CHECK) --def $(BUILD)/place/$(DESIGN).def
 
-# The check must refuse a copy of the placed design that breaks the plan.
+# $(call check_damaged,DEF,COPY): the check must refuse a copy of the
+# design that breaks the plan
+check_damaged = mkdir -p $(dir $(2)) && python3 flow/damage_def.py $(1) $(2).def && \
+  if $(CHECK) --def $(2).def > $(2).txt; then \
+    echo "check-selftest: the damaged copy passed"; exit 1; \
+  else \
+    grep -c "^FAIL" $(2).txt | sed 's/^/check-selftest: misses found: /'; \
+    python3 flow/damage_def.py --expect $(2).txt; \
+  fi
+
 check-selftest: $(call ODB,place)
-	@mkdir -p $(BUILD)/check
-	@python3 flow/damage_def.py $(BUILD)/place/$(DESIGN).def $(BUILD)/check/damaged.def
-	@if $(CHECK) --def $(BUILD)/check/damaged.def > $(BUILD)/check/damaged.txt; then \
-	  echo "check-selftest: the damaged copy passed"; exit 1; \
-	else \
-	  grep -c "^FAIL" $(BUILD)/check/damaged.txt | sed 's/^/check-selftest: misses found: /'; \
-	  python3 flow/damage_def.py --expect $(BUILD)/check/damaged.txt; \
-	fi
+	@$(call check_damaged,$(BUILD)/place/$(DESIGN).def,$(BUILD)/check/damaged)
 
 # ----------------------------------------------------------------------------
 # Checks on the routed and filled design
@@ -356,8 +360,12 @@ check-density-selftest: $(FINAL_GDS)
 check-final: $(FINAL_GDS)
 	@$(CHECK) --def $(FINAL_DEF)
 
-checks: check-clock check-cells check-density check-final
-checks-selftest: check-clock-selftest check-cells-selftest check-density-selftest
+check-final-selftest: $(FINAL_GDS)
+	@$(call check_damaged,$(FINAL_DEF),$(CHECK_DIR)/final_damaged)
+
+checks: check-clock check-cells check-density check-final check-views
+checks-selftest: check-clock-selftest check-cells-selftest check-density-selftest check-final-selftest \
+                 check-views-selftest
 
 # ----------------------------------------------------------------------------
 # CI through detailed routing
@@ -415,3 +423,4 @@ clean:
 FORCE:
 include flow/verify.mk
 include flow/ci.mk
+include flow/signoff.mk

@@ -31,7 +31,8 @@ read_db $::env(STAGE_IN)
 set source [open $::env(SDC_FILE)]
 set text [read $source]
 close $source
-set sdc [open $out/$design.model.sdc w]
+file mkdir $out/work
+set sdc [open $out/work/$design.model.sdc w]
 foreach line [split $text \n] {
   if {![regexp {^\s*set_driving_cell\M} $line]} {
     puts $sdc $line
@@ -42,7 +43,7 @@ close $sdc
 read_spef $out/$design.$corner.spef
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
-read_sdc $out/$design.model.sdc
+read_sdc $out/work/$design.model.sdc
 set_propagated_clock [all_clocks]
 
 write_timing_model -library_name ${design}_$corner $out/$design.$corner.lib

@@ -1,0 +1,33 @@
+# ============================================================================
+# signoff.mk : rebuild, whole sign-off and the project's own checks
+# ============================================================================
+
+SIGNOFF_FLAGS ?=
+SIGNOFF_LOGS  := $(BUILD)/signoff_checks
+FINAL_NETLIST := $(VIEWS_DIR)/$(DESIGN).v
+
+# Targets that sign-off does not measure, each checked on the final layout
+# and then against its planted fault. The reset check reads the RTL and the
+# synthesized netlist, since scan_out of the final netlist follows the last
+# register of its chain, a data register that has no reset.
+OWN_CHECKS := check-final check-clock check-cells check-density check-views scan-shift reset-check
+
+.PHONY: signoff
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+signoff: views
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	@for check in $(OWN_CHECKS); do \
+	  for target in $$check $$check-selftest; do \
+	    echo "== $$target"; \
+	    $(MAKE) --no-print-directory $$target SCAN_NETLIST=$(FINAL_NETLIST) \
+	      > $(SIGNOFF_LOGS)/$$target.log 2>&1; \
+	    echo $$? > $(SIGNOFF_LOGS)/$$target.status; \
+	  done; \
+	done
+	@echo "== signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)"
+	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/signoff.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/signoff.status
+	@python3 flow/signoff_summary.py $(SIGNOFF_LOGS) $(OWN_CHECKS)
