@@ -248,8 +248,8 @@ $(VIEWS_DIR)/inputs.sha: $(FINAL_GDS) FORCE
 $(VIEWS_DIR)/done: $(VIEWS_DIR)/inputs.sha
 	@echo "== views"
 	@$(call stage,$(@D),$(TREE) STAGE_IN=$(abspath $(call ODB,final)) $(call pnr,flow/views.tcl,$(@D)/log.txt) && \
-	  python3 flow/scale_spef.py $(@D)/$(DESIGN).typ.spef $(@D)/$(DESIGN).slow.spef $(RC_SCALE_SLOW) && \
-	  python3 flow/scale_spef.py $(@D)/$(DESIGN).typ.spef $(@D)/$(DESIGN).fast.spef $(RC_SCALE_FAST) && \
+	  python3 flow/scale_spef.py $(@D)/$(DESIGN).typ.spef $(@D)/$(DESIGN).slow.spef $(CAP_SCALE_SLOW) && \
+	  python3 flow/scale_spef.py $(@D)/$(DESIGN).typ.spef $(@D)/$(DESIGN).fast.spef $(CAP_SCALE_FAST) && \
 	  for corner in slow typ fast; do \
 	    VIEW_CORNER=$$corner STAGE_IN=$(abspath $(call ODB,final)) STAGE_DIR=$(abspath $(@D)) \
 	      $(call pnr,flow/timing_model.tcl,$(@D)/model_$$corner.log) || exit 1; \
@@ -424,3 +424,4 @@ FORCE:
 include flow/verify.mk
 include flow/ci.mk
 include flow/signoff.mk
+include flow/correlate.mk

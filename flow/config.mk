@@ -190,9 +190,10 @@ export RCX_RULES         = $(PLATFORM_DIR)/rcx_patterns.rules
 # ----------------------------------------------------------------------------
 export ECO_ROUNDS        = 2
 export ECO_HOLD_MARGIN   = 0.02
-# Setup aimed for on the routed design: the flow's extraction gave an ACS
-# path 0.050 ns more slack than sign-off's (run untimed-route)
-export ECO_SETUP_MARGIN  = 0.05
+# Setup aimed for on the routed design: on the 100 worst endpoints the
+# flow's extraction reads up to 0.080 ns more slack than sign-off's slow
+# corner, and 0.02 ns more is kept (run flow-correlation)
+export ECO_SETUP_MARGIN  = 0.10
 # SRAM pins whose capacitance limit is a fault of the platform's view
 export CAP_VIEW_FAULT    = *u_survivor.g_64x64.u_macro/A_DOUT*
 
@@ -231,10 +232,11 @@ export FILL_CHECKS       = Metal1:8:1.0:0.42 Metal2:10:1.0:0.42 Metal3:30:1.0:0.
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# The platform's extraction rules hold one model; the slow and fast SPEF
-# take its resistance and capacitance scaled by the corners' spread.
-export RC_SCALE_SLOW     = 1.11
-export RC_SCALE_FAST     = 0.89
+# The platform's extraction rules hold one model. The slow and fast SPEF
+# take its capacitance scaled by the corners' spread, as sign-off does, and
+# its resistance as extracted.
+export CAP_SCALE_SLOW    = 1.12
+export CAP_SCALE_FAST    = 0.88
 
 # ----------------------------------------------------------------------------
 # Timing report
