@@ -17,43 +17,44 @@ plusargs (``test=NAME``); their results are in Section 2.
 
 .. table:: First review
 
-   ==== ========================================== ======== ============================================== ==========================================
-   ID   Failing case                               Severity Fix                                            Covered by
-   ==== ========================================== ======== ============================================== ==========================================
-   O1   A 1,210-symbol block, then a 130-symbol    serious  Circular LLR buffer of blocks, each written    ``test=buffer``: long block, 130 symbols
-        block, then a third: the third frame's                  after the one before it and freed as read;     at 8 repeats and a third frame, every
-        first repeat overwrites the second block                the writer never passes the reader             byte checked
+   ==== ========================================== ========= ============================================== ===========================================
+   ID   Failing case                               Severity  Fix                                            Covered by
+   ==== ========================================== ========= ============================================== ===========================================
+   O1   A 1,210-symbol block, then a 130-symbol    serious   Circular LLR buffer of blocks, each written    ``test=buffer``: long block, 130 symbols
+        block, then a third: the third frame's               after the one before it and freed as read;     at 8 repeats and a third frame, every
+        first repeat overwrites the second block             the writer never passes the reader             byte checked
         before it is decoded
-   O2   Ready inputs registered at the pin: a      serious  ``axi_rready``, ``axi_bready`` and             ``test=stalls``: random ready, drops in the
-        read returns two beats or the bus hangs             ``byte_ready`` drive their registers' enables  cycle valid rises, one beat per request
-                                                            directly                                       and one byte per handshake asserted
-   O3   Traceback of 128 reads in 128 cycles       minor    Traceback depth 48 below the bank depth, 112   Viterbi assertion that the ACS never
-        stalls the ACS at any bubble                        reads in 128 cycles                            waits within a block, in every run
-   O4   8-bit saturating sums of 16 terms give     minor    4-bit scaled LLRs per chain, 8-bit sums never  ``test=repeats``: opposite-sign repeats
-        the wrong sign                                      saturate                                       at full magnitude
-   L1   AXI ready held low during the core reset   serious  Register file on ``clk_axi`` with its own      ``test=resets``: each reset alone in mid
-        loses a handshake                                   reset; status mirrored; commands held          traffic, then an access at once
-   L2   ``trst_n`` released through a             serious  TAP reset asynchronously, released directly    ``test=resets``: ``trst_n`` mid-scan, then
-        synchronizer: the TAP misses two edges                                                             IDCODE from the first edge after release
-   L3   ``byte_ready`` low with no backpressure    serious  Writer guard of O1; the overtaking frame is    ``test=overflow``: one frame dropped,
-        on the chips overwrites unread LLRs                 dropped, counted and flagged                   earlier and later frames correct
-   L4   MBIST timing passes on a launch that is    serious  ``*_BIST_CLK`` on the ``*_CLK`` net;           ``mbist`` mode timing; ``test=mbist`` with
-        not the real one; ``BIST_EN`` switching             ``BIST_EN`` changes only with both enables     a start during traffic; wrapper
-        while enabled                                       low one cycle each side                        assertion on the sequence
-   L5   A finger table update straddles a frame    serious  Shadow and active copies, one commit applied   ``test=commit``: commit during back-to-back
-        start                                               at the first frame start after it              frames, each frame with one table
-   B1   The cell ceiling allows three times the    serious  Not adopted: the ceiling is twice the plan on  Placed instance count against 103,000 at
-        planned logic                              (as      purpose, the size target is the placed count   every placement
+   O2   Ready inputs registered at the pin: a      serious   ``axi_rready``, ``axi_bready`` and             ``test=stalls``: random ready, drops in the
+        read returns two beats or the bus hangs              ``byte_ready`` drive their registers' enables  cycle valid rises, one beat per request
+                                                             directly                                       and one byte per handshake asserted
+   O3   Traceback of 128 reads in 128 cycles       minor     Traceback depth 48 below the bank depth, 112   Viterbi assertion that the ACS never
+        stalls the ACS at any bubble                         reads in 128 cycles                            waits within a block, in every run
+   O4   8-bit saturating sums of 16 terms give     minor     4-bit scaled LLRs per chain, 8-bit sums never  ``test=repeats``: opposite-sign repeats
+        the wrong sign                                       saturate                                       at full magnitude
+   L1   AXI ready held low during the core reset   serious   Register file on ``clk_axi`` with its own      ``test=resets``: each reset alone in mid
+        loses a handshake                                    reset; status mirrored; commands held          traffic, then an access at once
+   L2   ``trst_n`` released through a              serious   TAP reset asynchronously, released directly    ``test=resets``: ``trst_n`` mid-scan, then
+        synchronizer: the TAP misses two edges                                                              IDCODE from the first edge after release
+   L3   ``byte_ready`` low with no backpressure    serious   Writer guard of O1; the overtaking frame is    ``test=overflow``: one frame dropped,
+        on the chips overwrites unread LLRs                  dropped, counted and flagged                   earlier and later frames correct
+   L4   MBIST timing passes on a launch that is    serious   ``*_BIST_CLK`` on the ``*_CLK`` net;           ``mbist`` mode timing; ``test=mbist`` with
+        not the real one; ``BIST_EN`` switching              ``BIST_EN`` changes only with both enables     a start during traffic; wrapper
+        while enabled                                        low one cycle each side                        assertion on the sequence
+   L5   A finger table update straddles a frame    serious   Shadow and active copies, one commit applied   ``test=commit``: commit during back-to-back
+        start                                                at the first frame start after it              frames, each frame with one table
+   B1   The cell ceiling allows three times the    serious   Not adopted: the ceiling is twice the plan on  Placed instance count against 103,000 at
+        planned logic                              (as       purpose, the size target is the placed count   every placement
                                                    reported)
-   B2   Facing macro pairs leave all-keep-out      serious  No pin edge faces another macro; 100 um of     Global route overflow at placement;
-        channels; a DOUT pin 390 um from its cell           rows before interior pin edges; 15 um keep-out SRAM read paths at the slow corner
-   B3   Cell area estimate too low for the         serious  Estimate 2.1 mm2 of cells, outline about       Starting utilization at the floorplan
-        flop count                                          2,690 x 1,920 um, fixed at RTL freeze          check
-   B4   Limits do not bound insertion delay and    minor    Die area bound 6,999,999 um2; insertion delay  Own insertion-delay script after the
-        admit exactly 7 mm2                                 measured by the project's own script           clock tree
-   B5   A 280 um spare grid leaves a cell 221 um   minor    Grid of at most 240 um, groups out of          Own spare-distance script on the final
-        from its group                                      keep-outs, checked by distance                 database
-   ==== ========================================== ======== ============================================== ==========================================
+   B2   Facing macro pairs leave all-keep-out      serious   No pin edge faces another macro; 100 um of     Global route overflow at placement;
+        channels; a DOUT pin 390 um from its cell            rows before interior pin edges; a 15 um        SRAM read paths at the slow corner
+                                                             keep-out
+   B3   Cell area estimate too low for the         serious   Estimate 2.1 mm2 of cells, outline about       Starting utilization at the floorplan
+        flop count                                           2,690 x 1,920 um, fixed at RTL freeze          check
+   B4   Limits do not bound insertion delay and    minor     Die area bound 6,999,999 um2; insertion delay  Own insertion-delay script after the
+        admit exactly 7 mm2                                  measured by the project's own script           clock tree
+   B5   A 280 um spare grid leaves a cell 221 um   minor     Grid of at most 240 um, groups out of          Own spare-distance script on the final
+        from its group                                       keep-outs, checked by distance                 database
+   ==== ========================================== ========= ============================================== ===========================================
 
 .. table:: Second review
 

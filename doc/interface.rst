@@ -25,39 +25,39 @@ clock and edge of the die.
 
 .. table:: Ports
 
-   ================ ===== ============= =========== ====== ==================================================
-   Port             Dir   Width         Clock       Edge   Function
-   ================ ===== ============= =========== ====== ==================================================
-   clk_core         in    1                         south  core clock, 160 MHz
-   clk_axi          in    1                         south  register clock, clk_core divided by two
-   rst_core_n       in    1                         south  core domain reset, active low
-   rst_axi_n        in    1                         south  register domain reset, active low
-   rx_valid         in    1             clk_core    west   beat of both chains is valid
-   rx_start         in    1             clk_core    west   lane 0 of this beat is a frame's first payload chip
-   rx0_i, rx0_q     in    32            clk_core    west   chain 0 chips, lane k in bits 8k+7:8k, two's complement
-   rx1_i, rx1_q     in    32            clk_core    west   chain 1 chips, same layout
-   ks_valid         in    1             clk_core    west   keystream bits of this beat are valid
-   ks_bits          in    4             clk_core    west   keystream bit of lane k in bit k
-   byte_valid       out   1             clk_core    east   decoded byte is valid
-   byte_data        out   8             clk_core    east   decoded byte
-   byte_last        out   1             clk_core    east   last byte of a frame
-   byte_error       out   1             clk_core    east   with byte_last: the frame has an error
-   byte_ready       in    1             clk_core    east   the sink takes the byte
-   axi_aw*          in/out              clk_axi     south  write address: valid, ready, addr[11:0]
-   axi_w*           in/out              clk_axi     south  write data: valid, ready, data[31:0], strb[3:0]
-   axi_b*           in/out              clk_axi     south  write response: valid, ready, resp[1:0]
-   axi_ar*          in/out              clk_axi     south  read address: valid, ready, addr[11:0]
-   axi_r*           in/out              clk_axi     south  read data: valid, ready, data[31:0], resp[1:0]
-   irq              out   1             clk_axi     south  interrupt, active high level
-   tck              in    1                         south  JTAG clock, 20 MHz
-   tms, tdi         in    1             tck         south  JTAG mode select and data in, sampled on the rising edge
-   tdo              out   1             tck         south  JTAG data out, changes on the falling edge
-   trst_n           in    1                         south  JTAG reset, active low
-   test_mode        in    1                         south  scan test mode
-   scan_en          in    1                         south  scan shift enable
-   scan_in          in    SCAN_CHAINS               south  scan chain inputs
-   scan_out         out   SCAN_CHAINS               south  scan chain outputs
-   ================ ===== ============= =========== ====== ==================================================
+   ================ ====== ============= =========== ====== ========================================================
+   Port             Dir    Width         Clock       Edge   Function
+   ================ ====== ============= =========== ====== ========================================================
+   clk_core         in     1                         south  core clock, 160 MHz
+   clk_axi          in     1                         south  register clock, clk_core divided by two
+   rst_core_n       in     1                         south  core domain reset, active low
+   rst_axi_n        in     1                         south  register domain reset, active low
+   rx_valid         in     1             clk_core    west   beat of both chains is valid
+   rx_start         in     1             clk_core    west   lane 0 of this beat is a frame's first payload chip
+   rx0_i, rx0_q     in     32            clk_core    west   chain 0 chips, lane k in bits 8k+7:8k, two's complement
+   rx1_i, rx1_q     in     32            clk_core    west   chain 1 chips, same layout
+   ks_valid         in     1             clk_core    west   keystream bits of this beat are valid
+   ks_bits          in     4             clk_core    west   keystream bit of lane k in bit k
+   byte_valid       out    1             clk_core    east   decoded byte is valid
+   byte_data        out    8             clk_core    east   decoded byte
+   byte_last        out    1             clk_core    east   last byte of a frame
+   byte_error       out    1             clk_core    east   with byte_last: the frame has an error
+   byte_ready       in     1             clk_core    east   the sink takes the byte
+   axi_aw*          in/out               clk_axi     south  write address: valid, ready, addr[11:0]
+   axi_w*           in/out               clk_axi     south  write data: valid, ready, data[31:0], strb[3:0]
+   axi_b*           in/out               clk_axi     south  write response: valid, ready, resp[1:0]
+   axi_ar*          in/out               clk_axi     south  read address: valid, ready, addr[11:0]
+   axi_r*           in/out               clk_axi     south  read data: valid, ready, data[31:0], resp[1:0]
+   irq              out    1             clk_axi     south  interrupt, active high level
+   tck              in     1                         south  JTAG clock, 20 MHz
+   tms, tdi         in     1             tck         south  JTAG mode select and data in, sampled on the rising edge
+   tdo              out    1             tck         south  JTAG data out, changes on the falling edge
+   trst_n           in     1                         south  JTAG reset, active low
+   test_mode        in     1                         south  scan test mode
+   scan_en          in     1                         south  scan shift enable
+   scan_in          in     20                        south  scan chain inputs (``SCAN_CHAINS``)
+   scan_out         out    20                        south  scan chain outputs (``SCAN_CHAINS``)
+   ================ ====== ============= =========== ====== ========================================================
 
 3 Soft chips
 ============

@@ -31,26 +31,26 @@ The units below run west to east in this order. Every unit is on
 
 .. table:: Units
 
-   ============ ======================== =============================================== ==========================
-   Unit         Instances                Function                                        Memories
-   ============ ======================== =============================================== ==========================
-   Chip front   ``u_front0``, ``u_front1`` input registers, frame timing, scrambler or   none
-                                         keystream, burst windows, 68-chip delay line
-   Rake         ``u_rake0``, ``u_rake1``   ``FINGERS`` tap selectors, despreading,       none
-                                         complex weights, energy pair and polarity
-   Noise floor  ``u_noise0``, ``u_noise1`` 256-sample window, 64-bin histogram,          1 window SRAM each
-                                         percentile, reciprocal, LLR scaling
-   Combiner     ``u_comb``               chain sum, repeat sum in the LLR buffer,        8 LLR banks
-                                         block hand-over
-   Viterbi      ``u_vit``                K=3 and K=7, rate 1/2, 64 ACS units,           3 survivor banks
-                                         traceback
-   RS decoder   ``u_rs``                 RS(63,55) over GF(64), byte output              2 codeword buffers
-   Registers    ``u_regs``               AXI4-Lite slave, shadow and active copies,     none
-                                         status mirror, interrupt
-   MBIST        ``u_mbist``              March C- of all 15 SRAMs at speed               none
-   TAP          ``u_tap``                IEEE 1149.1 TAP with IDCODE, BYPASS and         none
-                                         MBIST registers
-   ============ ======================== =============================================== ==========================
+   ============ ========================== =============================================== ==========================
+   Unit         Instances                  Function                                        Memories
+   ============ ========================== =============================================== ==========================
+   Chip front   ``u_front0``, ``u_front1`` input registers, frame timing, scrambler or     none
+                                           keystream, burst windows, 68-chip delay line
+   Rake         ``u_rake0``, ``u_rake1``   ``FINGERS`` tap selectors, despreading,         none
+                                           complex weights, energy pair and polarity
+   Noise floor  ``u_noise0``, ``u_noise1`` 256-sample window, 64-bin histogram,            1 window SRAM each
+                                           percentile, reciprocal, LLR scaling
+   Combiner     ``u_comb``                 chain sum, repeat sum in the LLR buffer,        8 LLR banks
+                                           block hand-over
+   Viterbi      ``u_vit``                  K=3 and K=7, rate 1/2, 64 ACS units,            3 survivor banks
+                                           traceback
+   RS decoder   ``u_rs``                   RS(63,55) over GF(64), byte output              2 codeword buffers
+   Registers    ``u_regs``                 AXI4-Lite slave, shadow and active copies,      none
+                                           status mirror, interrupt
+   MBIST        ``u_mbist``                March C- of all 15 SRAMs at speed               none
+   TAP          ``u_tap``                  IEEE 1149.1 TAP with IDCODE, BYPASS and         none
+                                           MBIST registers
+   ============ ========================== =============================================== ==========================
 
 ``FINGERS`` is a parameter of the top (4 to 16 accepted). It is the only
 sizing parameter, and it is set to 4, which brings the placed instance count
