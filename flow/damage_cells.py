@@ -41,9 +41,9 @@ with open(source) as handle, open(target, "w") as out:
                 if decap % 2 or (400000 < x < 800000 and 600000 < y < 1000000):
                     planted.update(("decap share", "decap windows"))
                     continue
-            # twelve spare groups of the second grid column away
+            # a quarter of the spare groups away, three grid columns in the west
             match = re.match(re.escape(spare_prefix) + r"(\d+)_(\d+)_", name)
-            if match and match.group(1) in ("1", "2") and int(match.group(2)) < 6:
+            if match and match.group(1) in ("1", "2", "3"):
                 dropped_groups.add(match.groups())
                 planted.update(("spare count", "spare reach"))
                 continue
