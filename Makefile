@@ -425,3 +425,4 @@ include flow/verify.mk
 include flow/ci.mk
 include flow/signoff.mk
 include flow/correlate.mk
+include flow/mutants.mk
