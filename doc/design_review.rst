@@ -50,8 +50,9 @@ plusargs (``test=NAME``); their results are in Section 2.
                                                              keep-out
    B3   Cell area estimate too low for the         serious   Estimate 2.1 mm2 of cells, outline about       Starting utilization at the floorplan
         flop count                                           2,690 x 1,920 um, fixed at RTL freeze          check
-   B4   Limits do not bound insertion delay and    minor     Die area bound 6,999,999 um2; insertion delay  Own insertion-delay script after the
-        admit exactly 7 mm2                                  measured by the project's own script           clock tree
+   B4   Limits do not bound insertion delay and    minor     Die area bound to the frozen outline (5.232    Own insertion-delay script after the
+        admit exactly 7 mm2                                  to 5.233 mm2); insertion delay measured by     clock tree
+                                                             the project's own script
    B5   A 280 um spare grid leaves a cell 221 um   minor     Grid of at most 240 um, groups out of          Own spare-distance script on the final
         from its group                                       keep-outs, checked by distance                 database
    ==== ========================================== ========= ============================================== ===========================================
@@ -86,9 +87,9 @@ plusargs (``test=NAME``); their results are in Section 2.
 ========
 
 The table below gives, for each finding, the state of the test or run that
-covers it. Bench results are those of run ``bench-reset-read`` (all 12
-runs pass). Layout figures are those of run ``untimed-route`` and sign-off
-figures those of run ``signoff-sixth``.
+covers it. Bench, layout and sign-off figures are those of run
+``signoff-clean`` (all 12 bench runs pass), the release 1.0 layout rebuilt
+from a clean checkout.
 
 .. table:: Coverage status
 
@@ -103,21 +104,26 @@ figures those of run ``signoff-sixth``.
             while the LLR reader is active)
    L3       passes (``test=overflow``)
    L4       ``test=mbist`` passes with the wrappers' and controller's sequence
-            assertions; ``mbist`` timing at sign-off +0.052 ns setup at the
-            slow corner and +0.063 ns hold at the fast one
+            assertions; ``mbist`` timing at sign-off +0.031 ns setup at the
+            slow corner and +0.062 ns hold at the fast one
    L5       passes (``test=commit``)
    B1       placed instance count 107,246 at ``FINGERS`` = 4, its lower bound
    B2       global route has no overflow after placement or after the clock
-            tree; SRAM read paths met at sign-off (worst setup +0.052 ns is
+            tree; SRAM read paths met at sign-off (worst setup +0.031 ns is
             in the ACS array)
    B3       starting utilization 62.5%, outline as fixed at RTL freeze
-   B4       clk_core insertion delay 2.315 ns at most, by the project's script
+   B4       clk_core insertion delay 2.318 ns at most, by the project's script;
+            die area 5,232,882 um2 within the frozen bound
    B5       1.19% spares in 96 groups, every cell within 166.1 um of a group
    R1       passes (``test=buffer``)
    R2       passes (``test=commit`` and ``test=resets``)
    R3       passes (``test=repeats``)
    R4       passes (``test=resets``); reset paths timed at placement
-   R5       the workload run prints the power window (183,580 to 192,330 ns),
-            and sign-off's power run over it reads 255.37 mW
+   R5       the workload run prints the power window (183,581 to 192,331 ns),
+            and sign-off takes power and IR drop over it: 291.64 mW, VDD
+            1.56% and VSS 0.96%. Runs ``signoff-fifth`` and ``signoff-sixth``
+            had no window, so their 255.37 mW was the whole workload's
+            average, not the window's as this row said before (run
+            ``power-window``)
    R6       passes (``test=formats`` and ``test=format4096``)
    ======== =====================================================================

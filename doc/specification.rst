@@ -731,16 +731,19 @@ south, interleaved evenly. Static drop is at most 2% at 1.25 times the peak
 workload's power, which is 1.6% at the workload's own power, since static
 drop is linear in current.
 
-Taps 1,055 um apart on each edge feed the straps through the ring, so the
-ring's north and south sides carry most of the lateral current. They are
-24 um wide, under the 30 um at which TopMetal1 needs slits; the east and
-west sides are 10 um, the straps 10 um at a 100 um pitch. The outer ring's
-straps pass under the inner ring on Metal5 jumpers, seven pieces a strap,
-with two rows of cuts at each end kept clear of the edge rail's via stack.
+Taps of one rail lie 1,070 to 1,080 um apart on an edge (centres at x =
+274.24, 1,354.56 and 2,434.88 um for VDD on the north edge and 284.64,
+1,354.56 and 2,424.48 um for VSS on the south edge, the two-tap rows
+between them), and feed the straps through the ring, so the ring's north
+and south sides carry most of the lateral current. They are 24 um wide,
+under the 30 um at which TopMetal1 needs slits; the east and west sides are
+10 um, the straps 10 um at a 100 um pitch. The outer ring's straps pass
+under the inner ring on Metal5 jumpers, seven pieces a strap, with two rows
+of cuts at each end kept clear of the edge rail's via stack.
 A first grid with a 6 um ring and 4 um straps measured 3.33% on VDD
 (40 mV, west edge, mid-height) and 2.18% on VSS (run ``signoff-first``).
-This grid measures 1.55% on VDD (18.6 mV) and 0.95% on VSS (11.4 mV) at
-the workload's power (run ``signoff-second``).
+This grid measures 1.56% on VDD (18.8 mV) and 0.96% on VSS (11.5 mV) over
+the peak workload window (run ``signoff-clean``).
 
 .. table:: Power grid
 

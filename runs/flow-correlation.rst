@@ -170,6 +170,31 @@ same routed design then ends as the table below gives (run ``eco-aim``).
    0.10         +0.107        +0.056       0
    ============ ============= ============ ==================
 
+The layout of that ECO stage, rebuilt from a clean checkout and signed
+off in run ``signoff-clean``, was measured again with the same target
+(``make correlation`` on that run's sign-off folder). The table below
+compares the two runs.
+
+.. table:: Flow against sign-off before and after the aim, func at slow_1p08V_125C
+
+   ============================== ================= =================
+   Figure                         ECO aim 0.05 ns   ECO aim 0.10 ns
+                                  (signoff-sixth)   (signoff-clean)
+   ============================== ================= =================
+   flow worst setup               +0.1064 ns        +0.1065 ns
+   sign-off worst setup           +0.0523 ns        +0.0310 ns
+   mean gap, 100 endpoints        +0.0110 ns        +0.0112 ns
+   most optimistic gap            +0.0800 ns        +0.0868 ns
+   endpoints over +0.02 ns        22                20
+   ============================== ================= =================
+
+The flow already ended above 0.10 ns with the lower aim, so the higher aim
+changed little. The ECO's rerouting moved the worst ACS path by 0.021 ns
+at sign-off, and the largest gap is now +0.087 ns, which the aim covers
+with 0.013 ns left rather than the 0.02 ns intended. Sign-off's setup
+stays positive in every mode and corner, and the ACS array remains the
+place where the flow's extraction reads optimistic.
+
 5 What was not checked
 ======================
 

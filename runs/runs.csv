@@ -49,3 +49,8 @@ signoff-sixth,commits 84565f7 to 59779fa FINGERS=4,signoff (whole),0.052,0.000,0
 congestion-rake,commit 84565f7 FINGERS=4,grt (placed; open router's map),-,-,-,0,-,-,107246
 ci-11a64ca,commits 84565f7 to 11a64ca FINGERS=4,eco (clean-clone CI; 1252 s),0.106,0.000,0.052,0,0,-,-
 ci-7dd1e00,commits 84565f7 to 7dd1e00 FINGERS=4,eco (clean-clone CI; 1311 s),0.106,0.000,0.052,0,0,-,-
+power-window,commits 84565f7 to 59779fa FINGERS=4,signoff (power and ir over the peak window),-,-,-,-,-,-,-
+flow-correlation,commits 84565f7 to 59779fa FINGERS=4,eco (flow timer against signoff-sixth; max optimistic gap +0.080 ns),0.106,0.000,0.052,0,0,-,-
+eco-aim,commits 84565f7 to 88af6d3 FINGERS=4,eco (ECO aim 0.10 ns),0.107,0.000,0.056,0,0,-,-
+mutant-proof,commit 84565f7,mutant proofs (2 equivalent; 3 planted different),-,-,-,-,-,-,-
+signoff-clean,commits 84565f7 to 13ba155 FINGERS=4,signoff (make signoff on a clean clone; whole; SIGNOFF PASS),0.031,0.000,0.062,0,0,3199171,107246

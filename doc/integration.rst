@@ -1,0 +1,637 @@
+.. ============================================================================
+.. integration.rst : Tenonel-SMC integration notes and tapeout checklist
+.. ============================================================================
+
+=============================
+Tenonel-SMC integration notes
+=============================
+
+1 Block
+=======
+
+``tenonel_smc`` is a hard block in IHP SG13G2 for the chip that holds the
+UWB front end and MAC. It takes soft chips on its west edge, gives decoded
+bytes on its east edge, and has its register, test, clock and reset pins in
+a window in the middle of its south edge. It owns Metal1 to TopMetal1 and
+leaves TopMetal2 to the chip grid. Its function, ports and registers are
+given in *Tenonel-SMC specification* and *Tenonel-SMC interface*.
+
+The figures below are those of release 1.0, and each names its run. The
+layout is that of run ``signoff-clean``: the RTL of commit ``84565f7`` and
+the flow of commit ``13ba155``, rebuilt from a clean checkout by
+``make signoff``, which also wrote the hand-off views to ``build/views``.
+Sign-off gave SIGNOFF PASS on that layout in run ``signoff-clean`` and in
+the release run ``release-1.0``.
+
+1.1 Abstract
+------------
+
+The LEF abstract is a ``CLASS BLOCK`` macro with its origin at the die's
+lower-left corner. The table gives its outline.
+
+.. table:: Outline
+
+   ================== ======================================================== ==============
+   Figure             Value                                                    Run
+   ================== ======================================================== ==============
+   size               2,709.12 x 1,931.58 um (5.23 mm2)                        signoff-clean
+   aspect             1.4025                                                   signoff-clean
+   core               2,644.80 x 1,810.62 um, 32.16 um in from the east and    signoff-clean
+                      west edges, 60.48 um from the north and south edges
+   obstructions       Metal1 to TopMetal1 over the whole outline, none on      signoff-clean
+                      TopMetal2
+   pins               305 signal pins and 2 supply pins (VDD, VSS, five shapes signoff-clean
+                      each)
+   placed instances   107,246                                                  acs-gap
+   macros             15 SRAMs (specification, Section 13)                     acs-gap
+   ================== ======================================================== ==============
+
+Every signal pin carries its antenna figures in the abstract (partial
+metal area, gate area and the largest area and cut ratios), so the chip's
+router can check the antenna rules at the block's pins.
+
+2 Pins
+======
+
+Signal pins lie on three edges. Chips and keystream enter on the west edge,
+bytes leave on the east edge, and the rest use the south window between
+1,154.56 and 1,554.56 um. Positions are the centre of each pin shape along
+its edge, in um from the die's lower-left corner, as the abstract of run
+``signoff-clean`` gives them. A bus has bit 0 at the low end of its span,
+and bits rise with the position.
+
+2.1 West edge
+-------------
+
+The west pins are Metal3 shapes 1.0 um deep (x from 0 to 1.0 um) and
+0.2 um wide, on a pitch of 3.78 or 4.20 um. The table lists them from south
+to north.
+
+.. table:: West edge pins
+
+   ========================== ======= ===================== ============================================
+   Ports                      Layer   Position y (um)       Order
+   ========================== ======= ===================== ============================================
+   rx1_i[31:0], rx1_q[31:0]   Metal3  386.82 to 638.82      interleaved by bit, rx1_i[k] then rx1_q[k]
+   ks_bits[3:0]               Metal3  953.40 to 965.58      bit 0 south
+   ks_valid                   Metal3  969.78
+   rx_start                   Metal3  973.56
+   rx_valid                   Metal3  977.76
+   rx0_i[31:0], rx0_q[31:0]   Metal3  1,292.34 to 1,544.34  interleaved by bit, rx0_i[k] then rx0_q[k]
+   ========================== ======= ===================== ============================================
+
+2.2 East edge
+-------------
+
+The east pins are Metal3 shapes 1.0 um deep (x from 2,708.12 to
+2,709.12 um) and 0.2 um wide. The table lists them from south to north.
+
+.. table:: East edge pins
+
+   ================ ======= =====================
+   Ports            Layer   Position y (um)
+   ================ ======= =====================
+   byte_data[7:0]   Metal3  943.74 to 971.46
+   byte_error       Metal3  975.66
+   byte_last        Metal3  979.44
+   byte_ready       Metal3  983.64
+   byte_valid       Metal3  987.42
+   ================ ======= =====================
+
+2.3 South edge
+--------------
+
+The south pins are Metal4 shapes 0.2 um wide and 1.0 um deep (y from 0 to
+1.0 um). ``clk_core`` sits in the middle of the edge. The register
+interface lies west of it on a pitch of 1.44 um, and test, JTAG and the
+core reset lie east of it on a pitch of 3.84 um. The table lists them from
+west to east.
+
+.. table:: South edge pins
+
+   ============================== ======= ===================== ========================================
+   Ports                          Layer   Position x (um)       Order
+   ============================== ======= ===================== ========================================
+   axi_araddr[11:0]               Metal4  1,197.60 to 1,213.44  bit 0 west
+   axi_arready                    Metal4  1,214.88
+   axi_arvalid                    Metal4  1,216.32
+   axi_awaddr[11:0]               Metal4  1,217.76 to 1,233.60  bit 0 west
+   axi_awready                    Metal4  1,235.04
+   axi_awvalid                    Metal4  1,236.48
+   axi_bready                     Metal4  1,237.92
+   axi_bresp[1:0]                 Metal4  1,239.36 to 1,240.80  bit 0 west
+   axi_bvalid                     Metal4  1,242.24
+   axi_rdata[31:0]                Metal4  1,243.68 to 1,288.32  bit 0 west
+   axi_rready                     Metal4  1,289.76
+   axi_rresp[1:0]                 Metal4  1,291.20 to 1,292.64  bit 0 west
+   axi_rvalid                     Metal4  1,294.08
+   axi_wdata[31:0]                Metal4  1,295.52 to 1,340.16  bit 0 west
+   axi_wready                     Metal4  1,341.60
+   axi_wstrb[3:0]                 Metal4  1,343.04 to 1,347.36  bit 0 west
+   axi_wvalid                     Metal4  1,348.80
+   irq                            Metal4  1,350.24
+   rst_axi_n                      Metal4  1,351.68
+   clk_axi                        Metal4  1,353.12
+   clk_core                       Metal4  1,354.56              middle of the edge
+   rst_core_n                     Metal4  1,358.40
+   test_mode                      Metal4  1,362.24
+   scan_en                        Metal4  1,366.08
+   scan_in[19:0], scan_out[19:0]  Metal4  1,369.92 to 1,519.68  interleaved by chain, scan_in[k] then
+                                                                scan_out[k], 7.68 um a chain
+   tck                            Metal4  1,523.52
+   tdi                            Metal4  1,527.36
+   tdo                            Metal4  1,531.20
+   tms                            Metal4  1,535.04
+   trst_n                         Metal4  1,538.88
+   ============================== ======= ===================== ========================================
+
+3 Supplies
+==========
+
+3.1 Taps
+--------
+
+The block's grid is a TopMetal1 ring with TopMetal1 straps at a 100 um
+pitch, Metal1 rails and Metal5 straps over the SRAMs (specification,
+Section 15.3). VDD is the outer ring and VSS the inner one. Each rail has
+five taps, TopMetal1 pin shapes of 20 um along the edge by 24 um across it
+on the ring's north and south sides, with the rails alternating along each
+edge. The table gives each tap's centre and its band across the edge,
+from the abstract of run ``signoff-clean``.
+
+.. table:: Supply taps, TopMetal1
+
+   ===== ====== =========================== =====================
+   Rail  Edge   Tap centres x (um)          Band y (um)
+   ===== ====== =========================== =====================
+   VDD   north  274.24, 1,354.56, 2,434.88  1,903.10 to 1,927.10
+   VDD   south  814.40, 1,894.72            4.48 to 28.48
+   VSS   north  819.60, 1,889.52            1,876.10 to 1,900.10
+   VSS   south  284.64, 1,354.56, 2,424.48  31.48 to 55.48
+   ===== ====== =========================== =====================
+
+3.2 Chip straps on TopMetal2
+----------------------------
+
+The chip's TopMetal2 strap of each rail must cover each of that rail's five
+taps and join it with TopVia2 cuts inside the 20 x 24 um shape. The block
+is fed only there. Its IR drop analysis takes ideal supplies at these ten
+shapes (Section 8.3), so the drop of the chip grid down to the taps comes
+on top of the block's own.
+
+On each edge the two rails lie in separate bands, so a strap along an edge
+over one band meets only its own rail's taps. Across the block a tap of
+one rail on the north edge lies over or beside a tap of the other rail on
+the south edge. VDD at 274.24 um on the north edge overlaps VSS at
+284.64 um on the south edge, and VDD north and VSS south both sit at
+1,354.56 um. A TopMetal2 strap that runs from a north tap to the south edge
+therefore ends before it reaches a tap of the other rail.
+
+The block holds no TopMetal2 shape. The project's density check of the
+final GDS finds TopMetal2 empty, sign-off finds no net above TopMetal1
+(run ``signoff-clean``), and the abstract has no
+TopMetal2 obstruction. TopMetal2 over the block is the chip's, for its
+straps and its fill, and TopMetal2 density is a chip-level item. The
+block's TopMetal1 is filled to 43.6% of the die by the block itself (run
+``signoff-clean``) and the abstract obstructs it, so the chip adds no
+TopMetal1 over the block.
+
+4 Clocks
+========
+
+4.1 clk_core
+------------
+
+``clk_core`` runs at 160 MHz (6.25 ns) and shares the chip's clock tree
+with the front end and MAC registers. The block's tree starts at the
+``clk_core`` pin and reaches 17,286 sinks, 46 of them SRAM clock pins (run
+``signoff-clean``). For balancing, the chip's tree takes the block's pin as a sink whose insertion
+delay is the block's own, so that the front end and MAC registers are
+clocked with the block's registers. The port budgets of Section 5 count
+from the mean arrival at the block's registers, which is the point that
+the chip balances to.
+
+The table gives the insertion delay at each corner. The project's clock
+check measures the latest and earliest sink at the slow corner only, so its
+figure at the typical and fast corners is missing. Sign-off gives the mean
+arrival at the registers at each corner. The Liberty views carry the tree
+as a clock-tree path of the ``clk_core`` pin, given here at an input
+transition of 0.0966 ns for a rising edge.
+
+.. table:: clk_core insertion delay (ns)
+
+   ================ ============================== ======================== ==========================
+   Corner           Latest (earliest), project's   Mean at the registers,   Liberty max (min)
+                    check                          sign-off                 clock-tree path
+   ================ ============================== ======================== ==========================
+   slow_1p08V_125C  2.318 (1.910), skew 0.408, run 2.076, run signoff-clean 2.227 (1.820), run
+                    signoff-clean                                           signoff-clean
+   typ_1p20V_25C    not measured (the check runs   1.291, run signoff-clean 1.435 (1.147), run
+                    at the slow corner only)                                signoff-clean
+   fast_1p32V_m40C  not measured (the check runs   0.840, run signoff-clean 0.972 (0.757), run
+                    at the slow corner only)                                signoff-clean
+   ================ ============================== ======================== ==========================
+
+The limit is 3.0 ns at the slow corner. The SRAM clock pins are clocked
+0.108 to 0.237 ns ahead of the mean register arrival of 2.147 ns, on
+purpose (specification, Section 16, and run ``signoff-clean``). Sign-off's clock slew is at most
+85.5 ps against 150 ps, and the ``clk_core`` registers at the ports lie
+within 0.119 ns of the mean arrival at the slow corner against 0.5 ns (run
+``signoff-clean``).
+
+4.2 clk_axi and tck
+-------------------
+
+``clk_axi`` is ``clk_core`` divided by two outside the block, with rising
+edges aligned, and is timed as synchronous with it. The block's
+``clk_axi`` tree is balanced to the ``clk_core`` arrival at the 591
+crossing registers. The chip delivers both clocks to the block's pins with
+their rising edges aligned. The block's timing takes both pins at the same
+time, so any skew that the chip leaves between the two pins is taken from
+the crossing paths, whose own slack has not been reported apart from the
+block's worst (setup +0.031 ns, hold +0.062 ns, run ``signoff-clean``).
+
+``tck`` (20 MHz) is asynchronous to both. Its crossings pass two-flop
+synchronizers or registers held by a synchronized handshake, bounded to one
+``clk_core`` period. The table gives the figures of both trees.
+
+.. table:: clk_axi and tck trees (ns)
+
+   ======================================================== ============================================ ==============
+   Figure                                                   Value                                        Run
+   ======================================================== ============================================ ==============
+   clk_axi latest (earliest), slow                          2.110 (2.089), 607 sinks                     signoff-clean
+   clk_axi gap to clk_core at the crossing registers, slow  -0.040 (means 2.099 and 2.139, limit 0.10)   signoff-clean
+   clk_axi mean at the registers, slow / typ / fast         2.014 / 1.257 / 0.846                        signoff-clean
+   tck latest (earliest), slow                              0.726 (0.716), 50 sinks                      signoff-clean
+   tck mean at the registers, slow / typ / fast             0.682 / 0.426 / 0.281                        signoff-clean
+   ======================================================== ============================================ ==============
+
+5 Port budgets
+==============
+
+The block's constraints assume the budgets below at the chip. An input
+budget is the latest arrival at the pin after the reference edge, and an
+output budget is the time that the chip takes after the pin before the
+next reference edge, both in percent of the reference clock's period.
+Every budget except the JTAG data pins counts from the mean arrival of the
+reference clock at the block's registers. The minimum delay is 0 on every
+port, and every input is driven by ``sg13g2_buf_2`` into the pin and every
+output loads 20 fF.
+
+.. table:: Port budgets in func and mbist
+
+   ================== ============================== =============== =============== ==================================
+   Interface          Ports                          Input           Output          Reference
+   ================== ============================== =============== =============== ==================================
+   Soft chips         rx_valid, rx_start, rx0_*,     35.2% (2.2 ns)                  clk_core, mean at the registers
+                      rx1_*
+   Keystream          ks_valid, ks_bits              40% (2.5 ns)                    clk_core, mean at the registers
+   Decoded bytes      byte_ready in, byte_valid,     49.6% (3.1 ns)  49.6% (3.1 ns)  clk_core, mean at the registers
+                      byte_data, byte_last and
+                      byte_error out
+   Registers          axi_*, irq                     44.8% (5.6 ns)  44.8% (5.6 ns)  clk_axi, mean at the registers
+   JTAG               tms and tdi in, tdo out        50% (25 ns)     20% (10 ns)     tck, at the pin
+   JTAG reset         trst_n                         40% (20 ns)                     tck, mean at the registers,
+                                                                                     checked by recovery and removal
+   Scan               scan_in, scan_out              40%             40%             the clock of the chain's registers
+                                                                                     (2.5 ns on clk_core, 5.0 ns on
+                                                                                     clk_axi)
+   Test control       scan_en, test_mode             40%                             clk_core and clk_axi, each at 40%
+                                                                                     of its period
+   Functional resets  rst_core_n, rst_axi_n          asynchronous                    own clock, the pin to its
+                                                                                     synchronizer within one period
+                                                                                     (6.25 or 12.5 ns), no hold check
+   ================== ============================== =============== =============== ==================================
+
+In shift every clock runs at 50 ns, and every port, the functional resets
+included, is held to 40% of that period (20 ns) against its own clock.
+The tester then drives each reset in step with its clock, since
+``test_mode`` bypasses the reset synchronizers.
+
+Sign-off's constraint check holds every input and output budget, the
+``trst_n`` input included, at three corners in func, shift and mbist. The
+``trst_n`` release is also timed at the TAP registers by recovery and
+removal, and both pass (Section 10).
+
+6 Resets
+========
+
+Each clock has its own active-low reset. The functional resets are
+asynchronous at the pin and sampled by a two-flop synchronizer in their
+own domain, both when asserted and when released. A domain enters reset at
+the second rising edge of its clock after its pin falls and leaves it at
+the second rising edge after the pin rises, so the clock must run for a
+reset to act. ``trst_n`` resets the TAP asynchronously and is released
+directly. The table gives each reset's domain and effect (specification,
+Section 10.2, and interface, Section 8.4).
+
+.. table:: Resets
+
+   ============ ========== ======================================================================
+   Reset        Domain     Effect
+   ============ ========== ======================================================================
+   rst_core_n   clk_core   Resets the datapath, MBIST and the core part of the register file.
+                           byte_valid is low and chips are neither taken nor counted, while AXI
+                           transfers go on.
+   rst_axi_n    clk_axi    Resets the register file, ENABLE and the pending commit, and holds the
+                           AXI ready outputs low. Frames already accepted decode to the end.
+   trst_n       tck        Puts the TAP in Test-Logic-Reset with IDCODE selected, with tdo at 0.
+                           A running MBIST finishes.
+   ============ ========== ======================================================================
+
+Each reset acts alone and never disturbs a running domain, so the chip may
+assert and release the three resets in any order. At power-up the chip
+holds each reset low while its clock runs for at least two rising edges.
+After ``rst_axi_n`` is released, software writes ENABLE again before frames
+are accepted. An access in the first cycle after a domain leaves reset is
+served normally. A core reset clears the MBIST results.
+
+7 Test
+======
+
+7.1 Scan
+--------
+
+Every functional flip-flop on ``clk_core`` and ``clk_axi`` is a scan
+flip-flop on one of 20 chains, one clock domain a chain, stitched by
+location after the first global placement. ``scan_in[k]`` feeds chain
+``k`` and ``scan_out[k]`` ends it, and no chain inverts. The table gives
+the chains, with the lengths that the scan shift simulation found on the
+final netlist (``make signoff``, run ``signoff-clean``). The layout check
+of the final database finds the same split.
+
+.. table:: Scan chains
+
+   ========================== ========= =========== ==============
+   Ports                      Clock     Flip-flops  Run
+   ========================== ========= =========== ==============
+   scan_in[11], scan_out[11]  clk_axi   607         signoff-clean
+   ports 0, 3, 7, 12 and 16   clk_core  898 each    signoff-clean
+   the other 14 ports         clk_core  897 each    signoff-clean
+   all 20 chains                        17,655      signoff-clean
+   ========================== ========= =========== ==============
+
+Shift runs every clock at 20 MHz with ``test_mode`` at 1 and ``scan_en``
+at 1. ``test_mode`` forces the clock gates on, bypasses the reset
+synchronizers and holds the SRAMs disabled. The 50 flip-flops of the
+``tck`` domain are not on the chains and are tested through the TAP, and
+the spare flip-flops are off the chains. The release holds no test
+patterns, and stuck-at coverage has not been measured.
+
+7.2 Memory BIST
+---------------
+
+MBIST is started through the TAP. It waits until the datapath is idle,
+keeping the receiver disarmed meanwhile, then runs March C- on all 15
+SRAMs at once, in about 2,840 ``clk_core`` cycles. The chip starts it with
+instruction MBIST_CTRL and a 1 shifted into its one-bit register, and reads
+BUSY, DONE and one fail bit per macro with MBIST_STATUS, where the fail bit
+of macro ``m`` is bit ``m + 2``. The same results read through the register
+file (STATUS bits 4 to 6, MBIST_RESULT and the interrupt bit MBIST_DONE).
+The table gives the macro numbering.
+
+.. table:: Macro numbering of the MBIST results
+
+   ========== ========================= ================================
+   Macro bits Macros                    Kit macro
+   ========== ========================= ================================
+   7:0        LLR banks 0 to 7          RM_IHPSG13_2P_256x32_c2_bm_bist
+   10:8       survivor banks 0 to 2     RM_IHPSG13_1P_64x64_c2_bm_bist
+   12:11      noise windows 0 and 1     RM_IHPSG13_1P_256x16_c2_bm_bist
+   14:13      codeword buffers 0 and 1  RM_IHPSG13_1P_256x16_c2_bm_bist
+   ========== ========================= ================================
+
+After MBIST the SRAM contents are undefined, and the next frame decodes
+normally. A start raised during ``test_mode`` acts after it.
+
+7.3 Test access port
+--------------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR
+loads 0101, and Test-Logic-Reset selects IDCODE. Shift-DR shifts towards
+``tdo``, least significant bit first, and ``tdo`` changes on the falling
+edge of ``tck``. The table gives the instructions.
+
+.. table:: TAP instructions
+
+   ====== ============= ======== ======================================================
+   Code   Name          DR bits  Data register
+   ====== ============= ======== ======================================================
+   0001   IDCODE        32       0x15C31001
+   1000   MBIST_CTRL    1        Update-DR with 1 requests a start, Capture-DR captures
+                                 BUSY
+   1001   MBIST_STATUS  17       bit 0 BUSY, bit 1 DONE, bits 16:2 fail bit per macro
+   1111   BYPASS        1        bypass register, captures 0
+   other  BYPASS        1        as BYPASS
+   ====== ============= ======== ======================================================
+
+8 Power
+=======
+
+8.1 Peak window
+---------------
+
+The power workload is the bench run ``test=workload``, 378,443.75 ns or
+60,551 ``clk_core`` cycles. Its peak window, in which both decoders work on
+one long block while the rakes and the combiner take the next frame, is
+printed by the bench as ``FIGURE power_from_ns`` 183,581.2 and
+``FIGURE power_to_ns`` 192,331.2, that is 8,750 ns or 1,400 cycles (run
+``signoff-clean``).
+
+Sign-off takes power over that window, at the typical corner in func,
+from the activity of the final netlist with its extracted parasitics. The
+table gives the figures. The activity comes from a run without cell
+delays, so glitch power is left out. Over the whole workload the layout
+before the last ECO change drew 255.37 mW (run ``signoff-sixth``).
+
+.. table:: Power over the peak window, typ_1p20V_25C
+
+   ============================================ ================================== ==============
+   Figure                                       Value                              Run
+   ============================================ ================================== ==============
+   total                                        291.64 mW                          signoff-clean
+   internal / switching / leakage               228.53 / 63.06 / 0.048 mW          signoff-clean
+   clock / sequential / combinational / macros  45.04 / 194.50 / 34.64 / 17.46 mW  signoff-clean
+   energy over the window                       2,551.8 nJ                         signoff-clean
+   ============================================ ================================== ==============
+
+8.2 Leakage
+-----------
+
+The Liberty views carry no leakage figure. The only leakage figure on
+record is that of sign-off's power report at the typical corner. The table
+gives it per corner.
+
+.. table:: Leakage per corner
+
+   ================ ============= ============================================
+   Corner           Leakage       Source
+   ================ ============= ============================================
+   slow_1p08V_125C  not measured  no power run at this corner
+   typ_1p20V_25C    0.048 mW      sign-off's power report, run signoff-clean
+   fast_1p32V_m40C  not measured  no power run at this corner
+   ================ ============= ============================================
+
+8.3 Static IR drop
+------------------
+
+The limit is 2% at 1.25 times the peak window's power, which is 1.6% at
+the window's own power, since static drop is linear in current. Sign-off
+reads 1.56% (18.8 mV) on VDD and 0.96% (11.5 mV) on VSS over the peak
+window, with ideal supplies at the five taps of each rail (run
+``signoff-clean``). The worst drop lies at the west edge at mid-height
+(x below 200 um, y 600 to 1,200 um), about 1,100 um from the nearest taps
+(run ``power-window``).
+
+9 Views
+=======
+
+9.1 How each view was made
+--------------------------
+
+``make views`` builds the hand-off views from the final database, after
+the fill cells, the GDS merge and the metal fill (the ``final`` stage),
+and ``build/views`` holds them. The views of this release were written by
+``make signoff`` in run ``signoff-clean``, and ``make check-views`` holds
+the abstract to the final DEF and the Liberty pins to the netlist (23 of
+23 items). The table gives each view and how it was made.
+
+.. table:: Hand-off views
+
+   ========================== ============================================ ================================================================
+   View                       File                                         Made
+   ========================== ============================================ ================================================================
+   netlist                    tenonel_smc.v                                written from the final database, with the spares, decap and fill
+                                                                           cells
+   abstract                   tenonel_smc.lef                              LEF abstract of the final database, obstructions over the whole
+                                                                           outline on Metal1 to TopMetal1
+   layout                     tenonel_smc.gds                              copy of the filled final GDS, the one that sign-off read
+   constraints                tenonel_smc.func.sdc, .shift.sdc, .mbist.sdc one per mode, written from the final database as the clock tree
+                                                                           left it, with propagated clocks and the budgets referenced to a
+                                                                           register clock pin at the mean arrival
+   parasitics, typical        tenonel_smc.typ.spef                         extraction of the final database with the platform's rules and
+                                                                           the technology's cut resistance
+   parasitics, slow and fast  tenonel_smc.slow.spef, .fast.spef            the typical SPEF with its capacitance unit scaled by 1.12 and 0.88,
+                                                                           as sign-off scales its slow and fast corners
+   timing models              tenonel_smc.slow.lib, .typ.lib, .fast.lib    one per corner, each in a session of its own with only that
+                                                                           corner's cell and SRAM libraries, from that corner's SPEF and
+                                                                           the func constraints without set_driving_cell
+                                                                           (work/tenonel_smc.model.sdc)
+   ========================== ============================================ ================================================================
+
+The SRAM libraries of the fast model are the kit's fast_1p32V_m55C views,
+while the cells are at fast_1p32V_m40C.
+
+9.2 What is not signed off
+--------------------------
+
+Sign-off reads the final DEF and GDS and the synthesized netlist, not the
+views. What the chip uses of the views beyond that layout is not signed
+off:
+
+- The timing models cover func alone. They do not carry the path
+  exceptions that name through or end points, so they can be tighter than
+  the block.
+- The slow model gives ``clk_core`` a ``minimum_period`` of 6.340 ns, over
+  the 6.25 ns period, where sign-off's setup slack on the layout is
+  +0.031 ns. The models have not been compared with sign-off's timing.
+- The SPEF views come from the flow's extraction, which reads up to
+  0.087 ns more setup slack than sign-off's on the ACS array (run
+  ``flow-correlation``).
+- The Liberty area reads 4,427,535.492 um2, not the abstract's
+  5,232,882 um2.
+- DRC and LVS take the inside of the 15 SRAMs as black boxes.
+- TopMetal2 density and the drop of the chip grid down to the taps are
+  left to the chip (Section 3).
+
+10 Tapeout checklist
+====================
+
+The table gives each tapeout item with its limit, the figure measured on
+the final database, the check that measured it and the run. A sign-off
+item is named as sign-off names its check (``slack``, ``ir``, ``drc``), and
+a project check by its make target. Every figure is measured on the final
+database of release 1.0. Setup figures are the worst of setup, recovery and
+output setup, and hold figures the worst of hold, removal and output hold,
+as sign-off reports them.
+
+.. table:: Tapeout checklist
+
+   =========================== ============================== ======================================== ================== ==============
+   Item                        Limit                          Figure                                   Check              Run
+   =========================== ============================== ======================================== ================== ==============
+   Setup, func, slow / fast    at least 0 ns                  +0.031 / +2.072 ns                       slack              signoff-clean
+   Hold, func, slow / fast     at least 0 ns                  +0.149 / +0.062 ns                       slack              signoff-clean
+   Setup, shift, slow / fast   at least 0 ns                  +4.377 / +4.639 ns                       slack              signoff-clean
+   Hold, shift, slow / fast    at least 0 ns                  +0.235 / +0.062 ns                       slack              signoff-clean
+   Setup, mbist, slow / fast   at least 0 ns                  +0.031 / +2.072 ns                       slack              signoff-clean
+   Hold, mbist, slow / fast    at least 0 ns                  +0.149 / +0.062 ns                       slack              signoff-clean
+   Port budgets, soft chips    35.2% in (2.2 ns)              held at 3 corners in each mode           sdc                signoff-clean
+   Port budgets, keystream     40% in (2.5 ns)                held at 3 corners in each mode           sdc                signoff-clean
+   Port budgets, decoded bytes 49.6% in and out (3.1 ns)      held at 3 corners in each mode           sdc                signoff-clean
+   Port budgets, registers     44.8% in and out (5.6 ns)      held at 3 corners in each mode           sdc                signoff-clean
+   Port budgets, JTAG          50% in, 20% out, at the TCK    held at 3 corners in each mode           sdc                signoff-clean
+                               pin
+   Port budgets, trst_n        40% in of the TCK period       held at 3 corners in each mode; removal  sdc, slack         signoff-clean
+                                                              +0.349 ns at fast, recovery to the TDO
+                                                              register +4.377 ns at slow
+   Port budgets, scan and test 40% of the clock               held at 3 corners in each mode           sdc                signoff-clean
+   clk_core insertion delay    at most 3.0 ns, slow           2.318 ns, skew 0.408 ns                  make check-clock   signoff-clean
+   clk_axi balance             at most 0.10 ns                -0.040 ns at 591 crossing registers      make check-clock   signoff-clean
+   Outline                     5,232,000 to 5,233,000 um2,    5,232,882 um2 (2,709.12 x 1,931.58 um)   goals              signoff-clean
+                               the outline frozen at RTL
+                               freeze
+   Aspect                      1.4 (1.386 to 1.414)           1.4025                                   goals              signoff-clean
+   Starting utilization        62% +- 1                       62.5%                                    make check-final   signoff-clean
+   Pin edges                   chips and keystream west,      pass                                     make check-final   signoff-clean
+                               bytes east, the rest in the
+                               south window
+   Routing layers              Metal1 to TopMetal1, no        pass, and 0 wire on TopMetal2            make check-final,  signoff-clean
+                               TopMetal2                                                               routing
+   Supply taps                 five TopMetal1 taps per rail,  pass                                     make check-final,  signoff-clean
+                               VDD 3 north and 2 south, VSS 2                                          make check-views
+                               north and 3 south, alternating
+   Static IR drop, VDD         at most 1.6% over the peak     1.56% (18.8 mV)                          ir                 signoff-clean
+                               window
+   Static IR drop, VSS         at most 1.6% over the peak     0.96% (11.5 mV)                          ir                 signoff-clean
+                               window
+   Antenna                     0 nets                         0 nets                                   antenna            signoff-clean
+   Density, Metal1 to Metal5   35 to 60% of the die, 25 to    38.3% (Metal2) to 48.2% (Metal1) of the  make check-density signoff-clean
+                               75% of each 800 um window      die, windows 29.8 to 51.6%
+   Density, TopMetal1          25 to 70% of the die           43.6%                                    make check-density signoff-clean
+   Fill width and space        1.0 and 0.42 um (TopMetal1 5.0 0 narrow, 0 close shapes on every layer  make check-density signoff-clean
+                               and 3.0 um)
+   TopMetal2                   no block shape, density the    0 shapes                                 make check-density signoff-clean
+                               chip's
+   Decap share                 at least 8% of the rows        9.04%                                    make check-cells   signoff-clean
+   Decap spread                no 100 um square of rows       decap in each of 33,668 windows of 100   make check-cells   signoff-clean
+                               without decap                  um that are at least half rows
+   Spare share                 at least 1% of the instances   1.19% (1,344 cells in 96 groups)         make check-cells   signoff-clean
+   Spare distance              at most 200 um to a group      166.1 um                                 make check-cells   signoff-clean
+   DRC, filled final GDS       0 violations                   0 (862 rules of the kit's deck)          drc                signoff-clean
+   LVS, filled final GDS       0 faults                       0 (255,805 instances, 134,773 nets, 307  lvs                signoff-clean
+                                                              ports)
+   Scan chains                 20, one domain each, at most   19 of 897 or 898 on clk_core, 1 of 607   make check-final   signoff-clean
+                               1,000 flip-flops               on clk_axi
+   Scan shift simulation       every chain shifts its length  20 of 20 on the final netlist            make scan-shift    signoff-clean
+   MBIST of all 15 macros      every fail bit 0               test=mbist passes on the RTL, the        bench, gatesim     signoff-clean
+                                                              synthesized and the final netlist
+   Equivalence                 proved                         final netlist against synthesis: 54 of   equiv, rtl         signoff-clean
+                                                              54 outputs, 17,705 of 17,705 registers;
+                                                              synthesis against the RTL: 17,412 of
+                                                              18,385 registers proved, 0 differences
+                                                              in 64 random runs of 20,000 cycles
+   Gate-level runs             all pass                       24 of 24                                 gatesim            signoff-clean
+   Coverage                    at least 90% of lines and      99.7% and 99.3%                          coverage           signoff-clean
+                               branches
+   Mutants                     at least 85% of all, 70% of    28 of 30, 20 of 20; the 2 survivors      mutants, make      signoff-clean,
+                               control                        change no output of the unit that reads  mutant-proof       mutant-proof
+                                                              them
+   Throughput                  4 chips per chain per cycle    4.0                                      bench, goals       signoff-clean
+   Noise-floor loop            at most 20 cycles              bound held in all 12 bench runs          bench              signoff-clean
+   =========================== ============================== ======================================== ================== ==============
+
+The noise-floor bound is checked by an assertion in each tracker, in every
+bench run on the RTL. The built latency of 6 cycles (specification,
+Section 14) is not measured by a recorded run. Every row is met.
