@@ -4,35 +4,19 @@
 # ============================================================================
 
 import argparse
-import json
 import os
 import subprocess
 import sys
 import time
 
+from eqcheck_job import EXITS, listed, quoted, read_report
+
 # gatesyn ref findings after which an x of the reference may take any value
 DONT_CARE_KINDS = {"x", "undriven", "full_case", "parallel_case"}
-
-EXITS = {
-    0: "equivalent",
-    1: "not equivalent",
-    2: "no answer",
-    3: "the candidate is refused",
-    4: "the job, a library or the golden is refused",
-    5: "the tool could not run",
-}
 
 
 def fail(text):
     sys.exit(f"equivalence.py: {text}")
-
-
-def quoted(value):
-    return "'" + value.replace("'", "''") + "'"
-
-
-def listed(values):
-    return "[" + ", ".join(quoted(value) for value in values) + "]"
 
 
 def finding_kinds(path):
@@ -150,13 +134,7 @@ def main():
                                  cwd=work, stdout=output, stderr=subprocess.STDOUT)
     seconds = time.monotonic() - start
 
-    verdict, claim, why = "none", "", ""
-    if os.path.exists(report):
-        with open(report) as handle:
-            content = json.load(handle)
-        verdict = content.get("verdict", "none")
-        claim = content.get("claim", "")
-        why = content.get("why", "")
+    verdict, claim, why = read_report(report)
     meaning = EXITS.get(status, "an unknown exit")
     with open(os.path.join(work, args.job + ".result"), "w") as handle:
         handle.write(f"netlist\t{args.source}\nexit\t{status}\nverdict\t{verdict}\n"

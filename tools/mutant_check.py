@@ -4,32 +4,16 @@
 # ============================================================================
 
 import argparse
-import json
 import os
 import subprocess
 import sys
 import time
 
-EXITS = {
-    0: "equivalent",
-    1: "not equivalent",
-    2: "no answer",
-    3: "the candidate is refused",
-    4: "the job, a library or the golden is refused",
-    5: "the tool could not run",
-}
+from eqcheck_job import EXITS, listed, quoted, read_report
 
 
 def fail(text):
     sys.exit(f"mutant_check.py: {text}")
-
-
-def quoted(value):
-    return "'" + value.replace("'", "''") + "'"
-
-
-def listed(values):
-    return "[" + ", ".join(quoted(value) for value in values) + "]"
 
 
 def run(command, log, cwd):
@@ -135,13 +119,7 @@ def main():
         status = "timeout"
     seconds = time.monotonic() - start
 
-    verdict, claim, why = "none", "", ""
-    if os.path.exists(report):
-        with open(report) as handle:
-            content = json.load(handle)
-        verdict = content.get("verdict", "none")
-        claim = content.get("claim", "")
-        why = content.get("why", "")
+    verdict, claim, why = read_report(report)
     meaning = EXITS.get(status, "no exit")
     with open(os.path.join(work, "check.result"), "w") as handle:
         handle.write(f"top\t{args.top}\nexit\t{status}\nverdict\t{verdict}\n"
