@@ -11,90 +11,118 @@ combines chains and up to eight repeats in a circular LLR buffer, and decodes
 with a Viterbi decoder (K=3 and K=7) and an RS(63,55) decoder. It is one flat
 block, `tenonel_smc`, in IHP SG13G2 at 160 MHz, with 15 SRAM macros.
 
-![Routed design, run untimed-route](doc/layout_final.png)
+![Routed and filled design, run signoff-clean](doc/layout_final.png)
 
 The design is specified in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), and the
 findings of the plan reviews in [doc/design_review.rst](doc/design_review.rst).
+The chip team's data (abstract, supplies, clocks, budgets, test, power,
+views and the tapeout checklist) is in
+[doc/integration.rst](doc/integration.rst).
+
+## Release 1.0
+
+Release 1.0 is the design and flow of commit `13ba155`, with the records,
+documents and separate check targets of the commits that follow it up to
+this README, which change no stage of the flow. A clean checkout of `13ba155`, rebuilt by
+`make signoff`, gave SIGNOFF PASS with every own check passing (run
+`signoff-clean`), and `signoff run --release` on that layout gave
+SIGNOFF PASS with 30 checks (run `release-1.0`). The open-item list
+[signoff/pending](signoff/pending) is empty, so the design is signed off.
+Contents, known limitations and weaknesses are listed in
+[doc/release.rst](doc/release.rst).
 
 ## Targets and results
 
-The table gives each target against the figure measured, with the run that
-measured it. Runs are recorded in [runs/](runs/). The layout figures come
-from the RTL of commit `84565f7` and the flow of commit `59779fa` (runs
-`untimed-route` and `signoff-sixth`); placement is that of run `acs-gap`,
-which the later flow commits leave unchanged. The bench figures come from
-the bench of commit `6d241ca` on that RTL.
+The table gives each target of the requirements against the figure measured
+on the final layout, with the run that measured it. Runs are recorded in
+[runs/](runs/). Every figure comes from the RTL of commit `84565f7` and the
+flow of commit `13ba155`, rebuilt from a clean checkout (run
+`signoff-clean`), unless its run says otherwise.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, open-item list empty | `signoff-clean` |
+| Own checks of `make signoff` | all pass, each seen to fail | 7 of 7 pass, each planted fault found | `signoff-clean` |
+| Release run (`--release`) | SIGNOFF PASS | SIGNOFF PASS with 30 checks | `release-1.0` |
+| Clocks | clk_core 160 MHz; clk_axi 80 MHz divided, synchronous; tck 20 MHz, asynchronous | timed at 6.25, 12.5 and 50 ns; clk_core and clk_axi related, tck through synchronizers (crossings 11 of 11) | `signoff-clean` |
+| Modes | func, shift, mbist at slow, typical and fast | 3 modes at 3 corners, slack 63 of 63 items | `signoff-clean` |
+| Setup / hold, func and mbist | not negative, 5% OCV, 190 / 50 ps uncertainty | +0.031 ns slow / +0.062 ns fast | `signoff-clean` |
+| Setup / hold, shift | not negative | +4.377 ns slow / +0.062 ns fast | `signoff-clean` |
+| Port budgets, chips / keystream | 2.2 / 2.5 ns in | held at 3 corners in func and mbist (sdc 31 of 31) | `signoff-clean` |
+| Port budgets, bytes / AXI | 3.1 ns / 5.6 ns each way | held at 3 corners in func and mbist | `signoff-clean` |
+| Port budgets, JTAG / trst_n / scan | 50% in and 20% out of TCK / 40% / 40% | held at 3 corners in every mode | `signoff-clean` |
+| Sustained chips per chain per cycle | at least 4.0 | 4.0 | `signoff-clean` |
+| Noise-floor loop | at most 20 cycles to the updated scale | assertion held in all 12 bench runs | `signoff-clean` |
+| Bench runs, RTL / gate level | all pass | 17 of 17 items (12 runs) / 24 of 24 | `signoff-clean` |
+| Coverage of lines and branches | at least 90% | 99.7% lines, 99.3% branches | `signoff-clean` |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20; both survivors proved to change no output of their unit | `signoff-clean`, `mutant-proof` |
+| Equivalence | final netlist against RTL | final against synthesis 17,705 of 17,705 registers; synthesis against RTL 17,412 of 18,385 proved, the rest 0 differences in 64 random runs | `signoff-clean` |
 | Placed instances | about 103,000 | 107,246 (`FINGERS` = 4, its lower bound) | `acs-gap` |
-| Sustained chips per chain per cycle | at least 4.0 | 4.0 | `signoff-sixth` |
-| Bench runs on the RTL | all pass | 17 of 17 items (12 runs) | `signoff-sixth` |
-| Coverage of lines and branches | at least 90% | 99.7% lines, 99.3% branches | `signoff-sixth` |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20 | `signoff-sixth` |
-| Die area | under 7 mm2 | 5.23 mm2 (2,709.12 x 1,931.58 um) | `acs-gap` |
-| Aspect | 1.4 | 1.4025 | `acs-gap` |
-| Starting utilization | 62% | 62.5% | `acs-gap` |
-| Placed setup WNS, slow corner, func / mbist / shift | above -0.31 ns; shift met | -0.279 / -0.279 / +4.420 ns | `acs-gap` |
-| Global-route overflow after placement | 0 | 0 | `acs-gap` |
-| Congestion around the rake's tap selectors | read the map | no gcell over capacity; 99th percentile 87.5% in each rake's selector area, 91.2% over the die ([map](doc/congestion_placed.png)) | `congestion-rake` |
-| Global-route overflow after the clock tree | 0 | 0, and 0 after repair | `untimed-route` |
-| Early sign-off on the placed design | pass in all modes | partial, open only on the `trst_n` limit rows | `acs-gap` |
-| clk_core insertion delay, slow corner | at most 3.0 ns | 2.315 ns (skew 0.405 ns) | `untimed-route` |
-| Decap share of rows | at least 8% | 9.04% | `untimed-route` |
-| Spare cells | 1% of instances | 1.19% in 96 groups, every cell within 166.1 um | `untimed-route` |
-| Router DRC and antenna after the ECO | 0 | 0 and 0 | `untimed-route` |
-| Setup / hold WNS, flow timer, slow / fast | not negative | +0.106 / +0.052 ns | `untimed-route` |
-| Setup / hold WNS, sign-off, slow / fast | not negative | +0.052 / +0.063 ns | `signoff-sixth` |
-| Metal fill, width / space / density | rules met | 0 narrow, 0 close, 38.3% to 48.2% of the die on Metal1 to Metal5 | `untimed-route` |
-| Static IR drop, VDD / VSS | at most 1.6% | 1.50% / 0.92% | `signoff-sixth` |
-| Equivalence, final netlist against RTL | proved | proved (6 of 6) | `signoff-sixth` |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; drc (TopMetal2 density, a tool item) and sdc (`trst_n` budget, a limit item) open | `signoff-sixth` |
+| Outline | fixed at RTL freeze, under 7 mm2 | 2,709.12 x 1,931.58 um = 5,232,882 um2 (bound 5,232,000 to 5,233,000) | `signoff-clean` |
+| Aspect / starting utilization | 1.4 / 62% | 1.4025 / 62.5% | `signoff-clean` |
+| Placed setup WNS, slow | above -0.31 ns | -0.279 ns | `acs-gap` |
+| Global-route overflow, placement / clock tree | 0 / 0 | 0 / 0 | `acs-gap`, `signoff-clean` |
+| Congestion around the rake's tap selectors | read the map | no gcell over capacity; 99th percentile 87.5% in each selector area, 91.2% over the die ([map](doc/congestion_placed.png)) | `congestion-rake` |
+| Pin edges | chips and keystream west, bytes east, AXI and test south | as required (`make check-final`, `make check-views`) | `signoff-clean` |
+| Layers | Metal1 to TopMetal1, TopMetal2 the chip's | routing up to TopMetal1, 0 wire and 0 fill on TopMetal2 | `signoff-clean` |
+| Supply taps | five per rail on the north and south edges | VDD 3 north and 2 south, VSS 2 north and 3 south, on TopMetal1 | `signoff-clean` |
+| clk_core insertion delay | at most 3.0 ns | 2.318 ns at the slow corner (skew 0.408 ns); clk_axi balance -0.040 ns against 0.10 | `signoff-clean` |
+| Static IR drop at the peak window | at most 2% at 1.25 times its power (1.6%) | VDD 1.56%, VSS 0.96% at 291.64 mW | `signoff-clean` |
+| Antenna | no violations | 0 nets | `signoff-clean` |
+| DRC / LVS on the filled final GDS | clean, no waiver | 0 markers (862 rules) / 0 faults | `signoff-clean` |
+| Density fill | every block layer within its rules | Metal1 to Metal5 38.3% to 48.2%, TopMetal1 43.6%, windows within 25 to 75%; fill 0 narrow, 0 close (`make check-density`) | `signoff-clean` |
+| Decap | at least 8% of rows, no empty 100 um square | 9.04%, every one of 33,668 windows holds decap | `signoff-clean` |
+| Spare cells | 1% of instances, each cell within 200 um of a group | 1.19% in 96 groups, farthest cell 166.1 um | `signoff-clean` |
+| Scan chains and shift | one domain a chain, every chain shifts | 20 chains (19 of 897 or 898, 1 of 607), 20 of 20 shift on the final netlist | `signoff-clean` |
+| Four-state reset check | no control output unknown after reset | 14 of 14 on the RTL and on the synthesized netlist | `signoff-clean` |
+| Flow against sign-off, worst 100 endpoints | within 0.02 ns, or the ECO aimed by the gap | gap up to +0.087 ns in the ACS array; ECO aims at 0.10 ns | `flow-correlation` |
 
 ## What is closed and what is open
 
 RTL was frozen at commit `d9f3c71`, with the outline fixed at 2,709.12 x
-1,931.58 um (5.23 mm2). One change followed, at commit `84565f7`, for the
-setup miss of run `signoff-third` at the Viterbi decoder's ACS compare: the
-branch-metric gaps are registered, and the decisions are unchanged. The RTL
-is frozen again at that commit, and the outline stays as frozen.
+1,931.58 um (5.23 mm2), and again at commit `84565f7` after the setup miss
+of run `signoff-third` at the Viterbi decoder's ACS compare. The outline
+stays as frozen, and the specification's limits bound the die area to it.
 
-Closed: the specification and review table, the reference model, the RTL of
-every unit at full size, the self-checking bench, coverage and mutants,
-constraints by mode, and the flow from synthesis through placement, scan,
-clock trees, spares, decap, routing, the ECO stage, metal fill and the GDS
-merge, with the floorplan, scan, insertion-delay and route checks,
-equivalence, scan shift simulation and the four-state reset check. Setup
-and hold at sign-off are met in every mode and corner, and global route has
-no overflow after placement or after the clock tree.
+Closed: every target of the table above, by sign-off where it measures the
+target and by the project's own checks elsewhere. Density is measured by
+the project's check of the final GDS (`make check-density`), because the
+kit's density deck also holds TopMetal2, the chip grid's layer, to its
+global minimum; the block leaves TopMetal2 empty and its density is the
+chip's.
 
-Open, from the whole sign-off (run `signoff-sixth`, figures in
-[runs/signoff-sixth.rst](runs/signoff-sixth.rst)) and run `untimed-route`:
+Nothing is open at sign-off. The weaknesses below miss no target:
 
-- the `trst_n` input budget, which the locked limits do not give;
-- the global TopMetal2 density rule of DRC: sign-off applies it to the
-  block although the block's top layer is TopMetal1 and TopMetal2 belongs
-  to the chip grid, so the item is the tool's. The project's density check
-  of the final GDS (`make checks`) stands in: Metal1 to TopMetal1 meet
-  their density rules and TopMetal2 is empty (run `untimed-route`);
-- the placed instance count, 107,246 against the planned 103,000, with
+- The placed instance count is 107,246 against the planned 103,000, with
   `FINGERS` at its lower bound of 4, so the specification's size section
-  gives the corrected figure;
-- the two surviving mutants of the draw (the result buffer select of the RS
-  decoder loaded while idle, and the LLR reader's word count without a
-  reset), which leave every port unchanged, by a formal check of each unit
-  that is not part of the repository. The bench now resets the core while
-  the LLR reader is active (run `bench-reset-read`); a word read in flight
-  in the very cycle of the reset is not checked, since the bench sees only
-  the ports;
-- sign-off's setup margin is +0.052 ns, inside the ACS array; the flow's
-  extraction gave that array up to 0.050 ns more slack than sign-off's,
-  and the ECO stage aims at 0.05 ns for that reason.
-
-Open items of sign-off stand in [signoff/pending](signoff/pending), each
-with its reason. The design is not signed off. The hand-off views are
-built by `make views` from the layout of run `untimed-route`.
+  gives the corrected figure.
+- Sign-off's setup margin is +0.031 ns, inside the ACS array. The flow's
+  extraction reads up to 0.087 ns more slack there than sign-off's, so the
+  ECO stage's aim of 0.10 ns leaves 0.013 ns of the intended 0.02 ns
+  tolerance ([runs/flow-correlation.rst](runs/flow-correlation.rst)).
+- The VDD drop is 1.56% against 1.6%, highest at the west edge at
+  mid-height ([runs/power-window.rst](runs/power-window.rst)).
+- The two surviving mutants of the draw (the RS decoder's result-buffer
+  select loaded while idle, and the LLR reader's word count without a
+  reset) are proved by `make mutant-proof` to change no output of the unit
+  that reads them, from a one-cycle reset
+  ([runs/mutant-proof.rst](runs/mutant-proof.rst)). The bench resets the
+  core while the LLR reader is active; a word read in flight in the very
+  cycle of the reset is not checked, since the bench sees only the ports.
+- On the final netlist `scan_out` follows the last register of its chain,
+  a data register without reset, so it is unknown after reset in func; the
+  reset check reads the RTL and the synthesized netlist.
+- The north VDD taps and the south VSS taps share x positions, so a chip
+  TopMetal2 strap over a tap must end before the opposite edge
+  ([doc/integration.rst](doc/integration.rst), Section 3.2).
+- An AXI reset between a committed frame's acceptance and its processing
+  start loads the cleared finger table for that frame (interface,
+  Section 8.4).
+- The hand-off timing models are not compared with sign-off; the slow one
+  gives clk_core a minimum period of 6.340 ns. The release holds no scan
+  test patterns, and MBIST is simulated on fault-free memories only
+  ([doc/release.rst](doc/release.rst), Section 4).
 
 ## Building and testing
 
@@ -108,11 +136,23 @@ global-route check, the timing report per mode, the floorplan and scan
 check with its planted-fault self-test, sign-off's early run on the placed
 design, the flow on through the clock trees, routing and the ECO stage with
 its route checks, equivalence, the scan shift simulation and the reset
-check. `make` alone builds everything through the hand-off views; each stage
-keeps its database under `build/` and is redone only when its inputs
-change. `make congestion` maps the global-route congestion of the placed
-design around the rake's tap selectors, with the open router, since the
-flow's router draws no map.
+check. CI runs it on a clean clone in about 21 minutes.
+
+`make signoff` rebuilds the final GDS and the hand-off views from the
+checkout, runs each own check on the final layout followed by its planted
+fault (floorplan and scan, clock insertion and the clk_axi balance, decap
+and spares, density, views, scan shift, reset), then `signoff run` whole,
+and ends with one line per check. `SIGNOFF_FLAGS=--record` renews the
+figures in [runs/signoff.csv](runs/signoff.csv). `make` alone builds
+everything through the hand-off views (`build/views`); each stage keeps its
+database under `build/` and is redone only when its inputs change.
+
+Other targets: `make correlation` compares the flow's setup slack with sign-
+off's on the 100 worst endpoints; `make mutant-proof` proves that the two
+surviving mutants change no output of their unit (about 3 minutes, outside
+CI); `make congestion` maps the global-route congestion of the placed design
+around the rake's tap selectors, with the open router, since the flow's
+router draws no map.
 
 Tools needed: the `signoff` command (the project's sign-off), the team's
 synthesis, place-and-route, simulation and equivalence tools listed in
@@ -132,4 +172,4 @@ and Python 3 with NumPy. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 | `tools/` | tool command lines and the synthesis script |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | run table and run records |
-| `doc/` | specification, interface, review table, layout picture |
+| `doc/` | specification, interface, review table, integration notes, release note, pictures |
