@@ -115,7 +115,7 @@ The table gives the commits and runs that the release rests on.
    Layout and views   run signoff-clean  make signoff on a clean checkout of 13ba155, 105 minutes
    Sign-off           run signoff-clean  signoff 1.6d, whole, SIGNOFF PASS, recorded at commit 5e2d2ac
    Release run        run release-1.0    signoff run --release on the same layout, SIGNOFF PASS, 30 checks
-   Test command       run {{CI}}
+   Test command       run ci-1b734f1     make test on a clean clone of commit 1b734f1, passed in 1,245 s
    ================== ================== ================================================================
 
 The table gives the headline figures of the release with the run that
