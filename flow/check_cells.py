@@ -11,6 +11,8 @@ from collections import defaultdict
 
 import numpy
 
+from check_results import finish
+
 results = []
 
 
@@ -254,11 +256,7 @@ def main():
     check_decap(design, cells)
     check_spares(design, cells)
 
-    for ok, item, detail in results:
-        print(f"{'PASS' if ok else 'FAIL'} {item}: {detail}")
-    misses = sum(not ok for ok, _, _ in results)
-    print(f"{len(results) - misses} passed, {misses} failed")
-    sys.exit(1 if misses else 0)
+    finish(results)
 
 
 if __name__ == "__main__":

@@ -11,6 +11,8 @@ import re
 import sys
 from collections import defaultdict
 
+from check_results import finish
+
 ORIENT = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY"}
 results = []
 
@@ -493,11 +495,7 @@ def main():
     check_layers(design)
     check_chains(design, cells)
 
-    for ok, item, detail in results:
-        print(f"{'PASS' if ok else 'FAIL'} {item}: {detail}")
-    misses = sum(not ok for ok, _, _ in results)
-    print(f"{len(results) - misses} passed, {misses} failed")
-    sys.exit(1 if misses else 0)
+    finish(results)
 
 
 if __name__ == "__main__":

@@ -13,6 +13,8 @@ import sys
 
 import numpy
 
+from check_results import finish
+
 CORNERS = {"slow": "SLOW_LIB", "typ": "TYP_LIB", "fast": "FAST_LIB"}
 # LEF against DEF, in um: one step of the manufacturing grid
 TOLERANCE = 0.005
@@ -804,11 +806,7 @@ def main():
     check_parasitics(arguments.views, design)
     check_gds(arguments.views, design, arguments.gds)
 
-    for ok, item, detail in results:
-        print(f"{'PASS' if ok else 'FAIL'} {item}: {detail}")
-    misses = sum(not ok for ok, _, _ in results)
-    print(f"{len(results) - misses} passed, {misses} failed")
-    sys.exit(1 if misses else 0)
+    finish(results)
 
 
 if __name__ == "__main__":
