@@ -56,3 +56,4 @@ mutant-proof,commit 84565f7,mutant proofs (2 equivalent; 3 planted different),-,
 signoff-clean,commits 84565f7 to 13ba155 FINGERS=4,signoff (make signoff on a clean clone; whole; SIGNOFF PASS),0.031,0.000,0.062,0,0,3199171,107246
 release-1.0,commits 84565f7 to 5e2d2ac FINGERS=4,signoff (--release on the layout of signoff-clean; SIGNOFF PASS),0.031,0.000,0.062,0,0,3199171,107246
 ci-1b734f1,commits 84565f7 to 1b734f1 FINGERS=4,eco (clean-clone CI; 1245 s),0.107,0.000,0.056,0,0,-,-
+ci-5d7ecbc,commits 84565f7 to 5d7ecbc FINGERS=4,eco (clean-clone CI; 1170 s),0.107,0.000,0.056,0,0,-,-
