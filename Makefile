@@ -422,6 +422,7 @@ clean:
 
 FORCE:
 include flow/verify.mk
+include flow/mbist_faults.mk
 include flow/ci.mk
 include flow/signoff.mk
 include flow/correlate.mk
