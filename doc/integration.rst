@@ -384,7 +384,8 @@ patterns, and stuck-at coverage has not been measured.
 
 MBIST is started through the TAP. It waits until the datapath is idle,
 keeping the receiver disarmed meanwhile, then runs March C- on all 15
-SRAMs at once, in about 2,840 ``clk_core`` cycles. The chip starts it with
+SRAMs at once, and a second time on the LLR banks with their reads through
+port B, in about 5,140 ``clk_core`` cycles. The chip starts it with
 instruction MBIST_CTRL and a 1 shifted into its one-bit register, and reads
 BUSY, DONE and one fail bit per macro with MBIST_STATUS, where the fail bit
 of macro ``m`` is bit ``m + 2``. The same results read through the register

@@ -190,7 +190,7 @@ A start request stays raised until the MBIST controller reports busy; a
 request while MBIST is busy is dropped, and one raised during ``test_mode``
 acts after it. BUSY includes a raised request. DONE reads 0 while BUSY, and
 the fail bits read 0 unless DONE. Once the datapath is idle a run takes
-about 2,840 ``clk_core`` cycles. DONE and the fail bits hold until the next
+about 5,140 ``clk_core`` cycles. DONE and the fail bits hold until the next
 start; a core reset clears them.
 
 8 Ordering rules

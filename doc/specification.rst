@@ -563,11 +563,13 @@ MBIST is started through the TAP. It waits until the datapath is idle,
 keeping the receiver disarmed meanwhile, then runs March C- on every macro
 at once through the macros' BIST ports:
 ``up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)``, with
-all-zero and all-one words. Two-port banks run it on port A and then read
-all words once on port B. Each collar compares read data one cycle after
-capture. A macro's ``BIST_EN`` changes only with both ``MEN`` and
-``BIST_MEN`` low for one cycle on each side. Done, busy and one fail bit per
-macro are read through the TAP and the register file.
+all-zero and all-one words. The two-port banks then run the same elements a
+second time, writing through port A and reading through port B, so that
+port B's decoder and read path also see both values. A run takes about
+5,140 cycles. Each collar compares read data one cycle after capture. A
+macro's ``BIST_EN`` changes only with both ``MEN`` and ``BIST_MEN`` low for
+one cycle on each side. Done, busy and one fail bit per macro are read
+through the TAP and the register file.
 
 .. table:: Macro numbering for MBIST results
 
@@ -579,6 +581,24 @@ macro are read through the TAP and the register file.
    12:11     noise windows 0 and 1     RM_IHPSG13_1P_256x16_c2_bm_bist
    14:13     codeword buffers 0 and 1  RM_IHPSG13_1P_256x16_c2_bm_bist
    ========= ========================= ===================================
+
+The table gives the memory fault classes that the test detects.
+
+.. table:: Fault classes of the memory test
+
+   ============================ ==================================================
+   Fault class                  Detected
+   ============================ ==================================================
+   stuck-at cell                yes, 0 and 1, through either port
+   transition fault             yes, rising and falling, through either port
+   address-decoder fault        yes, two addresses on one word among them, through
+                                either port
+   coupling between words       yes, inversion, idempotent and state coupling,
+                                through either port
+   coupling within a word       no, because each word holds all zeros or all ones
+   retention and read disturb   no
+   pattern-sensitive fault      no
+   ============================ ==================================================
 
 12 Performance
 ==============

@@ -58,14 +58,13 @@ module smc_mbist
     PHASE_LEAVE
   } phase_t;
 
-  // elements of March C-, then the port B read of the two-port banks
+  // elements of March C-
   localparam logic [2:0] ELEMENT_W0      = 3'd0;
   localparam logic [2:0] ELEMENT_R0_W1   = 3'd1;
   localparam logic [2:0] ELEMENT_R1_W0   = 3'd2;
   localparam logic [2:0] ELEMENT_DOWN_R0 = 3'd3;
   localparam logic [2:0] ELEMENT_DOWN_R1 = 3'd4;
   localparam logic [2:0] ELEMENT_R0      = 3'd5;
-  localparam logic [2:0] ELEMENT_PORT_B  = 3'd6;
 
   // bist_en changes in the middle of a quiet stretch, and the stretch after
   // the last read also covers the four cycles to its compare result.
@@ -76,13 +75,14 @@ module smc_mbist
   phase_t     phase;
   logic [3:0] guard;
   logic [2:0] element;
+  logic       port_b_pass;
   logic [7:0] address;
   logic       step;
   logic       two_ops;
   logic       op_last;
   logic       element_last;
 
-  assign two_ops      = (element != ELEMENT_W0) & (element != ELEMENT_R0) & (element != ELEMENT_PORT_B);
+  assign two_ops      = (element != ELEMENT_W0) & (element != ELEMENT_R0);
   assign op_last      = ~two_ops | step;
   assign element_last = (address == 8'hFF) & op_last;
 
@@ -90,10 +90,11 @@ module smc_mbist
     if (!rst_n) begin
       phase   <= PHASE_IDLE;
       guard   <= '0;
-      element <= ELEMENT_W0;
-      address <= '0;
-      step    <= 1'b0;
-      busy    <= 1'b0;
+      element     <= ELEMENT_W0;
+      port_b_pass <= 1'b0;
+      address     <= '0;
+      step        <= 1'b0;
+      busy        <= 1'b0;
       done    <= 1'b0;
       fail    <= '0;
       bist_en <= 1'b0;
@@ -126,10 +127,11 @@ module smc_mbist
             bist_en <= 1'b1;
           end
           if (guard == GUARD_ENTER) begin
-            element <= ELEMENT_W0;
-            address <= '0;
-            step    <= 1'b0;
-            phase   <= PHASE_MARCH;
+            element     <= ELEMENT_W0;
+            port_b_pass <= 1'b0;
+            address     <= '0;
+            step        <= 1'b0;
+            phase       <= PHASE_MARCH;
           end
         end
         PHASE_MARCH: begin
@@ -139,9 +141,13 @@ module smc_mbist
           end
           if (element_last) begin
             element <= element + 3'd1;
-            if (element == ELEMENT_PORT_B) begin
-              guard <= '0;
-              phase <= PHASE_LEAVE;
+            if (element == ELEMENT_R0) begin
+              element     <= ELEMENT_W0;
+              port_b_pass <= 1'b1;
+              if (port_b_pass) begin
+                guard <= '0;
+                phase <= PHASE_LEAVE;
+              end
             end
           end
         end
@@ -166,13 +172,11 @@ module smc_mbist
   logic       op_write;
   logic       op_data;
   logic       in_march;
-  logic       on_port_b;
 
   assign descending = (element == ELEMENT_DOWN_R0) || (element == ELEMENT_DOWN_R1);
   assign op_address = descending ? ~address : address;
   assign op_write   = (element == ELEMENT_W0) || (two_ops && step);
   assign in_march   = phase == PHASE_MARCH;
-  assign on_port_b  = element == ELEMENT_PORT_B;
 
   // written bit on a write, expected bit on a read
   always_comb begin
@@ -185,9 +189,13 @@ module smc_mbist
     endcase
   end
 
-  // The survivor banks hold 64 words, so they take part only while the
-  // address is below 64, which descending elements reach last.
+  // The second pass repeats March C- on the two-port banks alone, writing
+  // through port A and reading through port B, so that port B's decoder and
+  // read path see both data values. The survivor banks hold 64 words, so
+  // they take part only while the address is below 64, which descending
+  // elements reach last.
   logic       men_a;
+  logic       men_llr_a;
   logic       men_b;
   logic       men_surv;
   logic       wen_q;
@@ -196,20 +204,23 @@ module smc_mbist
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      men_a    <= 1'b0;
-      men_b    <= 1'b0;
-      men_surv <= 1'b0;
-      wen_q    <= 1'b0;
+      men_a     <= 1'b0;
+      men_llr_a <= 1'b0;
+      men_b     <= 1'b0;
+      men_surv  <= 1'b0;
+      wen_q     <= 1'b0;
       addr_q   <= '0;
       data_q   <= 1'b0;
     end else if (test_mode) begin
-      men_a    <= 1'b0;
-      men_b    <= 1'b0;
-      men_surv <= 1'b0;
+      men_a     <= 1'b0;
+      men_llr_a <= 1'b0;
+      men_b     <= 1'b0;
+      men_surv  <= 1'b0;
     end else begin
-      men_a    <= in_march & ~on_port_b;
-      men_b    <= in_march & on_port_b;
-      men_surv <= in_march & ~on_port_b & (op_address[7:6] == 2'b00);
+      men_a     <= in_march & ~port_b_pass;
+      men_llr_a <= in_march & (~port_b_pass | op_write);
+      men_b     <= in_march & port_b_pass & ~op_write;
+      men_surv  <= in_march & ~port_b_pass & (op_address[7:6] == 2'b00);
       wen_q    <= op_write;
       addr_q   <= op_address;
       data_q   <= op_data;
@@ -217,6 +228,7 @@ module smc_mbist
   end
 
   bist_port_t port_a;
+  bist_port_t port_llr_a;
   bist_port_t port_b;
   bist_port_t port_surv;
 
@@ -225,10 +237,15 @@ module smc_mbist
   assign port_a.addr     = addr_q;
   assign port_a.data     = data_q;
   assign port_a.check    = men_a & ~wen_q;
+  assign port_llr_a.men   = men_llr_a;
+  assign port_llr_a.wen   = wen_q;
+  assign port_llr_a.addr  = addr_q;
+  assign port_llr_a.data  = data_q;
+  assign port_llr_a.check = men_llr_a & ~wen_q;
   assign port_b.men      = men_b;
   assign port_b.wen      = 1'b0;
   assign port_b.addr     = addr_q;
-  assign port_b.data     = 1'b0;
+  assign port_b.data     = data_q;
   assign port_b.check    = men_b;
   assign port_surv.men   = men_surv;
   assign port_surv.wen   = wen_q;
@@ -236,7 +253,7 @@ module smc_mbist
   assign port_surv.data  = data_q;
   assign port_surv.check = men_surv & ~wen_q;
 
-  assign llr_a = {8{port_a}};
+  assign llr_a = {8{port_llr_a}};
   assign llr_b = {8{port_b}};
   assign surv  = {3{port_surv}};
   assign noise = {2{port_a}};
@@ -245,7 +262,7 @@ module smc_mbist
   // ------------------------------------------------------------------ assertions
   logic any_men;
 
-  assign any_men = men_a | men_b | men_surv;
+  assign any_men = men_a | men_llr_a | men_b | men_surv;
 
   // bist_en moves only while busy, and busy clears with the reset.
   a_bist_en_quiet : assert property (
