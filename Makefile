@@ -427,3 +427,4 @@ include flow/ci.mk
 include flow/signoff.mk
 include flow/correlate.mk
 include flow/mutants.mk
+include flow/em.mk
