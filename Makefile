@@ -236,27 +236,46 @@ $(FINAL_GDS): $(BUILD)/final/inputs.sha
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# Each corner's timing model is written in a session of its own, from
-# constraints without the set_driving_cell lines.
-VIEWS_DIR := $(BUILD)/views
+# Each corner's timing models are written in sessions of their own, one a
+# mode, from constraints without the set_driving_cell lines. The parasitics
+# come from the open extractor that sign-off runs, on the final DEF: the
+# router's own extraction reads 4% more capacitance than sign-off's, and
+# scaled to the slow corner its model put clk_core at 6.340 ns against
+# sign-off's 6.219 ns.
+VIEWS_DIR     := $(BUILD)/views
+MODEL_MODES   := func shift
+MODEL_CORNERS := slow typ fast
+MODEL_RESETS  := rst_core_n rst_axi_n
 
 views: $(VIEWS_DIR)/done
 
 $(VIEWS_DIR)/inputs.sha: $(FINAL_GDS) FORCE
-	@$(STAMP) $(call ODB,final) $(FINAL_GDS) $(SDC) flow/views.tcl flow/timing_model.tcl flow/scale_spef.py $(COMMON)
+	@$(STAMP) $(call ODB,final) $(FINAL_DEF) $(FINAL_GDS) $(SDC) flow/views.tcl flow/views_extract.tcl \
+	  flow/timing_model.tcl flow/scale_spef.py flow/model_liberty.py flow/liberty_groups.py $(COMMON)
 
 $(VIEWS_DIR)/done: $(VIEWS_DIR)/inputs.sha
 	@echo "== views"
+	@rm -f $(@D)/*.lib
 	@$(call stage,$(@D),$(TREE) STAGE_IN=$(abspath $(call ODB,final)) $(call pnr,flow/views.tcl,$(@D)/log.txt) && \
+	  STAGE_DIR=$(abspath $(@D)) VIEW_DEF=$(abspath $(FINAL_DEF)) \
+	    openroad -exit -no_init -threads $(THREADS) -log $(@D)/extract.log flow/views_extract.tcl > /dev/null && \
 	  python3 flow/scale_spef.py $(@D)/$(DESIGN).typ.spef $(@D)/$(DESIGN).slow.spef $(CAP_SCALE_SLOW) && \
 	  python3 flow/scale_spef.py $(@D)/$(DESIGN).typ.spef $(@D)/$(DESIGN).fast.spef $(CAP_SCALE_FAST) && \
-	  for corner in slow typ fast; do \
-	    VIEW_CORNER=$$corner STAGE_IN=$(abspath $(call ODB,final)) STAGE_DIR=$(abspath $(@D)) \
-	      $(call pnr,flow/timing_model.tcl,$(@D)/model_$$corner.log) || exit 1; \
+	  for corner in $(MODEL_CORNERS); do \
+	    for mode in $(MODEL_MODES); do \
+	      VIEW_CORNER=$$corner VIEW_MODE=$$mode MODEL_RESETS="$(MODEL_RESETS)" STAGE_IN=$(abspath $(call ODB,final)) \
+	        STAGE_DIR=$(abspath $(@D)) $(call pnr,flow/timing_model.tcl,$(@D)/model_$${mode}_$$corner.log) || exit 1; \
+	    done; \
+	    for mode in $(MODEL_MODES); do \
+	      resets=; [ $$mode = func ] && resets="--reset-insertion $(@D)/work/reset_insertion.$$corner.tsv"; \
+	      python3 flow/model_liberty.py --design $(DESIGN) --def $(FINAL_DEF) --power $(@D)/work/power.$$corner.rpt \
+	        --raw $(@D)/work/$(DESIGN).$$mode.$$corner.lib --out $(@D)/$(DESIGN).$$mode.$$corner.lib $$resets || exit 1; \
+	    done; \
 	  done && cp $(FINAL_GDS) $(@D)/ && touch $@)
 	@ls $(@D) | grep -v -E "log|sha|seconds|done"
 
 include flow/views_check.mk
+include flow/models.mk
 
 # ----------------------------------------------------------------------------
 # Reports and checks on the placed design

@@ -460,19 +460,23 @@ before the last ECO change drew 255.37 mW (run ``signoff-sixth``).
 8.2 Leakage
 -----------
 
-The Liberty views carry no leakage figure. The only leakage figure on
-record is that of sign-off's power report at the typical corner. The table
-gives it per corner.
+Each timing model carries the block's leakage at its corner as
+``cell_leakage_power``. The figure is the total leakage of the router's
+power report in the session that writes the func model, on the final
+database with only that corner's cell and SRAM libraries loaded, and the
+shift model of the corner carries the same figure. At the typical corner
+it agrees with sign-off's power report. The table gives it per corner.
 
 .. table:: Leakage per corner
 
-   ================ ============= ============================================
-   Corner           Leakage       Source
-   ================ ============= ============================================
-   slow_1p08V_125C  not measured  no power run at this corner
-   typ_1p20V_25C    0.048 mW      sign-off's power report, run signoff-clean
-   fast_1p32V_m40C  not measured  no power run at this corner
-   ================ ============= ============================================
+   ================ ========== ================================================
+   Corner           Leakage    Source
+   ================ ========== ================================================
+   slow_1p08V_125C  0.137 mW   timing models, run models-1.1
+   typ_1p20V_25C    0.048 mW   timing models, run models-1.1, and sign-off's
+                               power report, run signoff-clean
+   fast_1p32V_m40C  0.134 mW   timing models, run models-1.1
+   ================ ========== ================================================
 
 8.3 Static IR drop
 ------------------
@@ -493,10 +497,11 @@ window, with ideal supplies at the five taps of each rail (run
 
 ``make views`` builds the hand-off views from the final database, after
 the fill cells, the GDS merge and the metal fill (the ``final`` stage),
-and ``build/views`` holds them. The views of this release were written by
-``make signoff`` in run ``signoff-clean``, and ``make check-views`` holds
-the abstract to the final DEF and the Liberty pins to the netlist (23 of
-23 items). The table gives each view and how it was made.
+and ``build/views`` holds them. The views described here were written in
+run ``models-1.1`` from the final database of the build folder, and ``make
+check-views`` holds the abstract to the final DEF and the Liberty pins to
+the netlist (36 of 36 items). The table gives each view and how it was
+made.
 
 .. table:: Hand-off views
 
@@ -511,37 +516,95 @@ the abstract to the final DEF and the Liberty pins to the netlist (23 of
    constraints                tenonel_smc.func.sdc, .shift.sdc, .mbist.sdc one per mode, written from the final database as the clock tree
                                                                            left it, with propagated clocks and the budgets referenced to a
                                                                            register clock pin at the mean arrival
-   parasitics, typical        tenonel_smc.typ.spef                         extraction of the final database with the platform's rules and
-                                                                           the technology's cut resistance
+   parasitics, typical        tenonel_smc.typ.spef                         OpenROAD's extraction of the final DEF, the extractor that
+                                                                           sign-off runs, with the platform's rules and the technology's
+                                                                           cut resistance
    parasitics, slow and fast  tenonel_smc.slow.spef, .fast.spef            the typical SPEF with its capacitance unit scaled by 1.12 and 0.88,
                                                                            as sign-off scales its slow and fast corners
-   timing models              tenonel_smc.slow.lib, .typ.lib, .fast.lib    one per corner, each in a session of its own with only that
-                                                                           corner's cell and SRAM libraries, from that corner's SPEF and
-                                                                           the func constraints without set_driving_cell
-                                                                           (work/tenonel_smc.model.sdc)
+   timing models              tenonel_smc.func.slow.lib, .func.typ.lib,    one per mode and corner, each written by the router in a session
+                              .func.fast.lib, .shift.slow.lib,             of its own with only that corner's cell and SRAM libraries, from
+                              .shift.typ.lib, .shift.fast.lib              that corner's SPEF and the mode's constraints without
+                                                                           set_driving_cell (work/tenonel_smc.model.sdc), with the die area
+                                                                           and the corner's leakage (Section 8.2)
    ========================== ============================================ ================================================================
 
-The SRAM libraries of the fast model are the kit's fast_1p32V_m55C views,
-while the cells are at fast_1p32V_m40C.
+The SRAM libraries of the fast models are the kit's fast_1p32V_m55C views,
+while the cells are at fast_1p32V_m40C. The mbist mode has no model.
+
+A chip team reads one model for each scene, the func or shift model of
+the corner being timed, and instantiates it as the cell ``tenonel_smc``.
+Each model holds the ``clk_core`` tree as a clock-tree path of its clock
+pin and a ``minimum_period`` on ``clk_core``. Its setup and hold values
+already hold the block's 5% derates, while its delay arcs hold none, so
+the chip's own derates are applied to the model instance as to any cell.
+The port budgets of Section 5 then apply at the model's pins.
+
+The functional resets ``rst_core_n`` and ``rst_axi_n`` are bounded in func
+by ``set_max_delay`` of one period of their own clock with
+``-ignore_clock_latency`` and no hold check, as the block's constraints
+bound them (Section 5). The func models' setup values at these pins hold
+no clock insertion, so they are exact under that bound. Timed instead
+against a clock edge as a plain input, they are pessimistic by the early
+insertion to the synchronizer, 1.84 and 1.80 ns at the slow corner, 1.16
+and 1.13 ns at the typical and 0.77 ns at the fast corner (run
+``models-1.1``).
+
+The block's own flat timing counts each port against a register clock pin
+inside the block (the mean-arrival budgets of Section 5) and removes the
+clock reconvergence pessimism of the tree that the port path shares with
+that pin. A model cannot carry that credit, since at the chip the
+reference register lies off the block's tree. At a port the model is
+therefore pessimistic against the block's flat timing by up to 0.172 ns at
+the slow corner, 0.126 ns at the typical and 0.078 ns at the fast corner
+(run ``models-1.1``).
 
 9.2 What is not signed off
 --------------------------
 
 Sign-off reads the final DEF and GDS and the synthesized netlist, not the
-views. What the chip uses of the views beyond that layout is not signed
-off:
+views, so what the chip uses of the views beyond that layout is not signed
+off. The project's own check of the timing models stands in for part of
+it. ``make check-models`` times each model in a wrapper and the final netlist
+of the views flat with that corner's SPEF, both in the router and under
+the same constraints, and compares the setup and hold slack at every port.
+The flat side is timed without clock reconvergence pessimism removal
+(Section 9.1). The port limit is 10 ps. The ``minimum_period`` of
+``clk_core`` is compared with the flat run's period less its worst
+``clk_core`` register setup slack, with credit, and in func at the slow
+corner also with sign-off's period less its setup slack of +0.031001 ns
+(run ``signoff-clean``). The table gives
+the result of run ``models-1.1``.
 
-- The timing models cover func alone. They do not carry the path
-  exceptions that name through or end points, so they can be tighter than
-  the block.
-- The slow model gives ``clk_core`` a ``minimum_period`` of 6.340 ns, over
-  the 6.25 ns period, where sign-off's setup slack on the layout is
-  +0.031 ns. The models have not been compared with sign-off's timing.
-- The SPEF views come from the flow's extraction, which reads up to
-  0.087 ns more setup slack than sign-off's on the ACS array (run
-  ``flow-correlation``).
-- The Liberty area reads 4,427,535.492 um2, not the abstract's
-  5,232,882 um2.
+.. table:: Timing models against flat timing, run models-1.1
+
+   ====== ====== =============== =========== ==================== ====================================
+   Mode   Corner Ports over      Largest gap Largest credit (ns)  clk_core minimum_period (ns)
+                 10 ps (of 302)  (ns)
+   ====== ====== =============== =========== ==================== ====================================
+   func   slow   0               -0.0046     0.172                6.2207, flat 6.2206, sign-off 6.2190
+   func   typ    0               -0.0038     0.126                3.9032, flat 3.9032
+   func   fast   0               -0.0033     0.078                2.5958, flat 2.5958
+   shift  slow   0               -0.0046     0.172                6.2207, flat 6.2206
+   shift  typ    0               -0.0038     0.126                3.9032, flat 3.9032
+   shift  fast   0               -0.0036     0.078                2.5958, flat 2.5958
+   ====== ====== =============== =========== ==================== ====================================
+
+``make check-models-selftest`` moves one input's setup arc of the slow func
+model to another input and raises a third input's capacitance tenfold, and
+the check finds both faults (run ``models-1.1``). The following remains
+open:
+
+- The models were compared with the block's flat timing in the router, not
+  with sign-off's timer, except for the slow ``minimum_period`` of
+  ``clk_core``, which lies 1.7 ps over sign-off's. The models of the mbist
+  mode were not written, and no model was timed at the chip.
+- The models leave out path exceptions with ``-through`` or ``-to``, so they
+  can be tighter than the block.
+- The constraints time ``scan_in[11]`` and ``scan_out[11]`` against
+  ``clk_core``, since the fan-out query that gives a chain its clock is not
+  a command of the router, OpenROAD or sign-off's timer. The shift models
+  relate both ports to ``clk_axi``, the clock of the chain's registers, and
+  agree with the flat timing of the constraints as written within 4 ps.
 - DRC and LVS take the inside of the 15 SRAMs as black boxes.
 - TopMetal2 density and the drop of the chip grid down to the taps are
   left to the chip (Section 3).

@@ -7,6 +7,7 @@ import argparse
 import functools
 import hashlib
 import itertools
+import math
 import os
 import re
 import sys
@@ -611,64 +612,95 @@ def check_netlist(ports, def_path, design):
            f"{len(signals)} signal pins" + (f"; {len(differ)} differ, such as {sample(differ)}" if differ else ""))
 
 
-def check_liberty(views, design, netlist_ports, lef_path):
+def check_liberty(views, design, netlist_ports, lef_path, modes, def_path):
     try:
         abstract = read_abstract(lef_path)
         rails = {n: {"POWER": "primary_power", "GROUND": "primary_ground"}[p["use"]]
                  for n, p in abstract["pins"].items() if p["use"] in ("POWER", "GROUND")}
     except Unreadable:
         rails = None
+    try:
+        die = read_def_pins(def_path)["die"]
+        outline = (die[2] - die[0]) * (die[3] - die[1])
+    except Unreadable:
+        outline = None
     found = {}
-    conditions = {}
-    for corner, variable in CORNERS.items():
-        try:
-            library, ports, supplies = liberty_ports(os.path.join(views, f"{design}.{corner}.lib"), design)
-        except Unreadable as error:
-            record(False, f"liberty {corner} pins", str(error))
-            record(False, f"liberty {corner} conditions", str(error))
-            continue
-        found[corner] = ports
-        problems = []
-        if netlist_ports is None:
-            problems.append("no netlist ports to compare")
-        else:
-            for name in sorted(set(ports) | set(netlist_ports)):
-                if ports.get(name) != netlist_ports.get(name):
-                    problems.append(f"{name} {port_text(ports.get(name))}, "
-                                    f"in the netlist {port_text(netlist_ports.get(name))}")
-        if rails is None:
-            problems.append("no abstract to compare the pg pins")
-        elif supplies != rails:
-            problems.append(f"pg pins {supplies} against the abstract's {rails}")
-        record(not problems, f"liberty {corner} pins",
-               f"{len(ports)} ports and the pg pins {' '.join(sorted(supplies))}, against the netlist's ports "
-               f"and the abstract's supply pins"
-               + ("; " + "; ".join(problems[:3]) if problems else ""))
-        try:
-            conditions[corner] = check_conditions(corner, library, design, kit_conditions(setting(variable)))
-        except Unreadable as error:
-            record(False, f"liberty {corner} conditions", str(error))
+    for mode in modes:
+        conditions = {}
+        for corner, variable in CORNERS.items():
+            name = f"{mode} {corner}"
+            try:
+                library, ports, supplies = liberty_ports(os.path.join(views, f"{design}.{mode}.{corner}.lib"), design)
+            except Unreadable as error:
+                for item in ("pins", "conditions", "area and leakage"):
+                    record(False, f"liberty {name} {item}", str(error))
+                continue
+            found[name] = ports
+            problems = []
+            if netlist_ports is None:
+                problems.append("no netlist ports to compare")
+            else:
+                for port in sorted(set(ports) | set(netlist_ports)):
+                    if ports.get(port) != netlist_ports.get(port):
+                        problems.append(f"{port} {port_text(ports.get(port))}, "
+                                        f"in the netlist {port_text(netlist_ports.get(port))}")
+            if rails is None:
+                problems.append("no abstract to compare the pg pins")
+            elif supplies != rails:
+                problems.append(f"pg pins {supplies} against the abstract's {rails}")
+            record(not problems, f"liberty {name} pins",
+                   f"{len(ports)} ports and the pg pins {' '.join(sorted(supplies))}, against the netlist's ports "
+                   f"and the abstract's supply pins"
+                   + ("; " + "; ".join(problems[:3]) if problems else ""))
+            check_area(name, library, design, outline)
+            try:
+                conditions[corner] = check_conditions(name, corner, library, design, mode,
+                                                      kit_conditions(setting(variable)))
+            except Unreadable as error:
+                record(False, f"liberty {name} conditions", str(error))
 
-    problems = [f"{c} unread" for c in CORNERS if c not in found]
+        problems = [f"{c} unread" for c in CORNERS if c not in conditions]
+        for corner, other in zip(list(conditions), list(conditions)[1:]):
+            if conditions[corner][0] >= conditions[other][0]:
+                problems.append(f"the supply does not rise from {corner} to {other}")
+        for corner, other in itertools.combinations(conditions, 2):
+            if conditions[corner] == conditions[other]:
+                problems.append(f"{corner} and {other} share their conditions")
+        record(not problems, f"liberty {mode} corners distinct",
+               ", ".join(f"{c} {v:g} V {t:g} C" for c, (v, t) in conditions.items())
+               + ("; " + "; ".join(problems) if problems else ""))
+
+    names = [f"{mode} {corner}" for mode in modes for corner in CORNERS]
+    problems = [f"{n} unread" for n in names if n not in found]
     if found:
         first = next(iter(found))
-        for corner, ports in found.items():
-            differ = {name for name, _ in set(ports.items()) ^ set(found[first].items())}
+        for name, ports in found.items():
+            differ = {port for port, _ in set(ports.items()) ^ set(found[first].items())}
             if differ:
-                problems.append(f"{corner} against {first}: {sample(differ)}")
-    record(not problems, "liberty corners agree",
-           f"ports of {' '.join(CORNERS)} against each other" + ("; " + "; ".join(problems) if problems else ""))
+                problems.append(f"{name} against {first}: {sample(differ)}")
+    record(not problems, "liberty models agree",
+           f"ports of the {len(names)} models against each other" + ("; " + "; ".join(problems) if problems else ""))
 
-    problems = [f"{c} unread" for c in CORNERS if c not in conditions]
-    for corner, other in zip(list(conditions), list(conditions)[1:]):
-        if conditions[corner][0] >= conditions[other][0]:
-            problems.append(f"the supply does not rise from {corner} to {other}")
-    for corner, other in itertools.combinations(conditions, 2):
-        if conditions[corner] == conditions[other]:
-            problems.append(f"{corner} and {other} share their conditions")
-    record(not problems, "liberty corners distinct",
-           ", ".join(f"{c} {v:g} V {t:g} C" for c, (v, t) in conditions.items())
-           + ("; " + "; ".join(problems) if problems else ""))
+
+def check_area(name, library, design, outline):
+    """The model's area is the die's, and it carries a leakage figure."""
+    cell = next(node for node in library["groups"] if node["kind"] == "cell")
+    problems = []
+    values = {}
+    for key in ("area", "cell_leakage_power"):
+        try:
+            values[key] = float(cell["attributes"][key])
+        except (KeyError, ValueError):
+            problems.append(f"no number for {key}")
+    if outline is None:
+        problems.append("no die area from the DEF to compare")
+    elif "area" in values and abs(values["area"] - outline) > 0.01:
+        problems.append(f"area {values['area']:.3f} um2, the DEF's die {outline:.3f} um2")
+    if "cell_leakage_power" in values and values["cell_leakage_power"] <= 0:
+        problems.append(f"cell_leakage_power {values['cell_leakage_power']:g}")
+    record(not problems, f"liberty {name} area and leakage",
+           f"area {values.get('area', math.nan):.3f} um2, cell_leakage_power {values.get('cell_leakage_power', math.nan):g} "
+           f"{library['attributes'].get('leakage_power_unit', 'in no unit')}" + ("; " + "; ".join(problems) if problems else ""))
 
 
 def port_text(port):
@@ -678,7 +710,7 @@ def port_text(port):
     return f"{direction}" + (f" [{bits[0]}:{bits[1]}]" if bits else "")
 
 
-def check_conditions(corner, library, design, kit):
+def check_conditions(scene, corner, library, design, mode, kit):
     def number(text, what):
         try:
             return float(text)
@@ -687,7 +719,7 @@ def check_conditions(corner, library, design, kit):
 
     attributes = library["attributes"]
     problems = []
-    if library["args"] != [f"{design}_{corner}"]:
+    if library["args"] != [f"{design}_{mode}_{corner}"]:
         problems.append(f"library {library['args']}")
     values = {}
     for name, wanted in kit.items():
@@ -705,7 +737,7 @@ def check_conditions(corner, library, design, kit):
                               ("nom_process", "process")):
                 if key in node["attributes"] and abs(number(node["attributes"][key], key) - values[name]) > 1e-6:
                     problems.append(f"operating_conditions {node['args']} {key} {node['attributes'][key]}")
-    record(not problems, f"liberty {corner} conditions",
+    record(not problems, f"liberty {scene} conditions",
            f"{library['args'][0]}, {values['nom_voltage']:g} V, {values['nom_temperature']:g} C, "
            f"process {values['nom_process']:g}, against the kit's {corner} library"
            + ("; " + "; ".join(problems) if problems else ""))
@@ -785,6 +817,7 @@ def main():
     parser.add_argument("--views", required=True)
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--gds", required=True)
+    parser.add_argument("--model-modes", required=True)
     arguments = parser.parse_args()
     design = setting("DESIGN")
     modes = setting("REPORT_MODES").split()
@@ -800,7 +833,7 @@ def main():
         ports = None
     if ports is not None:
         guarded(["netlist ports"], check_netlist, ports, arguments.layout, design)
-    check_liberty(arguments.views, design, ports, lef)
+    check_liberty(arguments.views, design, ports, lef, arguments.model_modes.split(), arguments.layout)
 
     check_constraints(arguments.views, design, modes)
     check_parasitics(arguments.views, design)

@@ -9,17 +9,18 @@ import sys
 
 # planted fault: the item that must fail and a word of its detail
 EXPECTED = [
-    ("lef pin shapes",           "rx0_i[5]"),
-    ("lef pins",                 "missing tdo"),
-    ("lef obstructions",         "TopMetal2 1 obstructions"),
-    ("lef supply pins",          "VSS 5 ports on Metal5 TopMetal1"),
-    ("liberty typ pins",         "irq_n"),
-    ("liberty corners agree",    "irq"),
-    ("liberty fast conditions",  "nom_voltage 1.2,"),
-    ("liberty corners distinct", "fast 1.2 V"),
-    ("liberty slow pins",        "define_cell_area (...) is followed by neither"),
-    ("sdc shift",                "names /home/"),
-    ("spef fast",                "no file"),
+    ("lef pin shapes",                  "rx0_i[5]"),
+    ("lef pins",                        "missing tdo"),
+    ("lef obstructions",                "TopMetal2 1 obstructions"),
+    ("lef supply pins",                 "VSS 5 ports on Metal5 TopMetal1"),
+    ("liberty func typ pins",           "irq_n"),
+    ("liberty models agree",            "irq"),
+    ("liberty func fast conditions",    "nom_voltage 1.2,"),
+    ("liberty func corners distinct",   "fast 1.2 V"),
+    ("liberty shift slow pins",         "define_cell_area (...) is followed by neither"),
+    ("liberty shift typ area and leakage", "the DEF's die"),
+    ("sdc shift",                       "names /home/"),
+    ("spef fast",                       "no file"),
 ]
 
 if sys.argv[1] == "--expect":
@@ -64,17 +65,19 @@ damage(f"{design}.lef", [
     (r"(  PIN VSS\n.*?LAYER )TopMetal1( ;\n +RECT[^\n]*\n +END\n  END VSS)", r"\1Metal5\2"),
 ])
 
-# timing models: a pin renamed at typ, fast at the typical supply, and a
-# slow line that does not parse
-damage(f"{design}.typ.lib", [(r'pin\("irq"\)', 'pin("irq_n")')])
-damage(f"{design}.fast.lib", [(r"nom_voltage : 1\.32;", "nom_voltage : 1.20;")])
-damage(f"{design}.slow.lib", [(r'^  cell \("' + design + r'"\)', r"  define_cell_area (pad_area, pad_slots)\n\g<0>")])
+# timing models: a pin renamed in func at typ, func at fast at the typical
+# supply, a shift slow line that does not parse, and shift typ with the
+# cells' area in place of the die's
+damage(f"{design}.func.typ.lib", [(r'pin\("irq"\)', 'pin("irq_n")')])
+damage(f"{design}.func.fast.lib", [(r"nom_voltage : 1\.32;", "nom_voltage : 1.20;")])
+damage(f"{design}.shift.slow.lib", [(r'^  cell \("' + design + r'"\)', r"  define_cell_area (pad_area, pad_slots)\n\g<0>")])
+damage(f"{design}.shift.typ.lib", [(r"^(    area : )[0-9.]+;", r"\g<1>4427535.492;")])
 
 # shift constraints that read a file from a home folder
 damage(f"{design}.shift.sdc", [(r"^current_design .*?$", r"\g<0>\nread_sdc /home/shift_extra.sdc")])
 
 # the rest as they are, but no fast SPEF
 for name in [f"{design}.v", f"{design}.gds", f"{design}.slow.spef", f"{design}.typ.spef",
-             f"{design}.func.sdc", f"{design}.mbist.sdc"]:
+             f"{design}.func.sdc", f"{design}.mbist.sdc", f"{design}.func.slow.lib", f"{design}.shift.fast.lib"]:
     os.symlink(os.path.abspath(os.path.join(views, name)), os.path.join(target, name))
-print(f"damage_views.py: {target}, four abstract faults, three Liberty faults, one SDC path, no fast SPEF")
+print(f"damage_views.py: {target}, four abstract faults, four Liberty faults, one SDC path, no fast SPEF")

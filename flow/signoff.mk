@@ -10,16 +10,19 @@ FINAL_NETLIST := $(VIEWS_DIR)/$(DESIGN).v
 # and then against its planted fault. The reset check reads the RTL and the
 # synthesized netlist, since scan_out of the final netlist follows the last
 # register of its chain, a data register that has no reset.
-OWN_CHECKS := check-final check-clock check-cells check-density check-views scan-shift reset-check
+OWN_CHECKS := check-final check-clock check-cells check-density check-views check-models scan-shift reset-check \
+              mbist-faults
+# checks that read the whole run's results
+POST_CHECKS := check-em
 
 .PHONY: signoff
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-signoff: views
-	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
-	@for check in $(OWN_CHECKS); do \
+# $(call run_checks,CHECKS): each check and then its planted fault, with a
+# log and an exit status each
+run_checks = for check in $(1); do \
 	  for target in $$check $$check-selftest; do \
 	    echo "== $$target"; \
 	    $(MAKE) --no-print-directory $$target SCAN_NETLIST=$(FINAL_NETLIST) \
@@ -27,7 +30,12 @@ signoff: views
 	    echo $$? > $(SIGNOFF_LOGS)/$$target.status; \
 	  done; \
 	done
+
+signoff: views
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	@$(call run_checks,$(OWN_CHECKS))
 	@echo "== signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)"
 	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/signoff.log 2>&1; \
 	  echo $$? > $(SIGNOFF_LOGS)/signoff.status
-	@python3 flow/signoff_summary.py $(SIGNOFF_LOGS) $(OWN_CHECKS)
+	@$(call run_checks,$(POST_CHECKS))
+	@python3 flow/signoff_summary.py $(SIGNOFF_LOGS) $(OWN_CHECKS) $(POST_CHECKS)

@@ -1,5 +1,5 @@
 # ============================================================================
-# views.tcl : netlist, abstract, constraints and parasitics for hand-off
+# views.tcl : netlist, abstract and constraints for hand-off
 # ============================================================================
 
 source $::env(FLOW_DIR)/load.tcl
@@ -14,8 +14,3 @@ write_abstract_lef -bloat_occupied_layers $out/$design.lef
 foreach mode $::env(REPORT_MODES) {
   write_sdc -mode $mode $out/$design.$mode.sdc
 }
-
-# The extraction rules hold one model, the typical one.
-technology_cuts
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out/$design.typ.spef

@@ -3,7 +3,7 @@
 # ============================================================================
 
 VIEWS_CHECK_DIR := $(BUILD)/views_check
-CHECK_VIEWS      = python3 flow/check_views.py --def $(FINAL_DEF) --gds $(FINAL_GDS)
+CHECK_VIEWS      = python3 flow/check_views.py --def $(FINAL_DEF) --gds $(FINAL_GDS) --model-modes "$(MODEL_MODES)"
 
 .PHONY: check-views check-views-selftest
 
@@ -13,8 +13,9 @@ check-views: $(VIEWS_DIR)/done
 
 # The check must refuse copies of the views with a pin moved, a pin
 # dropped, a supply tap off TopMetal1, a TopMetal2 obstruction, a Liberty
-# pin renamed, the fast model at the typical supply, a Liberty line that
-# does not parse, a home path in an SDC and no fast SPEF.
+# pin renamed, a fast model at the typical supply, a Liberty line that
+# does not parse, a model with the cells' area, a home path in an SDC and
+# no fast SPEF.
 check-views-selftest: $(VIEWS_DIR)/done
 	@mkdir -p $(VIEWS_CHECK_DIR)
 	@python3 flow/damage_views.py $(VIEWS_DIR) $(VIEWS_CHECK_DIR)/damaged $(DESIGN)
