@@ -8,7 +8,7 @@ SIGNOFF_JOBS   ?= 4
 # ----------------------------------------------------------------------------
 # Test command
 # ----------------------------------------------------------------------------
-test: model-test signoff-bench ci ci-route verify
+test: model-test signoff-bench mbist-faults-rtl mbist-faults-selftest ci ci-route verify
 
 model-test:
 	python3 model/test_model.py

@@ -10,7 +10,9 @@ MBIST_RESULTS   = 41
 # planted fault: the checker's own test runs, each of which must fail
 MBIST_SELFTEST  = selftest-other-macro selftest-no-fault
 
-.PHONY: mbist-faults-rtl mbist-faults-netlist mbist-faults-selftest
+.PHONY: mbist-faults mbist-faults-rtl mbist-faults-netlist mbist-faults-selftest
+
+mbist-faults: mbist-faults-rtl mbist-faults-netlist
 
 # $(call mbist_run,DIR,DESIGN_FILES,PLUSARGS,NAME,CHECKS,FAILING)
 mbist_run = $(call simulation_run,$(1),$(MBIST_BENCH) $(2) $(MACRO_MODELS),tb_mbist_faults,$(3),$(4),$(5),$(6))
