@@ -54,8 +54,10 @@ The table below is read from the run's per-pin voltages (ir/VDD.voltage.csv
 and ir/VSS.voltage.csv), in tiles of 200 um. The drop is highest at the
 west edge at mid-height, where the chip front ends and rakes switch every
 cycle and the nearest VDD taps lie about 1,100 um away on the north and
-south edges. The ring's west side is 10 um wide and carries that current
-along the edge. Of 255,824 VDD pins, 14,831 see more than 1.4%.
+south edges. The current reaches that region along the straps from the
+north and south ring sides, since the rails do not join the ring's west
+side, which carries only 1.8 mA of VDD (run ``em-grid``). Of 255,824 VDD
+pins, 14,831 see more than 1.4%.
 
 .. table:: Worst 200 um tiles, run power-window
 
@@ -71,5 +73,5 @@ along the edge. Of 255,824 VDD pins, 14,831 see more than 1.4%.
 
 By band, VDD averages 1.32% within 400 um of the west edge, 0.91% in the
 middle of the die and 0.67% within 400 um of the east edge. No fix was
-made, since both rails meet the limit. A wider west ring side would be the
-first change if the drop grew.
+made in this run, since both rails meet the limit. Run ``em-grid`` traces
+the difference between the rails to the joints of the VDD straps.
