@@ -10,10 +10,11 @@ FINAL_NETLIST := $(VIEWS_DIR)/$(DESIGN).v
 # and then against its planted fault. The reset check reads the RTL and the
 # synthesized netlist, since scan_out of the final netlist follows the last
 # register of its chain, a data register that has no reset.
-OWN_CHECKS := check-final check-clock check-cells check-density check-views check-models scan-shift reset-check \
-              mbist-faults
-# checks that read the whole run's results
-POST_CHECKS := check-em
+OWN_CHECKS := check-final check-clock check-cells check-density check-views scan-shift reset-check mbist-faults
+# Checks that read the whole run's results. check-models compares the slow
+# func minimum_period with the setup slack of runs/signoff.csv, which only
+# the run with --record brings up to this layout.
+POST_CHECKS := check-em check-models
 
 .PHONY: signoff
 
