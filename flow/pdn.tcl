@@ -70,7 +70,9 @@ pdngen
 # run them into a ring on their own layer. Each strap is therefore drawn
 # again over the whole core height. The inner ring's net meets its ring
 # side on TopMetal1; the outer ring's net stops short of the inner ring and
-# passes under it on Metal5 jumpers with TopVia1 cuts at both ends.
+# passes under it on Metal5 jumpers with TopVia1 cuts at both ends. Each
+# end of an outer strap widens into a TopMetal1 pad between the inner ring
+# and the core's edge, so that more jumpers and cuts fit under it.
 #
 # The jumpers keep out of the core, where the SRAM grids' Metal5 straps run
 # along the macro edges. Each is split into pieces narrower than the
@@ -88,8 +90,12 @@ set inset  [ord::microns_to_dbu 0.31]
 # a rail's stack at the core's edge holds TopVia1 cuts and a Metal5 pad
 set clear  [ord::microns_to_dbu 1.4]
 set piece  [ord::microns_to_dbu 1.16]
-# as many pieces as fit across the strap 0.26 um apart
-set pieces [expr {int(($width + [ord::microns_to_dbu 0.26]) / ($piece + [ord::microns_to_dbu 0.26]))}]
+# the strap-end pad stays under the 30 um at which TopMetal1 needs slits
+set joint  [ord::microns_to_dbu 28.0]
+# the outer cuts' own TopMetal1 stays inside the pad
+set margin [expr {$pad - $piece / 2}]
+# as many pieces as fit across the pad 0.26 um apart
+set pieces [expr {int(($joint - 2 * $margin + [ord::microns_to_dbu 0.26]) / ($piece + [ord::microns_to_dbu 0.26]))}]
 
 # {yMin yMax} of a net's ring side above (north) or below (south) the core
 proc ring_side {net side} {
@@ -126,7 +132,7 @@ proc strap_centres {net} {
   lsort -integer -unique $found
 }
 
-# Metal5 jumper pieces across a strap, from y0 to y1, with a column of
+# Metal5 jumper pieces across x0 to x1, from y0 to y1, with a column of
 # TopVia1 cuts in each piece between c0 and c1
 proc jumper {swire x0 x1 y0 y1 spans} {
   global metal5 cut step pieces piece
@@ -170,15 +176,24 @@ foreach net [list $inner $outer] {
     set low  [expr {$inner_south_high + $gap}]
     set high [expr {$inner_north_low - $gap}]
     odb::dbSBox_create $swire $top1 $x0 $low $x1 $high STRIPE
-    # Cuts under the strap's ends keep their TopMetal1 pads clear of the
-    # inner ring, and the jumpers keep clear of the stack where the edge
-    # rail is the strap's own net.
-    jumper $swire $x0 $x1 $own_south_low [expr {[$core yMin] - $clear + $inset}] [list \
+
+    # strap-end pads
+    set left  [expr {$x - $joint / 2}]
+    set right [expr {$x + $joint / 2}]
+    odb::dbSBox_create $swire $top1 $left $low $right [$core yMin] STRIPE
+    odb::dbSBox_create $swire $top1 $left [$core yMax] $right $high STRIPE
+
+    # Cuts under the pads keep their TopMetal1 clear of the inner ring, and
+    # the jumpers keep clear of the stack where the edge rail is the strap's
+    # own net.
+    set first [expr {$left + $margin}]
+    set last  [expr {$right - $margin}]
+    jumper $swire $first $last $own_south_low [expr {[$core yMin] - $clear + $inset}] [list \
       [expr {$own_south_low + $pad}] [expr {$own_south_high - $pad}] \
-      [expr {$inner_south_high + $gap + $pad}] [expr {[$core yMin] - $clear}]]
-    jumper $swire $x0 $x1 [expr {[$core yMax] + $clear - $inset}] $own_north_high [list \
+      [expr {$low + $pad}] [expr {[$core yMin] - $clear}]]
+    jumper $swire $first $last [expr {[$core yMax] + $clear - $inset}] $own_north_high [list \
       [expr {$own_north_low + $pad}] [expr {$own_north_high - $pad}] \
-      [expr {[$core yMax] + $clear}] [expr {$inner_north_low - $gap - $pad}]]
+      [expr {[$core yMax] + $clear}] [expr {$high - $pad}]]
   }
 }
 
