@@ -194,6 +194,8 @@ export ECO_HOLD_MARGIN   = 0.02
 # flow's extraction reads up to 0.080 ns more slack than sign-off's slow
 # corner, and 0.02 ns more is kept (run flow-correlation)
 export ECO_SETUP_MARGIN  = 0.10
+# output slew above which a driver on a failing path takes the next size
+export ECO_WEAK_SLEW     = 0.3
 # SRAM pins whose capacitance limit is a fault of the platform's view
 export CAP_VIEW_FAULT    = *u_survivor.g_64x64.u_macro/A_DOUT*
 

@@ -95,6 +95,75 @@ if {[info exists ::env(ECO_HOOK)]} {
 }
 
 # ----------------------------------------------------------------------------
+# Weak drivers on failing paths
+# ----------------------------------------------------------------------------
+# The repair rounds can leave a path whose driver is too small for the wire
+# it drives. Each such driver, with an output slew over ECO_WEAK_SLEW, takes
+# the next drive strength of its cell. The other cells stay locked while it
+# is legalized, and the router reroutes what moved. The paths are those
+# under 0.15 ns of slack: on one ACS path this timer read +0.127 ns where
+# sign-off read -0.009 ns, more than the ECO aim allows for.
+set weak_slack 0.15
+proc stronger_master {master} {
+  set db [ord::get_db]
+  if {![regexp {^(.*_)([0-9]+)$} [$master getName] -> stem size]} {
+    return NULL
+  }
+  foreach larger {2 4 8 16} {
+    if {$larger > $size} {
+      set candidate [$db findMaster $stem$larger]
+      if {$candidate ne "NULL"} {
+        return $candidate
+      }
+    }
+  }
+  return NULL
+}
+
+extract_for_timing
+set weak [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                -slack_max $weak_slack] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"
+        || [get_property $pin slew_max] <= $::env(ECO_WEAK_SLEW)} {
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_property $pin instance]]]
+    if {$inst ne "NULL" && ![$inst isFixed] && [[$inst getMaster] getType] eq "CORE"} {
+      dict set weak [$inst getName] $inst
+    }
+  }
+}
+if {[dict size $weak]} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $weak [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  global_route -start_incremental
+  set swapped 0
+  dict for {name inst} $weak {
+    set master [stronger_master [$inst getMaster]]
+    if {$master ne "NULL"} {
+      puts "eco: $name [[$inst getMaster] getName] to [$master getName]"
+      $inst swapMaster $master
+      incr swapped
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $out/drc.rpt -verbose 1
+  faults
+}
+
+# ----------------------------------------------------------------------------
 # Antennas and router markers
 # ----------------------------------------------------------------------------
 # A plain detailed_route goes on from the wires that stand and takes up
