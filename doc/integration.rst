@@ -406,6 +406,26 @@ The table gives the macro numbering.
 After MBIST the SRAM contents are undefined, and the next frame decodes
 normally. A start raised during ``test_mode`` acts after it.
 
+The fault classes that the test detects are listed in *Tenonel-SMC
+specification*, Section 11. ``make mbist-faults`` plants faults of each
+class into the kit's SRAM simulation models from the testbench, on the RTL
+and on the final netlist, starts MBIST through the TAP and reads the
+result through the TAP and the register file. The table gives its runs.
+
+.. table:: MBIST fault runs
+
+   ================================ ============================================= ===========================
+   Runs                             Faults                                        Expected fail bits
+   ================================ ============================================= ===========================
+   fault-free                       none                                          none
+   6 classes in LLR banks, port A   stuck-at-0 and -1, rising and falling         the faulty bank's bit
+                                    transition, address alias, coupling
+   6 classes behind port B          the same, seen through port B alone           the faulty bank's bit
+   6 classes in survivor banks      the same                                      the faulty bank's bit
+   6 classes in 1P_256x16 buffers   the same                                      the faulty buffer's bit
+   15 single macros                 one stuck-at cell in each macro               that macro's bit alone
+   ================================ ============================================= ===========================
+
 7.3 Test access port
 --------------------
 
@@ -681,10 +701,18 @@ as sign-off reports them.
    Scan shift simulation       every chain shifts its length  20 of 20 on the final netlist            make scan-shift    signoff-clean
    MBIST of all 15 macros      every fail bit 0               test=mbist passes on the RTL, the        bench, gatesim     signoff-clean
                                                               synthesized and the final netlist
-   Equivalence                 proved                         final netlist against synthesis: 54 of   equiv, rtl         signoff-clean
-                                                              54 outputs, 17,705 of 17,705 registers;
-                                                              synthesis against the RTL: 17,412 of
-                                                              18,385 registers proved, 0 differences
+   MBIST fault detection       every planted fault of a       36 of 40 on the final netlist; four      make mbist-faults  mbist-faults
+                               detected class caught          faults behind port B missed
+   Timing models               0 ports over 10 ps, minimum    0 of 302 ports in 6 scenes; 6.2207       make check-models  models-1.1
+                               period within 10 ps            against 6.2190 ns
+   Supply current density      at most the LEF's DC limit at  Metal1 rail 86.3%, TopVia1 58.6%,        make check-em      em-grid
+                               1.25 times the window's power  nothing over
+   Signal current density      no limit in the kit            not checked: the technology LEF gives    none               none
+                                                              no AC current limits
+   Equivalence                 final netlist proved equal to  final netlist against synthesis: 54 of   equiv, rtl         signoff-clean
+                               synthesis; synthesis against   54 outputs, 17,705 of 17,705 registers;
+                               the RTL proved, or random runs synthesis against the RTL: 17,412 of
+                               where the proof is incomplete  18,385 registers proved, 0 differences
                                                               in 64 random runs of 20,000 cycles
    Gate-level runs             all pass                       24 of 24                                 gatesim            signoff-clean
    Coverage                    at least 90% of lines and      99.7% and 99.3%                          coverage           signoff-clean
@@ -698,4 +726,6 @@ as sign-off reports them.
 
 The noise-floor bound is checked by an assertion in each tracker, in every
 bench run on the RTL. The built latency of 6 cycles (specification,
-Section 14) is not measured by a recorded run. Every row is met.
+Section 14) is not measured by a recorded run. Every row is met but MBIST
+fault detection: the MBIST of release 1.0 misses faults behind port B of
+the LLR banks, and the RTL of main detects them (run ``mbist-faults``).

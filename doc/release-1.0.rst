@@ -1,5 +1,5 @@
 .. ============================================================================
-.. release.rst : Tenonel-SMC release 1.0 note
+.. release-1.0.rst : Tenonel-SMC release 1.0 note
 .. ============================================================================
 
 =======================
