@@ -758,12 +758,21 @@ between them), and feed the straps through the ring, so the ring's north
 and south sides carry most of the lateral current. They are 24 um wide,
 under the 30 um at which TopMetal1 needs slits; the east and west sides are
 10 um, the straps 10 um at a 100 um pitch. The outer ring's straps pass
-under the inner ring on Metal5 jumpers, seven pieces a strap, with two rows
-of cuts at each end kept clear of the edge rail's via stack.
+under the inner ring on Metal5 jumpers. Seven 1.16 um pieces under a 10 um
+strap end, with 14 cuts there, put about 0.74 ohm in series with each VDD
+strap end, so that VDD, the outer ring, dropped more than VSS (run
+``em-grid``). Each end of an outer-ring strap therefore widens into a 28 um
+TopMetal1 pad between the inner ring and the core edge, over nineteen
+jumper pieces with two rows of cuts under the pad, kept clear of the edge
+rail's via stack, and a column of cuts under the outer ring.
+
 A first grid with a 6 um ring and 4 um straps measured 3.33% on VDD
 (40 mV, west edge, mid-height) and 2.18% on VSS (run ``signoff-first``).
-This grid measures 1.56% on VDD (18.8 mV) and 0.96% on VSS (11.5 mV) over
-the peak workload window (run ``signoff-clean``).
+With the narrow joints the grid measured 1.56% on VDD (18.8 mV) and 0.96%
+on VSS (11.5 mV) over the peak workload window (run ``signoff-clean``), and
+1.62% on VDD on the layout rebuilt for the MBIST change (run
+``signoff-1.1b``). With the wide joints it measures 1.34% on VDD (16.1 mV)
+and 1.01% on VSS (12.1 mV) (run ``signoff-1.1``).
 
 .. table:: Power grid
 
@@ -774,6 +783,8 @@ the peak workload window (run ``signoff-clean``).
    ring, east and west sides    10 um TopMetal1
    ring spacing, core offset    3 um, 5 um
    straps                       10 um TopMetal1, pitch 100 um
+   outer-ring strap ends        28 um TopMetal1 pad
+   jumpers                      19 x 1.16 um Metal5, 38 cuts under each pad
    rails                        0.44 um Metal1
    SRAM straps                  2 um Metal5, pitch 10 um
    core to die                  32.16 um east and west, 60.48 um north and south

@@ -57,3 +57,10 @@ signoff-clean,commits 84565f7 to 13ba155 FINGERS=4,signoff (make signoff on a cl
 release-1.0,commits 84565f7 to 5e2d2ac FINGERS=4,signoff (--release on the layout of signoff-clean; SIGNOFF PASS),0.031,0.000,0.062,0,0,3199171,107246
 ci-1b734f1,commits 84565f7 to 1b734f1 FINGERS=4,eco (clean-clone CI; 1245 s),0.107,0.000,0.056,0,0,-,-
 ci-5d7ecbc,commits 84565f7 to 5d7ecbc FINGERS=4,eco (clean-clone CI; 1170 s),0.107,0.000,0.056,0,0,-,-
+models-1.1,commits 84565f7 to e65a2af FINGERS=4,views (timing models against flat timing; 0 of 302 ports over 10 ps in 6 scenes),-,-,-,-,-,-,-
+em-grid,commits 84565f7 to e65a2af FINGERS=4,signoff (power and ir; check-em: worst Metal1 rail 86.3%),-,-,-,-,-,-,-
+mbist-faults,commits 84565f7 and c487647,MBIST fault runs (36 of 40 before the port-B pass; 40 of 40 after),-,-,-,-,-,-,-
+ci-f41ba1a,commits c487647 to f41ba1a FINGERS=4,eco (clean-clone CI; 1367 s),0.041,0.000,0.041,0,0,-,-
+signoff-1.1b,commits c487647 to b896aef FINGERS=4,signoff (make signoff on a clean clone; FAIL: ir VDD 1.6214%),0.043,0.000,0.062,0,0,2176297,116281
+grid-joint,commits c487647 and 73ae3f9 FINGERS=4,signoff (slack power ir; setup -0.009 ns; VDD 1.34%),-0.009,-0.014,0.049,0,-,-,-
+signoff-1.1,commits c487647 to 458f081 FINGERS=4,signoff (whole --record on the flow's build; slack and clocks fail; ir VDD 1.34%; DRC not ended at the record),-0.004,-0.005,-,0,-,-,-

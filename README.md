@@ -20,17 +20,42 @@ The chip team's data (abstract, supplies, clocks, budgets, test, power,
 views and the tapeout checklist) is in
 [doc/integration.rst](doc/integration.rst).
 
-## Release 1.0
+## Release 1.0 and the work towards 1.1
 
-Release 1.0 is the design and flow of commit `13ba155`, with the records,
-documents and separate check targets of the commits that follow it up to
-this README, which change no stage of the flow. A clean checkout of `13ba155`, rebuilt by
-`make signoff`, gave SIGNOFF PASS with every own check passing (run
-`signoff-clean`), and `signoff run --release` on that layout gave
-SIGNOFF PASS with 30 checks (run `release-1.0`). The open-item list
-[signoff/pending](signoff/pending) is empty, so the design is signed off.
-Contents, known limitations and weaknesses are listed in
-[doc/release.rst](doc/release.rst).
+Release 1.0 is the signed-off release: the design and flow of commit
+`13ba155`. A clean checkout of that commit, rebuilt by `make signoff`,
+gave SIGNOFF PASS with every own check passing (run `signoff-clean`), and
+`signoff run --release` on that layout gave SIGNOFF PASS with 30 checks
+(run `release-1.0`). A checkout of `13ba155` and `make signoff` rebuild
+it. Its note is [doc/release-1.0.rst](doc/release-1.0.rst), and the table
+below gives its figures.
+
+Main has moved on towards release 1.1 and is not signed off:
+
+- MBIST runs March C- a second time on the LLR banks, writing through
+  port A and reading through port B, since four faults planted behind
+  port B went undetected (`make mbist-faults`, run `mbist-faults`).
+- Each VDD strap end widens into a 28 um TopMetal1 pad over 19 Metal5
+  jumper pieces. The narrow joints explain VDD's higher drop (run
+  `em-grid`), and on the layout rebuilt for the MBIST change they left VDD
+  at 1.6214% against 1.6% (run `signoff-1.1b`).
+- The ECO stage upsizes drivers over 0.3 ns of slew on paths under
+  0.15 ns of slack after its repair rounds (run `grid-joint`).
+- The hand-off views hold one timing model per mode (func, shift) and
+  corner, with leakage and the outline's area, held to flat timing by
+  `make check-models` (run `models-1.1`). `make check-em` holds the supply
+  grid to the LEF's current-density limits.
+
+Sign-off of main's layout (commit `458f081`, run `signoff-1.1`, read
+from the flow's build folder) passes every check that had finished when
+this README was written but two: setup at the slow corner misses by
+0.004 ns on the read path of LLR bank 6, and the clock slew at the typical
+corner is 180 ps against 150 ps at 11 clock pins of LLR bank 7. Both are
+listed in [signoff/pending](signoff/pending), so main reads SIGNOFF OPEN.
+The drop is 1.34% on VDD and 1.01% on VSS, and every own check of
+`make signoff` passes on that layout, each against its planted fault. The
+release run of 1.1, `make signoff` on a clean checkout and its record are
+still to be made.
 
 ## Targets and results
 
@@ -77,6 +102,9 @@ flow of commit `13ba155`, rebuilt from a clean checkout (run
 | Scan chains and shift | one domain a chain, every chain shifts | 20 chains (19 of 897 or 898, 1 of 607), 20 of 20 shift on the final netlist | `signoff-clean` |
 | Four-state reset check | no control output unknown after reset | 14 of 14 on the RTL and on the synthesized netlist | `signoff-clean` |
 | Flow against sign-off, worst 100 endpoints | within 0.02 ns, or the ECO aimed by the gap | gap up to +0.087 ns in the ACS array; ECO aims at 0.10 ns | `flow-correlation` |
+| Timing models against flat timing | 0 ports over 10 ps; slow min period at most 6.25 ns and within 10 ps of sign-off's | 0 of 302 ports over 10 ps in each of 6 scenes; 6.2207 ns against 6.2190 ns (views of main on the release 1.0 layout) | `models-1.1` |
+| Supply grid current density | every segment, via and tap at most 100% of the LEF's limit at 1.25 times the window's power | worst Metal1 rail 86.3%, nothing over | `em-grid` |
+| MBIST against planted faults | every planted fault of a class the test detects is caught | release 1.0: 36 of 40, four port-B faults missed; main: 40 of 40 on the RTL and the final netlist | `mbist-faults`, `signoff-1.1b` |
 
 ## What is closed and what is open
 
@@ -119,10 +147,15 @@ Nothing is open at sign-off. The weaknesses below miss no target:
 - An AXI reset between a committed frame's acceptance and its processing
   start loads the cleared finger table for that frame (interface,
   Section 8.4).
-- The hand-off timing models are not compared with sign-off; the slow one
-  gives clk_core a minimum period of 6.340 ns. The release holds no scan
-  test patterns, and MBIST is simulated on fault-free memories only
-  ([doc/release.rst](doc/release.rst), Section 4).
+- Release 1.0's timing models give clk_core a minimum period of 6.340 ns,
+  from the router's extraction; the views of main are extracted as
+  sign-off extracts (run `models-1.1`). The release holds no scan test
+  patterns. Release 1.0's MBIST misses four kinds of fault behind port B of
+  the LLR banks (run `mbist-faults`).
+- Scan chain 11, the clk_axi chain, has its scan ports timed against
+  clk_core, because the constraints find a chain's clock with a fan-out
+  query that none of the tools here provides. That budget is tighter than
+  the specification's.
 
 ## Building and testing
 
@@ -135,22 +168,27 @@ mutant checks on the RTL, the flow at full size through placement and the
 global-route check, the timing report per mode, the floorplan and scan
 check with its planted-fault self-test, sign-off's early run on the placed
 design, the flow on through the clock trees, routing and the ECO stage with
-its route checks, equivalence, the scan shift simulation and the reset
-check. CI runs it on a clean clone in about 21 minutes.
+its route checks, equivalence, the scan shift simulation, the reset
+check, and the MBIST fault runs on the RTL with their self-test. CI runs it
+on a clean clone in about 23 minutes.
 
 `make signoff` rebuilds the final GDS and the hand-off views from the
 checkout, runs each own check on the final layout followed by its planted
 fault (floorplan and scan, clock insertion and the clk_axi balance, decap
-and spares, density, views, scan shift, reset), then `signoff run` whole,
-and ends with one line per check. `SIGNOFF_FLAGS=--record` renews the
+and spares, density, views, scan shift, reset, MBIST faults on the RTL and
+the final netlist), then `signoff run` whole, then the checks that read its
+results (`make check-em` on its IR solution, `make check-models` against
+its record), and ends with one line per check. `SIGNOFF_FLAGS=--record` renews the
 figures in [runs/signoff.csv](runs/signoff.csv). `make` alone builds
 everything through the hand-off views (`build/views`); each stage keeps its
 database under `build/` and is redone only when its inputs change.
 
-Other targets: `make correlation` compares the flow's setup slack with sign-
-off's on the 100 worst endpoints; `make mutant-proof` proves that the two
-surviving mutants change no output of their unit (about 3 minutes, outside
-CI); `make congestion` maps the global-route congestion of the placed design
+Other targets: `make mbist-faults` runs the MBIST fault runs on the RTL
+and the final netlist; `make check-models` and `make check-em` are the
+model and current-density checks of `make signoff`; `make correlation`
+compares the flow's setup slack with sign-off's on the 100 worst
+endpoints; `make mutant-proof` proves that the two surviving mutants change
+no output of their unit (about 3 minutes, outside CI); `make congestion` maps the global-route congestion of the placed design
 around the rake's tap selectors, with the open router, since the flow's
 router draws no map.
 
