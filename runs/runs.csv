@@ -63,4 +63,4 @@ mbist-faults,commits 84565f7 and c487647,MBIST fault runs (36 of 40 before the p
 ci-f41ba1a,commits c487647 to f41ba1a FINGERS=4,eco (clean-clone CI; 1367 s),0.041,0.000,0.041,0,0,-,-
 signoff-1.1b,commits c487647 to b896aef FINGERS=4,signoff (make signoff on a clean clone; FAIL: ir VDD 1.6214%),0.043,0.000,0.062,0,0,2176297,116281
 grid-joint,commits c487647 and 73ae3f9 FINGERS=4,signoff (slack power ir; setup -0.009 ns; VDD 1.34%),-0.009,-0.014,0.049,0,-,-,-
-signoff-1.1,commits c487647 to 458f081 FINGERS=4,signoff (whole --record on the flow's build; slack and clocks fail; ir VDD 1.34%; DRC not ended at the record),-0.004,-0.005,-,0,-,-,-
+signoff-1.1,commits c487647 to 458f081 FINGERS=4,signoff (whole --record on the flow's build; 27 pass; slack and clocks fail; ir VDD 1.34%),-0.004,-0.005,0.049,0,0,2176900,-

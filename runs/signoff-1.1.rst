@@ -32,12 +32,13 @@ and ``make check-models`` after the whole run.
 2 Results
 =========
 
-At the time of this record the run had passed lock, design, size,
-placement, structure, antenna, grid, equiv, crossings, parasitics,
-electrical, corners, bench, power, exceptions, constrained, sdc, macros,
-lvs, routing, coverage, ir, gatesim, rtl and mutants, and failed slack and
-clocks. Its DRC and the record had not ended, so no record of this run is
-committed and runs/signoff.csv still holds release 1.0's figures.
+The run ended with SIGNOFF FAIL: 27 checks passed and slack and clocks
+failed (lock, design, size, placement, structure, antenna, grid, equiv,
+crossings, parasitics, electrical, corners, bench, power, exceptions,
+constrained, sdc, macros, lvs, routing, coverage, ir, gatesim, rtl,
+mutants, drc and goals passed). Power over the window is 302.02 mW and hold
+slack +0.049 ns. Its record is not committed, so runs/signoff.csv still
+holds release 1.0's figures.
 
 Over the peak window VDD drops 1.34% (16.1 mV) and VSS 1.01% (12.1 mV).
 The own checks of ``make signoff`` all pass on this layout, each against
@@ -45,8 +46,10 @@ its planted fault: check-final, check-clock (clk_core insertion 2.163 ns,
 skew 0.465 ns, clk_axi gap -0.058 ns), check-cells (decap 9.04%, spares
 1.19%, farthest 164.8 um), check-density (Metal1 48.1%), check-views,
 scan-shift (20 of 20), reset-check (14 of 14) and mbist-faults (41 of 41
-on the RTL and on the final netlist). ``make check-em`` and ``make
-check-models`` need the run's report and record and were not run.
+on the RTL and on the final netlist). After the run, ``make check-em``
+passed (Metal1 at most 90.2%, TopVia1 86.0%, nothing over) and ``make
+check-models`` passed 12 of 12; its slow func minimum period is 6.2576 ns
+against sign-off's 6.2543 ns, over 6.25 ns by the setup miss below.
 
 3 Open items
 ============

@@ -47,13 +47,13 @@ Main has moved on towards release 1.1 and is not signed off:
   grid to the LEF's current-density limits.
 
 Sign-off of main's layout (commit `458f081`, run `signoff-1.1`, read
-from the flow's build folder) passes every check that had finished when
-this README was written but two: setup at the slow corner misses by
-0.004 ns on the read path of LLR bank 6, and the clock slew at the typical
+from the flow's build folder) gives 27 passes and two failures: setup at
+the slow corner misses by 0.004 ns on the read path of LLR bank 6, and the clock slew at the typical
 corner is 180 ps against 150 ps at 11 clock pins of LLR bank 7. Both are
 listed in [signoff/pending](signoff/pending), so main reads SIGNOFF OPEN.
-The drop is 1.34% on VDD and 1.01% on VSS, and every own check of
-`make signoff` passes on that layout, each against its planted fault. The
+The drop is 1.34% on VDD and 1.01% on VSS, DRC and LVS are clean, and
+every own check of `make signoff` passes on that layout, each against its
+planted fault, `make check-em` and `make check-models` included. The
 release run of 1.1, `make signoff` on a clean checkout and its record are
 still to be made.
 
