@@ -797,10 +797,11 @@ The ``clk_core`` tree starts at its pin in the south pin window and runs as
 a balanced tree with at most 8 sinks a buffer, the Liberty fanout limit.
 Insertion delay is at most 3.0 ns at the slow corner to every register and
 macro clock pin, because the block shares the chip clock tree with the front
-end and MAC. The SRAM clock pins may be clocked up to 0.3 ns early. The LLR
-banks' read clock pins are aimed 0.2 ns early, because their read data
-(5.6 ns clock to output at the slow corner) reach the capture registers
-late in the cycle.
+end and MAC. The SRAM clock pins may be clocked up to 0.3 ns early. The
+clock pins of every SRAM, both ports of the LLR banks included, are aimed
+0.2 ns early, because their read data (5.5 to 5.6 ns clock to output at
+the slow corner) reach the capture registers late in the cycle. No clock pin
+exceeds 150 ps of slew at the typical corner.
 ``clk_axi`` has its own tree, balanced to the ``clk_core`` arrival at the
 crossing registers, and ``tck`` has its own.
 

@@ -12,15 +12,25 @@ set block [ord::get_db_block]
 # Trees
 # ----------------------------------------------------------------------------
 # The SRAM read path binds, so the tree may clock a macro up to
-# CTS_USEFUL_SKEW early where that pays. The LLR banks' read data reach
-# their capture registers 5.6 ns after the clock at the slow corner, and
-# routing takes back what placement shows there, so their read clock pins
-# are aimed CTS_SRAM_EARLY ahead of the tree as a latency that the builder
-# turns into skew.
-set read_clocks [get_pins -of_objects \
-  [get_cells -hierarchical -filter "ref_name == $::env(LLR_MACRO)"] -filter "lib_pin_name == B_CLK"]
-if {[llength $read_clocks] != 8} {
-  error "clock_tree.tcl: [llength $read_clocks] LLR bank read clock pins, not 8"
+# CTS_USEFUL_SKEW early where that pays. SRAM read data reach their capture
+# registers 5.5 to 5.6 ns after the clock at the slow corner, and routing
+# takes back what placement shows there, so every SRAM's clock pins are
+# aimed CTS_SRAM_EARLY ahead of the tree as a latency that the builder
+# turns into skew. Aimed at the LLR banks' port B alone, port A of one bank
+# came out 0.09 ns after its capture register and missed by 0.004 ns (run
+# signoff-1.1); aimed at both LLR ports alone, a survivor bank came out
+# 0.23 ns after its capture registers.
+set read_clocks {}
+set expected 0
+foreach name $::env(MACROS) {
+  set cells [get_cells -quiet -hierarchical -filter "ref_name == $name"]
+  incr expected [expr {[llength $cells] * ($name eq $::env(LLR_MACRO) ? 2 : 1)}]
+  if {[llength $cells]} {
+    lappend read_clocks {*}[get_pins -of_objects $cells -filter "lib_pin_name == A_CLK || lib_pin_name == B_CLK"]
+  }
+}
+if {[llength $read_clocks] != $expected} {
+  error "clock_tree.tcl: [llength $read_clocks] SRAM clock pins, not $expected"
 }
 set_clock_latency -$::env(CTS_SRAM_EARLY) $read_clocks
 
