@@ -771,8 +771,10 @@ A first grid with a 6 um ring and 4 um straps measured 3.33% on VDD
 With the narrow joints the grid measured 1.56% on VDD (18.8 mV) and 0.96%
 on VSS (11.5 mV) over the peak workload window (run ``signoff-clean``), and
 1.62% on VDD on the layout rebuilt for the MBIST change (run
-``signoff-1.1b``). With the wide joints it measures 1.34% on VDD (16.1 mV)
-and 1.01% on VSS (12.1 mV) (run ``signoff-1.1``).
+``signoff-1.1b``). With the wide joints it measured 1.34% on VDD (16.1 mV)
+and 1.01% on VSS (12.1 mV) (run ``signoff-1.1``), and on main's signed-off
+layout 1.40% on VDD (16.8 mV) and 1.03% on VSS (12.4 mV) (run
+``signoff-1.1c``).
 
 .. table:: Power grid
 
