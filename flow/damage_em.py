@@ -101,13 +101,14 @@ def plant(layout, run, folder):
         handle.write(f"Metal1 wires\t{place(x, y)}\n")
     print(f"damage_em.py: current of the Metal1 segment at {place(x, y)} doubled to {doubled[6]} A")
 
-    # Row: the same segment moved 1 um north, off every rail, so that no
-    # wire of the net lies under it.
-    moved = [row[0], row[1], f"{float(row[2]) + 1:.4f}", row[3], row[4], f"{float(row[5]) + 1:.4f}", row[6]]
+    # Row: the same segment moved 5 mm north, beyond the die, so that no
+    # wire of the net lies under it. Moved 1 um, a short pin-stub segment
+    # still met a wire of the net on one layout (run signoff-1.1c).
+    moved = [row[0], row[1], f"{float(row[2]) + 5000:.4f}", row[3], row[4], f"{float(row[5]) + 5000:.4f}", row[6]]
     write_rows(os.path.join(folder, "row", "run", "ir", f"{power_net}.current.csv"), rows, {top: moved})
     with open(os.path.join(folder, "row", "planted.txt"), "w") as handle:
         handle.write(f"rows matched\tline {top + 1},\n")
-    print(f"damage_em.py: line {top + 1} of {power_net}.current.csv moved 1 um north")
+    print(f"damage_em.py: line {top + 1} of {power_net}.current.csv moved 5 mm north")
 
 
 def write_rows(path, rows, changed):

@@ -63,9 +63,11 @@ checks passed and the open-item list empty. Its figures:
 runs/signoff.csv holds this record. Every own check passes, check-em
 (Metal1 at most 80.4%) and check-models (slow minimum period 6.1870 ns
 against sign-off's 6.1867 ns) included, each failing on its planted
-fault, with one exception. check-em's self-test did not catch its third
-planted fault, a rail segment moved 1 um in the current file, on this
-layout. So `make signoff` ends with 10 passed and 1 failed.
+fault, with one exception: in that run check-em's self-test missed its
+third planted fault. That fault moved a rail segment 1 um in the current
+file, and on this layout the segment still met a pin stub of the net. The
+fault now moves the segment off the die. `make check-em-selftest`, rerun
+on the same layout, finds all three planted faults.
 
 Still to do for release 1.1:
 - the release run (`signoff run --release`) on this layout;
