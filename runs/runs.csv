@@ -65,3 +65,4 @@ signoff-1.1b,commits c487647 to b896aef FINGERS=4,signoff (make signoff on a cle
 grid-joint,commits c487647 and 73ae3f9 FINGERS=4,signoff (slack power ir; setup -0.009 ns; VDD 1.34%),-0.009,-0.014,0.049,0,-,-,-
 signoff-1.1,commits c487647 to 458f081 FINGERS=4,signoff (whole --record on the flow's build; 27 pass; slack and clocks fail; ir VDD 1.34%),-0.004,-0.005,0.049,0,0,2176900,-
 signoff-1.1c,commits c487647 to f95ccce FINGERS=4,signoff (make signoff --record in a clean checkout; SIGNOFF PASS 29; check-em self-test misses its row fault),0.063,0.000,0.071,0,0,2183100,-
+release-1.1,commits c487647 to 3d97640 FINGERS=4,signoff (--release on the layout of signoff-1.1c; SIGNOFF PASS 30),0.063,0.000,0.071,0,0,2183100,-
