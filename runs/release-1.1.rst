@@ -63,5 +63,6 @@ The kit's extra DRC rules are not run at a release of this size; run
 ``signoff-1.1c`` ran them (862 rules in all) on the same GDS and found
 nothing. The project's own checks are not part of this run. They passed
 in run ``signoff-1.1c`` on the same layout, with the exception that its
-record gives (the self-test of ``make check-em``), and again in run
-``signoff-1.1d``.
+record gives: the self-test of ``make check-em`` missed one planted
+fault, and after the correction of commit ``3d97640`` it finds all three
+on that layout.
