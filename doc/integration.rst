@@ -16,12 +16,19 @@ a window in the middle of its south edge. It owns Metal1 to TopMetal1 and
 leaves TopMetal2 to the chip grid. Its function, ports and registers are
 given in *Tenonel-SMC specification* and *Tenonel-SMC interface*.
 
-The figures below are those of release 1.0, and each names its run. The
-layout is that of run ``signoff-clean``: the RTL of commit ``84565f7`` and
-the flow of commit ``13ba155``, rebuilt from a clean checkout by
-``make signoff``, which also wrote the hand-off views to ``build/views``.
-Sign-off gave SIGNOFF PASS on that layout in run ``signoff-clean`` and in
-the release run ``release-1.0``.
+The figures below are those of the layout of release 1.1, and each names
+its run. That layout is the RTL of commit ``c487647`` and the flow of
+commit ``f95ccce``. ``make signoff SIGNOFF_FLAGS=--record`` in a clean
+checkout of ``f95ccce`` gave SIGNOFF PASS with 29 checks on it (run
+``signoff-1.1c``). Every project check of that run passed, and each
+failed on its planted fault, except that the self-test of ``make
+check-em`` missed one of its three (Section 10). The checkout reused a
+build folder whose stages, the hand-off views in ``build/views``
+included, had been built from the same files, so the run checked these
+views and did not write them again. The release run on this layout
+(``signoff run --release``, run ``release-1.1``) gave SIGNOFF PASS with
+the same figures. Release 1.0 was signed off on the layout of run
+``signoff-clean``, and its figures are given in *Tenonel-SMC release 1.0*.
 
 1.1 Abstract
 ------------
@@ -34,16 +41,17 @@ lower-left corner. The table gives its outline.
    ================== ======================================================== ==============
    Figure             Value                                                    Run
    ================== ======================================================== ==============
-   size               2,709.12 x 1,931.58 um (5.23 mm2)                        signoff-clean
-   aspect             1.4025                                                   signoff-clean
-   core               2,644.80 x 1,810.62 um, 32.16 um in from the east and    signoff-clean
+   size               2,709.12 x 1,931.58 um (5.23 mm2)                        signoff-1.1c
+   aspect             1.4025                                                   signoff-1.1c
+   core               2,644.80 x 1,810.62 um, 32.16 um in from the east and    signoff-1.1c
                       west edges, 60.48 um from the north and south edges
-   obstructions       Metal1 to TopMetal1 over the whole outline, none on      signoff-clean
+   obstructions       Metal1 to TopMetal1 over the whole outline, none on      signoff-1.1c
                       TopMetal2
-   pins               305 signal pins and 2 supply pins (VDD, VSS, five shapes signoff-clean
+   pins               305 signal pins and 2 supply pins (VDD, VSS, five shapes signoff-1.1c
                       each)
-   placed instances   107,246                                                  acs-gap
-   macros             15 SRAMs (specification, Section 13)                     acs-gap
+   placed instances   107,174 after placement; 117,375 placed cells on the     signoff-1.1c
+                      final layout as sign-off counts them
+   macros             15 SRAMs (specification, Section 13)                     signoff-1.1c
    ================== ======================================================== ==============
 
 Every signal pin carries its antenna figures in the abstract (partial
@@ -57,7 +65,7 @@ Signal pins lie on three edges. Chips and keystream enter on the west edge,
 bytes leave on the east edge, and the rest use the south window between
 1,154.56 and 1,554.56 um. Positions are the centre of each pin shape along
 its edge, in um from the die's lower-left corner, as the abstract of run
-``signoff-clean`` gives them. A bus has bit 0 at the low end of its span,
+``signoff-1.1c`` gives them. A bus has bit 0 at the low end of its span,
 and bits rise with the position.
 
 2.1 West edge
@@ -157,7 +165,7 @@ Section 15.3). VDD is the outer ring and VSS the inner one. Each rail has
 five taps, TopMetal1 pin shapes of 20 um along the edge by 24 um across it
 on the ring's north and south sides, with the rails alternating along each
 edge. The table gives each tap's centre and its band across the edge,
-from the abstract of run ``signoff-clean``.
+from the abstract of run ``signoff-1.1c``.
 
 .. table:: Supply taps, TopMetal1
 
@@ -189,12 +197,11 @@ therefore ends before it reaches a tap of the other rail.
 
 The block holds no TopMetal2 shape. The project's density check of the
 final GDS finds TopMetal2 empty, sign-off finds no net above TopMetal1
-(run ``signoff-clean``), and the abstract has no
-TopMetal2 obstruction. TopMetal2 over the block is the chip's, for its
-straps and its fill, and TopMetal2 density is a chip-level item. The
-block's TopMetal1 is filled to 43.6% of the die by the block itself (run
-``signoff-clean``) and the abstract obstructs it, so the chip adds no
-TopMetal1 over the block.
+(run ``signoff-1.1c``), and the abstract has no TopMetal2 obstruction.
+TopMetal2 over the block is the chip's, for its straps and its fill, and
+TopMetal2 density is a chip-level item. The block's TopMetal1 is filled to
+43.6% of the die by the block itself (run ``signoff-1.1c``) and the
+abstract obstructs it, so the chip adds no TopMetal1 over the block.
 
 4 Clocks
 ========
@@ -204,40 +211,47 @@ TopMetal1 over the block.
 
 ``clk_core`` runs at 160 MHz (6.25 ns) and shares the chip's clock tree
 with the front end and MAC registers. The block's tree starts at the
-``clk_core`` pin and reaches 17,286 sinks, 46 of them SRAM clock pins (run
-``signoff-clean``). For balancing, the chip's tree takes the block's pin as a sink whose insertion
-delay is the block's own, so that the front end and MAC registers are
-clocked with the block's registers. The port budgets of Section 5 count
-from the mean arrival at the block's registers, which is the point that
-the chip balances to.
+``clk_core`` pin and reaches 17,288 sinks, 46 of them SRAM clock pins (run
+``signoff-1.1c``). For balancing, the chip's tree takes the block's pin as
+a sink whose insertion delay is the block's own, so that the front end and
+MAC registers are clocked with the block's registers. The port budgets of
+Section 5 count from the mean arrival at the block's registers, which is
+the point that the chip balances to.
 
-The table gives the insertion delay at each corner. The project's clock
-check measures the latest and earliest sink at the slow corner only, so its
-figure at the typical and fast corners is missing. Sign-off gives the mean
-arrival at the registers at each corner. The Liberty views carry the tree
-as a clock-tree path of the ``clk_core`` pin, given here at an input
-transition of 0.0966 ns for a rising edge.
+The table gives the insertion delay at each corner in run
+``signoff-1.1c``. The project's clock check measures the latest and
+earliest sink at the slow corner only, so its figure at the typical and
+fast corners is missing. Sign-off gives the mean arrival at the registers
+at each corner. The Liberty views carry the tree as a clock-tree path of
+the ``clk_core`` pin, given here at an input transition of 0.0966 ns for a
+rising edge.
 
-.. table:: clk_core insertion delay (ns)
+.. table:: clk_core insertion delay (ns), run signoff-1.1c
 
    ================ ============================== ======================== ==========================
    Corner           Latest (earliest), project's   Mean at the registers,   Liberty max (min)
                     check                          sign-off                 clock-tree path
    ================ ============================== ======================== ==========================
-   slow_1p08V_125C  2.318 (1.910), skew 0.408, run 2.076, run signoff-clean 2.227 (1.820), run
-                    signoff-clean                                           signoff-clean
-   typ_1p20V_25C    not measured (the check runs   1.291, run signoff-clean 1.435 (1.147), run
-                    at the slow corner only)                                signoff-clean
-   fast_1p32V_m40C  not measured (the check runs   0.840, run signoff-clean 0.972 (0.757), run
-                    at the slow corner only)                                signoff-clean
+   slow_1p08V_125C  2.253 (1.748), skew 0.505      1.914                    2.134 (1.634)
+   typ_1p20V_25C    not measured (the check runs   1.217                    1.389 (1.047)
+                    at the slow corner only)
+   fast_1p32V_m40C  not measured (the check runs   0.824                    0.963 (0.715)
+                    at the slow corner only)
    ================ ============================== ======================== ==========================
 
-The limit is 3.0 ns at the slow corner. The SRAM clock pins are clocked
-0.108 to 0.237 ns ahead of the mean register arrival of 2.147 ns, on
-purpose (specification, Section 16, and run ``signoff-clean``). Sign-off's clock slew is at most
-85.5 ps against 150 ps, and the ``clk_core`` registers at the ports lie
-within 0.119 ns of the mean arrival at the slow corner against 0.5 ns (run
-``signoff-clean``).
+The limit is 3.0 ns at the slow corner. The SRAM clock pins are aimed
+0.2 ns ahead of the registers on purpose, and may be clocked up to 0.3 ns
+early (specification, Section 16). The project's clock check finds them
+from 0.238 ns ahead of to 0.097 ns after its mean register arrival of
+1.986 ns at the slow corner (run ``signoff-1.1c``). One macro pin, the
+port A BIST clock pin of survivor bank 2, is therefore 0.097 ns after the
+mean. The functional clock pins of the SRAMs lie 0.046 to 0.238 ns ahead
+of the mean. The least early of them is port A of survivor bank 1, and
+that bank's read path holds the block's worst setup slack (Section 10).
+
+Sign-off's clock slew is at most 111.42 ps against 150 ps at the typical
+corner, and the ``clk_core`` registers at the ports lie within 0.076 ns of
+the mean arrival at the slow corner against 0.5 ns (run ``signoff-1.1c``).
 
 4.2 clk_axi and tck
 -------------------
@@ -249,22 +263,24 @@ crossing registers. The chip delivers both clocks to the block's pins with
 their rising edges aligned. The block's timing takes both pins at the same
 time, so any skew that the chip leaves between the two pins is taken from
 the crossing paths, whose own slack has not been reported apart from the
-block's worst (setup +0.031 ns, hold +0.062 ns, run ``signoff-clean``).
+block's worst (setup +0.063 ns, hold +0.071 ns, run ``signoff-1.1c``).
 
 ``tck`` (20 MHz) is asynchronous to both. Its crossings pass two-flop
 synchronizers or registers held by a synchronized handshake, bounded to one
-``clk_core`` period. The table gives the figures of both trees.
+``clk_core`` period. The table gives the figures of both trees. The latest
+and earliest sinks and the gap come from the project's clock check, and
+the means at the registers from sign-off.
 
 .. table:: clk_axi and tck trees (ns)
 
    ======================================================== ============================================ ==============
    Figure                                                   Value                                        Run
    ======================================================== ============================================ ==============
-   clk_axi latest (earliest), slow                          2.110 (2.089), 607 sinks                     signoff-clean
-   clk_axi gap to clk_core at the crossing registers, slow  -0.040 (means 2.099 and 2.139, limit 0.10)   signoff-clean
-   clk_axi mean at the registers, slow / typ / fast         2.014 / 1.257 / 0.846                        signoff-clean
-   tck latest (earliest), slow                              0.726 (0.716), 50 sinks                      signoff-clean
-   tck mean at the registers, slow / typ / fast             0.682 / 0.426 / 0.281                        signoff-clean
+   clk_axi latest (earliest), slow                          2.006 (1.978), 607 sinks                     signoff-1.1c
+   clk_axi gap to clk_core at the crossing registers, slow  -0.003 (means 1.992 and 1.995, limit 0.10)   signoff-1.1c
+   clk_axi mean at the registers, slow / typ / fast         1.895 / 1.177 / 0.783                        signoff-1.1c
+   tck latest (earliest), slow                              0.714 (0.703), 50 sinks                      signoff-1.1c
+   tck mean at the registers, slow / typ / fast             0.675 / 0.421 / 0.277                        signoff-1.1c
    ======================================================== ============================================ ==============
 
 5 Port budgets
@@ -358,19 +374,22 @@ flip-flop on one of 20 chains, one clock domain a chain, stitched by
 location after the first global placement. ``scan_in[k]`` feeds chain
 ``k`` and ``scan_out[k]`` ends it, and no chain inverts. The table gives
 the chains, with the lengths that the scan shift simulation found on the
-final netlist (``make signoff``, run ``signoff-clean``). The layout check
-of the final database finds the same split.
+final netlist (``make signoff``, run ``signoff-1.1c``). The layout check
+of the final database finds the same split. The stitch stage gives the
+chains to the ports in the order of their registers' mean x position after
+placement, so the port of the ``clk_axi`` chain follows the layout. It is
+port 10 in this layout and was port 11 in release 1.0.
 
 .. table:: Scan chains
 
-   ========================== ========= =========== ==============
-   Ports                      Clock     Flip-flops  Run
-   ========================== ========= =========== ==============
-   scan_in[11], scan_out[11]  clk_axi   607         signoff-clean
-   ports 0, 3, 7, 12 and 16   clk_core  898 each    signoff-clean
-   the other 14 ports         clk_core  897 each    signoff-clean
-   all 20 chains                        17,655      signoff-clean
-   ========================== ========= =========== ==============
+   ============================== ========= =========== ==============
+   Ports                          Clock     Flip-flops  Run
+   ============================== ========= =========== ==============
+   scan_in[10], scan_out[10]      clk_axi   607         signoff-1.1c
+   ports 0, 2, 5, 8, 11, 14, 17   clk_core  898 each    signoff-1.1c
+   the other 12 ports             clk_core  897 each    signoff-1.1c
+   all 20 chains                            17,657      signoff-1.1c
+   ============================== ========= =========== ==============
 
 Shift runs every clock at 20 MHz with ``test_mode`` at 1 and ``scan_en``
 at 1. ``test_mode`` forces the clock gates on, bypasses the reset
@@ -411,6 +430,9 @@ specification*, Section 11. ``make mbist-faults`` plants faults of each
 class into the kit's SRAM simulation models from the testbench, on the RTL
 and on the final netlist, starts MBIST through the TAP and reads the
 result through the TAP and the register file. The table gives its runs.
+In run ``signoff-1.1c`` the 40 runs and the check that every macro carries
+an injector passed on the RTL and on the final netlist (41 of 41 each),
+and the self-test's two runs failed as planted.
 
 .. table:: MBIST fault runs
 
@@ -458,23 +480,24 @@ The power workload is the bench run ``test=workload``, 378,443.75 ns or
 one long block while the rakes and the combiner take the next frame, is
 printed by the bench as ``FIGURE power_from_ns`` 183,581.2 and
 ``FIGURE power_to_ns`` 192,331.2, that is 8,750 ns or 1,400 cycles (run
-``signoff-clean``).
+``signoff-1.1c``).
 
 Sign-off takes power over that window, at the typical corner in func,
 from the activity of the final netlist with its extracted parasitics. The
 table gives the figures. The activity comes from a run without cell
-delays, so glitch power is left out. Over the whole workload the layout
-before the last ECO change drew 255.37 mW (run ``signoff-sixth``).
+delays, so glitch power is left out. The whole workload has not been
+measured on this layout. An earlier layout of release 1.0 drew 255.37 mW
+over it (run ``signoff-sixth``).
 
 .. table:: Power over the peak window, typ_1p20V_25C
 
    ============================================ ================================== ==============
    Figure                                       Value                              Run
    ============================================ ================================== ==============
-   total                                        291.64 mW                          signoff-clean
-   internal / switching / leakage               228.53 / 63.06 / 0.048 mW          signoff-clean
-   clock / sequential / combinational / macros  45.04 / 194.50 / 34.64 / 17.46 mW  signoff-clean
-   energy over the window                       2,551.8 nJ                         signoff-clean
+   total                                        304.66 mW                          signoff-1.1c
+   internal / switching / leakage               237.85 / 66.77 / 0.048 mW          signoff-1.1c
+   clock / sequential / combinational / macros  56.68 / 195.72 / 34.79 / 17.46 mW  signoff-1.1c
+   energy over the window                       2,665.8 nJ                         signoff-1.1c
    ============================================ ================================== ==============
 
 8.2 Leakage
@@ -485,17 +508,18 @@ Each timing model carries the block's leakage at its corner as
 power report in the session that writes the func model, on the final
 database with only that corner's cell and SRAM libraries loaded, and the
 shift model of the corner carries the same figure. At the typical corner
-it agrees with sign-off's power report. The table gives it per corner.
+it agrees with sign-off's power report. The table gives it per corner, for
+the views of the layout of run ``signoff-1.1c``.
 
 .. table:: Leakage per corner
 
    ================ ========== ================================================
    Corner           Leakage    Source
    ================ ========== ================================================
-   slow_1p08V_125C  0.137 mW   timing models, run models-1.1
-   typ_1p20V_25C    0.048 mW   timing models, run models-1.1, and sign-off's
-                               power report, run signoff-clean
-   fast_1p32V_m40C  0.134 mW   timing models, run models-1.1
+   slow_1p08V_125C  0.140 mW   timing models, run signoff-1.1c
+   typ_1p20V_25C    0.048 mW   timing models and sign-off's power report, run
+                               signoff-1.1c
+   fast_1p32V_m40C  0.134 mW   timing models, run signoff-1.1c
    ================ ========== ================================================
 
 8.3 Static IR drop
@@ -503,11 +527,12 @@ it agrees with sign-off's power report. The table gives it per corner.
 
 The limit is 2% at 1.25 times the peak window's power, which is 1.6% at
 the window's own power, since static drop is linear in current. Sign-off
-reads 1.56% (18.8 mV) on VDD and 0.96% (11.5 mV) on VSS over the peak
-window, with ideal supplies at the five taps of each rail (run
-``signoff-clean``). The worst drop lies at the west edge at mid-height
-(x below 200 um, y 600 to 1,200 um), about 1,100 um from the nearest taps
-(run ``power-window``).
+reads 1.3974% (16.8 mV) on VDD and 1.0297% (12.4 mV) on VSS over the peak
+window at 304.66 mW, with ideal supplies at the five taps of each rail
+(run ``signoff-1.1c``). Both worst points lie at the west edge, on VDD at
+(35.0, 706.7) um and on VSS at (39.0, 1,080.8) um, as sign-off's ir check
+reports them. They are about 1,040 um and 1,070 um in a straight line from
+the nearest tap of their rail.
 
 9 Views
 =======
@@ -517,11 +542,11 @@ window, with ideal supplies at the five taps of each rail (run
 
 ``make views`` builds the hand-off views from the final database, after
 the fill cells, the GDS merge and the metal fill (the ``final`` stage),
-and ``build/views`` holds them. The views described here were written in
-run ``models-1.1`` from the final database of the build folder, and ``make
-check-views`` holds the abstract to the final DEF and the Liberty pins to
-the netlist (36 of 36 items). The table gives each view and how it was
-made.
+and ``build/views`` holds them. The views described here are those of the
+layout of run ``signoff-1.1c``. That run found the views stage built from
+the same files and did not write it again, and its ``make check-views``
+holds the abstract to the final DEF and the Liberty pins to the netlist
+(36 of 36 items). The table gives each view and how it was made.
 
 .. table:: Hand-off views
 
@@ -548,6 +573,13 @@ made.
                                                                            and the corner's leakage (Section 8.2)
    ========================== ============================================ ================================================================
 
+The constraints drive every input through ``sg13g2_buf_2``, and a model
+lumps the port net into the pin's capacitance. Each model session
+therefore times the driving cell on the extracted net and on the lumped
+pin, and takes the difference out of each data input's setup and hold
+values. In the views of run ``signoff-1.1c`` this moves a func input by at
+most 0.4 ps and ``scan_en`` in shift by up to 3.8 ps.
+
 The SRAM libraries of the fast models are the kit's fast_1p32V_m55C views,
 while the cells are at fast_1p32V_m40C. The mbist mode has no model.
 
@@ -565,18 +597,18 @@ by ``set_max_delay`` of one period of their own clock with
 bound them (Section 5). The func models' setup values at these pins hold
 no clock insertion, so they are exact under that bound. Timed instead
 against a clock edge as a plain input, they are pessimistic by the early
-insertion to the synchronizer, 1.84 and 1.80 ns at the slow corner, 1.16
-and 1.13 ns at the typical and 0.77 ns at the fast corner (run
-``models-1.1``).
+insertion to the synchronizer, 1.68 and 1.71 ns at the slow corner, 1.07
+and 1.06 ns at the typical and 0.72 and 0.70 ns at the fast corner (views
+of run ``signoff-1.1c``).
 
 The block's own flat timing counts each port against a register clock pin
 inside the block (the mean-arrival budgets of Section 5) and removes the
 clock reconvergence pessimism of the tree that the port path shares with
 that pin. A model cannot carry that credit, since at the chip the
 reference register lies off the block's tree. At a port the model is
-therefore pessimistic against the block's flat timing by up to 0.172 ns at
-the slow corner, 0.126 ns at the typical and 0.078 ns at the fast corner
-(run ``models-1.1``).
+therefore pessimistic against the block's flat timing by up to 0.151 ns at
+the slow corner, 0.093 ns at the typical and 0.061 ns at the fast corner,
+each at ``irq`` (run ``signoff-1.1c``).
 
 9.2 What is not signed off
 --------------------------
@@ -591,40 +623,42 @@ The flat side is timed without clock reconvergence pessimism removal
 (Section 9.1). The port limit is 10 ps. The ``minimum_period`` of
 ``clk_core`` is compared with the flat run's period less its worst
 ``clk_core`` register setup slack, with credit, and in func at the slow
-corner also with sign-off's period less its setup slack of +0.031001 ns
-(run ``signoff-clean``). The table gives
-the result of run ``models-1.1``.
+corner also with sign-off's period less its setup slack of +0.063284 ns
+(run ``signoff-1.1c``). ``make signoff`` runs the check after the whole
+sign-off run. The table gives its result in run ``signoff-1.1c``.
 
-.. table:: Timing models against flat timing, run models-1.1
+.. table:: Timing models against flat timing, run signoff-1.1c
 
    ====== ====== =============== =========== ==================== ====================================
    Mode   Corner Ports over      Largest gap Largest credit (ns)  clk_core minimum_period (ns)
                  10 ps (of 302)  (ns)
    ====== ====== =============== =========== ==================== ====================================
-   func   slow   0               -0.0046     0.172                6.2207, flat 6.2206, sign-off 6.2190
-   func   typ    0               -0.0038     0.126                3.9032, flat 3.9032
-   func   fast   0               -0.0033     0.078                2.5958, flat 2.5958
-   shift  slow   0               -0.0046     0.172                6.2207, flat 6.2206
-   shift  typ    0               -0.0038     0.126                3.9032, flat 3.9032
-   shift  fast   0               -0.0036     0.078                2.5958, flat 2.5958
+   func   slow   0               -0.0043     0.151                6.1870, flat 6.1870, sign-off 6.1867
+   func   typ    0               -0.0034     0.093                3.9388, flat 3.9388
+   func   fast   0               -0.0030     0.061                2.6313, flat 2.6313
+   shift  slow   0               -0.0043     0.151                6.1870, flat 6.1870
+   shift  typ    0               -0.0034     0.093                3.9388, flat 3.9388
+   shift  fast   0               -0.0030     0.061                2.6313, flat 2.6313
    ====== ====== =============== =========== ==================== ====================================
 
 ``make check-models-selftest`` moves one input's setup arc of the slow func
-model to another input and raises a third input's capacitance tenfold, and
-the check finds both faults (run ``models-1.1``). The following remains
-open:
+model to another input and raises a third input's capacitance tenfold. In
+run ``signoff-1.1c`` it moved the arc of ``axi_araddr[10]`` to
+``axi_araddr[11]`` and raised the capacitance of ``axi_araddr[2]``, and the
+check found both faults. The following remains open:
 
 - The models were compared with the block's flat timing in the router, not
   with sign-off's timer, except for the slow ``minimum_period`` of
-  ``clk_core``, which lies 1.7 ps over sign-off's. The models of the mbist
+  ``clk_core``, which lies 0.3 ps over sign-off's. The models of the mbist
   mode were not written, and no model was timed at the chip.
 - The models leave out path exceptions with ``-through`` or ``-to``, so they
   can be tighter than the block.
-- The constraints time ``scan_in[11]`` and ``scan_out[11]`` against
-  ``clk_core``, since the fan-out query that gives a chain its clock is not
-  a command of the router, OpenROAD or sign-off's timer. The shift models
-  relate both ports to ``clk_axi``, the clock of the chain's registers, and
-  agree with the flat timing of the constraints as written within 4 ps.
+- The constraints time ``scan_in[10]`` and ``scan_out[10]``, the ports of
+  the ``clk_axi`` chain in this layout (Section 7.1), against ``clk_core``,
+  since the fan-out query that gives a chain its clock is not a command of
+  the router, OpenROAD or sign-off's timer. The models relate both ports
+  to ``clk_axi``, the clock of the chain's registers, and agree with the
+  flat timing of the constraints as written within 3 ps.
 - DRC and LVS take the inside of the 15 SRAMs as black boxes.
 - TopMetal2 density and the drop of the chip grid down to the taps are
   left to the chip (Section 3).
@@ -636,96 +670,114 @@ The table gives each tapeout item with its limit, the figure measured on
 the final database, the check that measured it and the run. A sign-off
 item is named as sign-off names its check (``slack``, ``ir``, ``drc``), and
 a project check by its make target. Every figure is measured on the final
-database of release 1.0. Setup figures are the worst of setup, recovery and
-output setup, and hold figures the worst of hold, removal and output hold,
-as sign-off reports them.
+database of run ``signoff-1.1c``, or on the RTL and netlists of that run,
+unless the Run column names another run. Setup figures are the worst of
+setup, recovery and output setup, and hold figures the worst of hold,
+removal and output hold, as sign-off reports them.
 
 .. table:: Tapeout checklist
 
    =========================== ============================== ======================================== ================== ==============
    Item                        Limit                          Figure                                   Check              Run
    =========================== ============================== ======================================== ================== ==============
-   Setup, func, slow / fast    at least 0 ns                  +0.031 / +2.072 ns                       slack              signoff-clean
-   Hold, func, slow / fast     at least 0 ns                  +0.149 / +0.062 ns                       slack              signoff-clean
-   Setup, shift, slow / fast   at least 0 ns                  +4.377 / +4.639 ns                       slack              signoff-clean
-   Hold, shift, slow / fast    at least 0 ns                  +0.235 / +0.062 ns                       slack              signoff-clean
-   Setup, mbist, slow / fast   at least 0 ns                  +0.031 / +2.072 ns                       slack              signoff-clean
-   Hold, mbist, slow / fast    at least 0 ns                  +0.149 / +0.062 ns                       slack              signoff-clean
-   Port budgets, soft chips    35.2% in (2.2 ns)              held at 3 corners in each mode           sdc                signoff-clean
-   Port budgets, keystream     40% in (2.5 ns)                held at 3 corners in each mode           sdc                signoff-clean
-   Port budgets, decoded bytes 49.6% in and out (3.1 ns)      held at 3 corners in each mode           sdc                signoff-clean
-   Port budgets, registers     44.8% in and out (5.6 ns)      held at 3 corners in each mode           sdc                signoff-clean
-   Port budgets, JTAG          50% in, 20% out, at the TCK    held at 3 corners in each mode           sdc                signoff-clean
+   Setup, func, slow / fast    at least 0 ns                  +0.063 / +2.096 ns                       slack              signoff-1.1c
+   Hold, func, slow / fast     at least 0 ns                  +0.164 / +0.071 ns                       slack              signoff-1.1c
+   Setup, shift, slow / fast   at least 0 ns                  +4.371 / +4.633 ns                       slack              signoff-1.1c
+   Hold, shift, slow / fast    at least 0 ns                  +0.268 / +0.078 ns                       slack              signoff-1.1c
+   Setup, mbist, slow / fast   at least 0 ns                  +0.063 / +2.096 ns                       slack              signoff-1.1c
+   Hold, mbist, slow / fast    at least 0 ns                  +0.164 / +0.071 ns                       slack              signoff-1.1c
+   Port budgets, soft chips    35.2% in (2.2 ns)              held at 3 corners in each mode           sdc                signoff-1.1c
+   Port budgets, keystream     40% in (2.5 ns)                held at 3 corners in each mode           sdc                signoff-1.1c
+   Port budgets, decoded bytes 49.6% in and out (3.1 ns)      held at 3 corners in each mode           sdc                signoff-1.1c
+   Port budgets, registers     44.8% in and out (5.6 ns)      held at 3 corners in each mode           sdc                signoff-1.1c
+   Port budgets, JTAG          50% in, 20% out, at the TCK    held at 3 corners in each mode           sdc                signoff-1.1c
                                pin
-   Port budgets, trst_n        40% in of the TCK period       held at 3 corners in each mode; removal  sdc, slack         signoff-clean
-                                                              +0.349 ns at fast, recovery to the TDO
-                                                              register +4.377 ns at slow
-   Port budgets, scan and test 40% of the clock               held at 3 corners in each mode           sdc                signoff-clean
-   clk_core insertion delay    at most 3.0 ns, slow           2.318 ns, skew 0.408 ns                  make check-clock   signoff-clean
-   clk_axi balance             at most 0.10 ns                -0.040 ns at 591 crossing registers      make check-clock   signoff-clean
-   Outline                     5,232,000 to 5,233,000 um2,    5,232,882 um2 (2,709.12 x 1,931.58 um)   goals              signoff-clean
+   Port budgets, trst_n        40% in of the TCK period       held at 3 corners in each mode, removal  sdc, slack         signoff-1.1c
+                                                              +0.264 ns at fast, recovery to the TDO
+                                                              register +4.371 ns at slow
+   Port budgets, scan and test 40% of the clock               held at 3 corners in each mode           sdc                signoff-1.1c
+   clk_core insertion delay    at most 3.0 ns, slow           2.253 ns, skew 0.505 ns                  make check-clock   signoff-1.1c
+   clk_axi balance             at most 0.10 ns                -0.003 ns at 591 crossing registers      make check-clock   signoff-1.1c
+   Outline                     5,232,000 to 5,233,000 um2,    5,232,882 um2 (2,709.12 x 1,931.58 um)   goals              signoff-1.1c
                                the outline frozen at RTL
                                freeze
-   Aspect                      1.4 (1.386 to 1.414)           1.4025                                   goals              signoff-clean
-   Starting utilization        62% +- 1                       62.5%                                    make check-final   signoff-clean
-   Pin edges                   chips and keystream west,      pass                                     make check-final   signoff-clean
+   Aspect                      1.4 (1.386 to 1.414)           1.4025                                   goals              signoff-1.1c
+   Starting utilization        62% +- 1                       62.5%                                    make check-final   signoff-1.1c
+   Pin edges                   chips and keystream west,      pass                                     make check-final   signoff-1.1c
                                bytes east, the rest in the
                                south window
-   Routing layers              Metal1 to TopMetal1, no        pass, and 0 wire on TopMetal2            make check-final,  signoff-clean
+   Routing layers              Metal1 to TopMetal1, no        pass, and 0 wire on TopMetal2            make check-final,  signoff-1.1c
                                TopMetal2                                                               routing
-   Supply taps                 five TopMetal1 taps per rail,  pass                                     make check-final,  signoff-clean
+   Supply taps                 five TopMetal1 taps per rail,  pass                                     make check-final,  signoff-1.1c
                                VDD 3 north and 2 south, VSS 2                                          make check-views
                                north and 3 south, alternating
-   Static IR drop, VDD         at most 1.6% over the peak     1.56% (18.8 mV)                          ir                 signoff-clean
+   Static IR drop, VDD         at most 1.6% over the peak     1.3974% (16.8 mV)                        ir                 signoff-1.1c
                                window
-   Static IR drop, VSS         at most 1.6% over the peak     0.96% (11.5 mV)                          ir                 signoff-clean
+   Static IR drop, VSS         at most 1.6% over the peak     1.0297% (12.4 mV)                        ir                 signoff-1.1c
                                window
-   Antenna                     0 nets                         0 nets                                   antenna            signoff-clean
-   Density, Metal1 to Metal5   35 to 60% of the die, 25 to    38.3% (Metal2) to 48.2% (Metal1) of the  make check-density signoff-clean
-                               75% of each 800 um window      die, windows 29.8 to 51.6%
-   Density, TopMetal1          25 to 70% of the die           43.6%                                    make check-density signoff-clean
-   Fill width and space        1.0 and 0.42 um (TopMetal1 5.0 0 narrow, 0 close shapes on every layer  make check-density signoff-clean
+   Antenna                     0 nets                         0 nets                                   antenna            signoff-1.1c
+   Density, Metal1 to Metal5   35 to 60% of the die, 25 to    38.2% (Metal2) to 48.1% (Metal1) of the  make check-density signoff-1.1c
+                               75% of each 800 um window      die, windows 30.1 to 50.8%
+   Density, TopMetal1          25 to 70% of the die           43.6%                                    make check-density signoff-1.1c
+   Fill width and space        1.0 and 0.42 um (TopMetal1 5.0 0 narrow, 0 close shapes on every layer  make check-density signoff-1.1c
                                and 3.0 um)
-   TopMetal2                   no block shape, density the    0 shapes                                 make check-density signoff-clean
+   TopMetal2                   no block shape, density the    0 shapes                                 make check-density signoff-1.1c
                                chip's
-   Decap share                 at least 8% of the rows        9.04%                                    make check-cells   signoff-clean
-   Decap spread                no 100 um square of rows       decap in each of 33,668 windows of 100   make check-cells   signoff-clean
+   Decap share                 at least 8% of the rows        9.04%                                    make check-cells   signoff-1.1c
+   Decap spread                no 100 um square of rows       decap in each of 33,668 windows of 100   make check-cells   signoff-1.1c
                                without decap                  um that are at least half rows
-   Spare share                 at least 1% of the instances   1.19% (1,344 cells in 96 groups)         make check-cells   signoff-clean
-   Spare distance              at most 200 um to a group      166.1 um                                 make check-cells   signoff-clean
-   DRC, filled final GDS       0 violations                   0 (862 rules of the kit's deck)          drc                signoff-clean
-   LVS, filled final GDS       0 faults                       0 (255,805 instances, 134,773 nets, 307  lvs                signoff-clean
+   Spare share                 at least 1% of the instances   1.18% (1,344 cells in 96 groups)         make check-cells   signoff-1.1c
+   Spare distance              at most 200 um to a group      165.5 um                                 make check-cells   signoff-1.1c
+   DRC, filled final GDS       0 violations                   0 (862 rules of the kit's deck)          drc                signoff-1.1c
+   LVS, filled final GDS       0 faults                       0 (254,993 instances, 136,274 nets, 307  lvs                signoff-1.1c
                                                               ports)
-   Scan chains                 20, one domain each, at most   19 of 897 or 898 on clk_core, 1 of 607   make check-final   signoff-clean
-                               1,000 flip-flops               on clk_axi
-   Scan shift simulation       every chain shifts its length  20 of 20 on the final netlist            make scan-shift    signoff-clean
-   MBIST of all 15 macros      every fail bit 0               test=mbist passes on the RTL, the        bench, gatesim     signoff-clean
+   Scan chains                 20, one domain each, at most   19 of 897 or 898 on clk_core, 1 of 607   make check-final   signoff-1.1c
+                               1,000 flip-flops               on clk_axi (port 10)
+   Scan shift simulation       every chain shifts its length  20 of 20 on the final netlist            make scan-shift    signoff-1.1c
+   MBIST of all 15 macros      every fail bit 0               test=mbist passes on the RTL, the        bench, gatesim     signoff-1.1c
                                                               synthesized and the final netlist
-   MBIST fault detection       every planted fault of a       36 of 40 on the final netlist; four      make mbist-faults  mbist-faults
-                               detected class caught          faults behind port B missed
-   Timing models               0 ports over 10 ps, minimum    0 of 302 ports in 6 scenes; 6.2207       make check-models  models-1.1
-                               period within 10 ps            against 6.2190 ns
-   Supply current density      at most the LEF's DC limit at  Metal1 rail 86.3%, TopVia1 58.6%,        make check-em      em-grid
+   MBIST fault detection       every planted fault of a       41 of 41 on the final netlist (40 fault  make mbist-faults  signoff-1.1c
+                               detected class caught          runs and the injector check)
+   Timing models               0 ports over 10 ps, minimum    0 of 302 ports in 6 scenes, 6.1870       make check-models  signoff-1.1c
+                               period within 10 ps            against 6.1867 ns
+   Supply current density      at most the LEF's DC limit at  Metal1 rail 80.4%, TopVia1 86.4%,        make check-em      signoff-1.1c
                                1.25 times the window's power  nothing over
-   Signal current density      no limit in the kit            not checked: the technology LEF gives    none               none
-                                                              no AC current limits
-   Equivalence                 final netlist proved equal to  final netlist against synthesis: 54 of   equiv, rtl         signoff-clean
-                               synthesis; synthesis against   54 outputs, 17,705 of 17,705 registers;
-                               the RTL proved, or random runs synthesis against the RTL: 17,412 of
-                               where the proof is incomplete  18,385 registers proved, 0 differences
-                                                              in 64 random runs of 20,000 cycles
-   Gate-level runs             all pass                       24 of 24                                 gatesim            signoff-clean
-   Coverage                    at least 90% of lines and      99.7% and 99.3%                          coverage           signoff-clean
+   Signal current density      no limit in the kit            not checked, since the technology LEF    none               none
+                                                              gives no AC current limits
+   Equivalence                 final netlist proved equal to  final netlist against synthesis: 54 of   equiv, rtl         signoff-1.1c
+                               synthesis, synthesis against   54 outputs and 17,707 of 17,707
+                               the RTL proved, or random runs registers proved. Synthesis against the
+                               where the proof is incomplete  RTL: 54 of 54 outputs and 16,779 of
+                                                              17,776 registers proved, the other 997
+                                                              with 0 differences in 64 random runs of
+                                                              20,000 cycles
+   Gate-level runs             all pass                       24 of 24                                 gatesim            signoff-1.1c
+   Coverage                    at least 90% of lines and      99.7% and 99.3%                          coverage           signoff-1.1c
                                branches
-   Mutants                     at least 85% of all, 70% of    28 of 30, 20 of 20; the 2 survivors      mutants, make      signoff-clean,
+   Mutants                     at least 85% of all, 70% of    28 of 30, 20 of 20, and the 2 survivors  mutants, make      signoff-1.1c,
                                control                        change no output of the unit that reads  mutant-proof       mutant-proof
                                                               them
-   Throughput                  4 chips per chain per cycle    4.0                                      bench, goals       signoff-clean
-   Noise-floor loop            at most 20 cycles              bound held in all 12 bench runs          bench              signoff-clean
+   Throughput                  4 chips per chain per cycle    4.0                                      bench, goals       signoff-1.1c
+   Noise-floor loop            at most 20 cycles              bound held in all 12 bench runs          bench              signoff-1.1c
    =========================== ============================== ======================================== ================== ==============
 
 The noise-floor bound is checked by an assertion in each tracker, in every
 bench run on the RTL. The built latency of 6 cycles (specification,
-Section 14) is not measured by a recorded run. Every row is met but MBIST
-fault detection: the MBIST of release 1.0 misses faults behind port B of
-the LLR banks, and the RTL of main detects them (run ``mbist-faults``).
+Section 14) is not measured by a recorded run. Both equivalence checks
+hold ``scan_en`` at 0 and leave the 20 ``scan_out`` ports uncompared, so
+the scan path rests on the scan shift simulation. The two surviving
+mutants lie in the RS decoder and the LLR reader, whose RTL is unchanged
+since run ``mutant-proof``.
+
+Every row with a limit is met. Signal current density is not checked,
+because the technology LEF gives no AC current limit. The MBIST of release
+1.0 missed four faults behind port B of the LLR banks (36 of 40, run
+``mbist-faults``), and the MBIST of this layout catches them.
+
+Each project check of run ``signoff-1.1c`` failed on its planted fault but
+one. The self-test of ``make check-em`` found its narrowed tap and its
+doubled current, and missed its third fault, a row of sign-off's current
+file moved 1 um north, because on this layout the moved segment still met
+a wire of its net. That fault now moves the segment 5 mm north, beyond the
+die (commit ``3d97640``). Rerun on the same layout, the self-test found all
+three planted faults.

@@ -63,7 +63,8 @@ The plan put 12 fingers per chain at about 103,000 placed instances. The
 units came out larger than their estimates, so the planned size is corrected
 here: at 12 fingers the block synthesizes to about 160,000 cells and places
 183,000 instances, and at 4 fingers it places 102,674 (run ``f4-place``),
-and 107,246 with the registered ACS gaps of Section 7.1 (run ``acs-gap``).
+107,246 with the registered ACS gaps of Section 7.1 (run ``acs-gap``), and
+107,174 on the layout of release 1.1 (run ``signoff-1.1c``).
 A finger costs about 3,500 synthesized cells per chain, of which its 64:1
 tap selectors are about half. The table gives each unit's synthesized size
 as its own run measured it.
