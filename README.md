@@ -20,114 +20,107 @@ The chip team's data (abstract, supplies, clocks, budgets, test, power,
 views and the tapeout checklist) is in
 [doc/integration.rst](doc/integration.rst).
 
-## Release 1.0 and the work towards 1.1
+## Release 1.1
 
-Release 1.0 is the signed-off release: the design and flow of commit
-`13ba155`. A clean checkout of that commit, rebuilt by `make signoff`,
-gave SIGNOFF PASS with every own check passing (run `signoff-clean`), and
-`signoff run --release` on that layout gave SIGNOFF PASS with 30 checks
-(run `release-1.0`). A checkout of `13ba155` and `make signoff` rebuild
-it. Its note is [doc/release-1.0.rst](doc/release-1.0.rst), and the table
-below gives its figures.
+Release 1.1 is the signed-off release: the RTL of commit `c487647` and the
+flow of commit `3d97640`. Its layout comes from the flow stages of commit
+`f95ccce`, which `3d97640` leaves unchanged; it corrects one planted fault
+of the current-density check's self-test. `make signoff
+SIGNOFF_FLAGS=--record` in a clean checkout of `f95ccce` gave SIGNOFF PASS
+with 29 checks passed and the open-item list empty (run `signoff-1.1c`,
+recorded at commit `97bb932`), and `signoff run --release` on that layout
+at commit `3d97640` gave SIGNOFF PASS (run `release-1.1`, 30 checks
+passed, lock and record included). Its note is
+[doc/release-1.1.rst](doc/release-1.1.rst).
 
-Main has moved on towards release 1.1:
+What changed since release 1.0:
 
 - MBIST runs March C- a second time on the LLR banks, writing through
-  port A and reading through port B, since four faults planted behind
-  port B went undetected (`make mbist-faults`, run `mbist-faults`).
-- Each VDD strap end widens into a 28 um TopMetal1 pad over 19 Metal5
-  jumper pieces. The narrow joints explain VDD's higher drop (run
-  `em-grid`), and on the layout rebuilt for the MBIST change they left VDD
-  at 1.6214% against 1.6% (run `signoff-1.1b`).
-- The ECO stage upsizes drivers over 0.3 ns of slew on paths under
-  0.15 ns of slack after its repair rounds (run `grid-joint`).
+  port A and reading through port B. Four faults planted behind port B
+  went undetected in release 1.0; all 41 fault runs now pass on the RTL
+  and the final netlist (`make mbist-faults`).
 - The hand-off views hold one timing model per mode (func, shift) and
-  corner, with leakage and the outline's area, held to flat timing by
-  `make check-models` (run `models-1.1`). `make check-em` holds the supply
-  grid to the LEF's current-density limits.
-- The clock-tree stage aims every SRAM's clock pins 0.2 ns early, both
-  LLR ports included. The global-route stage resizes the driver of any
-  clock pin over 0.15 ns on the global routes (commit `e67b604`).
+  corner, with leakage and the outline's area, taken from sign-off's
+  extractor. `make check-models` holds each to flat timing of the final
+  netlist. Release 1.0's slow model read a 6.340 ns minimum period because
+  its SPEF was the router's own extraction (run `models-1.1`).
+- `make check-em` holds every supply segment, via and tap to the
+  technology LEF's DC current-density limit at 1.25 times the peak
+  window's power.
+- Each VDD strap end widens into a 28 um TopMetal1 pad over 19 Metal5
+  jumper pieces. The narrow joints explained VDD's higher drop (run
+  `em-grid`), which falls from 1.56% to 1.40%.
+- The ECO stage upsizes drivers over 0.3 ns of slew on paths under
+  0.15 ns of slack (run `grid-joint`).
+- The clock-tree stage aims every SRAM's clock pins 0.2 ns early, and the
+  global-route stage resizes the driver of any clock pin over 0.15 ns on
+  the global routes (commit `e67b604`).
 
-Main's layout is signed off. `make signoff SIGNOFF_FLAGS=--record` ran in
-a clean checkout of commit `f95ccce`, whose stages had already been built
-from the same files (run `signoff-1.1c`). It gave SIGNOFF PASS with 29
-checks passed and the open-item list empty. Its figures:
-
-- setup +0.063 ns and hold +0.071 ns;
-- worst clock pin slew 111 ps at the typical corner;
-- 304.66 mW over the peak window;
-- drop VDD 1.40% and VSS 1.03%;
-- DRC and LVS clean.
-
-runs/signoff.csv holds this record. Every own check passes, check-em
-(Metal1 at most 80.4%) and check-models (slow minimum period 6.1870 ns
-against sign-off's 6.1867 ns) included, each failing on its planted
-fault, with one exception: in that run check-em's self-test missed its
-third planted fault. That fault moved a rail segment 1 um in the current
-file, and on this layout the segment still met a pin stub of the net. The
-fault now moves the segment off the die. `make check-em-selftest`, rerun
-on the same layout, finds all three planted faults.
-
-Still to do for release 1.1:
-- the release run (`signoff run --release`) on this layout;
-- the release note.
+Release 1.0 is the design and flow of commit `13ba155`, signed off by
+runs `signoff-clean` and `release-1.0`, with its note in
+[doc/release-1.0.rst](doc/release-1.0.rst). A checkout of `13ba155` and
+`make signoff` rebuild it.
 
 ## Targets and results
 
 The table gives each target of the requirements against the figure measured
 on the final layout, with the run that measured it. Runs are recorded in
-[runs/](runs/). Every figure comes from the RTL of commit `84565f7` and the
-flow of commit `13ba155`, rebuilt from a clean checkout (run
-`signoff-clean`), unless its run says otherwise.
+[runs/](runs/). Every figure comes from the layout of release 1.1, the RTL
+of commit `c487647` and the flow of commit `f95ccce` (run `signoff-1.1c`),
+unless its run says otherwise. The placed setup and placement overflow
+figures come from run `acs-gap`, on the RTL of commit `84565f7`, before
+the MBIST change.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, open-item list empty | `signoff-clean` |
-| Own checks of `make signoff` | all pass, each seen to fail | 7 of 7 pass, each planted fault found | `signoff-clean` |
-| Release run (`--release`) | SIGNOFF PASS | SIGNOFF PASS with 30 checks | `release-1.0` |
-| Clocks | clk_core 160 MHz; clk_axi 80 MHz divided, synchronous; tck 20 MHz, asynchronous | timed at 6.25, 12.5 and 50 ns; clk_core and clk_axi related, tck through synchronizers (crossings 11 of 11) | `signoff-clean` |
-| Modes | func, shift, mbist at slow, typical and fast | 3 modes at 3 corners, slack 63 of 63 items | `signoff-clean` |
-| Setup / hold, func and mbist | not negative, 5% OCV, 190 / 50 ps uncertainty | +0.031 ns slow / +0.062 ns fast | `signoff-clean` |
-| Setup / hold, shift | not negative | +4.377 ns slow / +0.062 ns fast | `signoff-clean` |
-| Port budgets, chips / keystream | 2.2 / 2.5 ns in | held at 3 corners in func and mbist (sdc 31 of 31) | `signoff-clean` |
-| Port budgets, bytes / AXI | 3.1 ns / 5.6 ns each way | held at 3 corners in func and mbist | `signoff-clean` |
-| Port budgets, JTAG / trst_n / scan | 50% in and 20% out of TCK / 40% / 40% | held at 3 corners in every mode | `signoff-clean` |
-| Sustained chips per chain per cycle | at least 4.0 | 4.0 | `signoff-clean` |
-| Noise-floor loop | at most 20 cycles to the updated scale | assertion held in all 12 bench runs | `signoff-clean` |
-| Bench runs, RTL / gate level | all pass | 17 of 17 items (12 runs) / 24 of 24 | `signoff-clean` |
-| Coverage of lines and branches | at least 90% | 99.7% lines, 99.3% branches | `signoff-clean` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20; both survivors proved to change no output of their unit | `signoff-clean`, `mutant-proof` |
-| Equivalence | final netlist against RTL | final against synthesis 17,705 of 17,705 registers; synthesis against RTL 17,412 of 18,385 proved, the rest 0 differences in 64 random runs | `signoff-clean` |
-| Placed instances | about 103,000 | 107,246 (`FINGERS` = 4, its lower bound) | `acs-gap` |
-| Outline | fixed at RTL freeze, under 7 mm2 | 2,709.12 x 1,931.58 um = 5,232,882 um2 (bound 5,232,000 to 5,233,000) | `signoff-clean` |
-| Aspect / starting utilization | 1.4 / 62% | 1.4025 / 62.5% | `signoff-clean` |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, open-item list empty | `signoff-1.1c` |
+| Own checks of `make signoff` | all pass, each seen to fail | 10 of 11 pass, each failing on its planted fault, but the self-test of `make check-em`, corrected in commit `3d97640` and then finding its three faults on the same layout | `signoff-1.1c` |
+| Release run (`--release`) | SIGNOFF PASS | SIGNOFF PASS with 30 checks, lock and record included | `release-1.1` |
+| Clocks | clk_core 160 MHz; clk_axi 80 MHz divided, synchronous; tck 20 MHz, asynchronous | timed at 6.25, 12.5 and 50 ns; clk_core and clk_axi related, tck through synchronizers (crossings 11 of 11) | `signoff-1.1c` |
+| Modes | func, shift, mbist at slow, typical and fast | 3 modes at 3 corners, slack 63 of 63 items | `signoff-1.1c` |
+| Setup / hold, func and mbist | not negative, 5% OCV, 190 / 50 ps uncertainty | +0.063 ns slow / +0.071 ns fast | `signoff-1.1c` |
+| Setup / hold, shift | not negative | +4.371 ns slow / +0.078 ns fast | `signoff-1.1c` |
+| Port budgets, chips / keystream | 2.2 / 2.5 ns in | held at 3 corners in func and mbist (sdc 31 of 31) | `signoff-1.1c` |
+| Port budgets, bytes / AXI | 3.1 ns / 5.6 ns each way | held at 3 corners in func and mbist | `signoff-1.1c` |
+| Port budgets, JTAG / trst_n / scan | 50% in and 20% out of TCK / 40% / 40% | held at 3 corners in every mode | `signoff-1.1c` |
+| Sustained chips per chain per cycle | at least 4.0 | 4.0 | `signoff-1.1c` |
+| Noise-floor loop | at most 20 cycles to the updated scale | assertion held in all 12 bench runs | `signoff-1.1c` |
+| Bench runs, RTL / gate level | all pass | 17 of 17 items (12 runs) / 24 of 24 | `signoff-1.1c` |
+| Coverage of lines and branches | at least 90% | 99.7% lines, 99.3% branches | `signoff-1.1c` |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20; both survivors proved to change no output of their unit | `signoff-1.1c`, `mutant-proof` |
+| Equivalence | final netlist against RTL | final against synthesis 17,707 of 17,707 registers proved; synthesis against RTL 16,779 of 17,776 proved, the other 997 compare points 0 differences in 64 random runs | `signoff-1.1c` |
+| Placed instances | about 103,000 | 107,174 (`FINGERS` = 4, its lower bound) | `signoff-1.1c` |
+| Outline | fixed at RTL freeze, under 7 mm2 | 2,709.12 x 1,931.58 um = 5,232,882 um2 (bound 5,232,000 to 5,233,000) | `signoff-1.1c` |
+| Aspect / starting utilization | 1.4 / 62% | 1.4025 / 62.5% | `signoff-1.1c` |
 | Placed setup WNS, slow | above -0.31 ns | -0.279 ns | `acs-gap` |
-| Global-route overflow, placement / clock tree | 0 / 0 | 0 / 0 | `acs-gap`, `signoff-clean` |
+| Global-route overflow, placement / clock tree | 0 / 0 | 0 / 0 | `acs-gap`, `signoff-1.1c` |
 | Congestion around the rake's tap selectors | read the map | no gcell over capacity; 99th percentile 87.5% in each selector area, 91.2% over the die ([map](doc/congestion_placed.png)) | `congestion-rake` |
-| Pin edges | chips and keystream west, bytes east, AXI and test south | as required (`make check-final`, `make check-views`) | `signoff-clean` |
-| Layers | Metal1 to TopMetal1, TopMetal2 the chip's | routing up to TopMetal1, 0 wire and 0 fill on TopMetal2 | `signoff-clean` |
-| Supply taps | five per rail on the north and south edges | VDD 3 north and 2 south, VSS 2 north and 3 south, on TopMetal1 | `signoff-clean` |
-| clk_core insertion delay | at most 3.0 ns | 2.318 ns at the slow corner (skew 0.408 ns); clk_axi balance -0.040 ns against 0.10 | `signoff-clean` |
-| Static IR drop at the peak window | at most 2% at 1.25 times its power (1.6%) | VDD 1.56%, VSS 0.96% at 291.64 mW | `signoff-clean` |
-| Antenna | no violations | 0 nets | `signoff-clean` |
-| DRC / LVS on the filled final GDS | clean, no waiver | 0 markers (862 rules) / 0 faults | `signoff-clean` |
-| Density fill | every block layer within its rules | Metal1 to Metal5 38.3% to 48.2%, TopMetal1 43.6%, windows within 25 to 75%; fill 0 narrow, 0 close (`make check-density`) | `signoff-clean` |
-| Decap | at least 8% of rows, no empty 100 um square | 9.04%, every one of 33,668 windows holds decap | `signoff-clean` |
-| Spare cells | 1% of instances, each cell within 200 um of a group | 1.19% in 96 groups, farthest cell 166.1 um | `signoff-clean` |
-| Scan chains and shift | one domain a chain, every chain shifts | 20 chains (19 of 897 or 898, 1 of 607), 20 of 20 shift on the final netlist | `signoff-clean` |
-| Four-state reset check | no control output unknown after reset | 14 of 14 on the RTL and on the synthesized netlist | `signoff-clean` |
+| Pin edges | chips and keystream west, bytes east, AXI and test south | as required (`make check-final`, `make check-views`) | `signoff-1.1c` |
+| Layers | Metal1 to TopMetal1, TopMetal2 the chip's | routing up to TopMetal1, 0 wire and 0 fill on TopMetal2 | `signoff-1.1c` |
+| Supply taps | five per rail on the north and south edges | VDD 3 north and 2 south, VSS 2 north and 3 south, on TopMetal1 | `signoff-1.1c` |
+| clk_core insertion delay | at most 3.0 ns | 2.253 ns at the slow corner (skew 0.505 ns); clk_axi balance -0.003 ns against 0.10; clock pin slew 111.42 ps against 150 | `signoff-1.1c` |
+| Static IR drop at the peak window | at most 2% at 1.25 times its power (1.6%) | VDD 1.40%, VSS 1.03% at 304.66 mW | `signoff-1.1c` |
+| Antenna | no violations | 0 nets | `signoff-1.1c` |
+| DRC / LVS on the filled final GDS | clean, no waiver | 0 markers (862 rules) / 0 faults | `signoff-1.1c` |
+| Density fill | every block layer within its rules | Metal1 to Metal5 38.2% to 48.1%, TopMetal1 43.6%, windows within 25 to 75%; fill 0 narrow, 0 close (`make check-density`) | `signoff-1.1c` |
+| Decap | at least 8% of rows, no empty 100 um square | 9.04%, every one of 33,668 windows holds decap | `signoff-1.1c` |
+| Spare cells | 1% of instances, each cell within 200 um of a group | 1.18% in 96 groups, farthest cell 165.5 um | `signoff-1.1c` |
+| Scan chains and shift | one domain a chain, every chain shifts | 20 chains (19 of 897 or 898, 1 of 607), 20 of 20 shift on the final netlist | `signoff-1.1c` |
+| Four-state reset check | no control output unknown after reset | 14 of 14 on the RTL and on the synthesized netlist | `signoff-1.1c` |
 | Flow against sign-off, worst 100 endpoints | within 0.02 ns, or the ECO aimed by the gap | gap up to +0.087 ns in the ACS array; ECO aims at 0.10 ns | `flow-correlation` |
-| Timing models against flat timing | 0 ports over 10 ps; slow min period at most 6.25 ns and within 10 ps of sign-off's | 0 of 302 ports over 10 ps in each of 6 scenes; 6.2207 ns against 6.2190 ns (views of main on the release 1.0 layout) | `models-1.1` |
-| Supply grid current density | every segment, via and tap at most 100% of the LEF's limit at 1.25 times the window's power | worst Metal1 rail 86.3%, nothing over | `em-grid` |
-| MBIST against planted faults | every planted fault of a class the test detects is caught | release 1.0: 36 of 40, four port-B faults missed; main: 40 of 40 on the RTL and the final netlist | `mbist-faults`, `signoff-1.1b` |
+| Timing models against flat timing | 0 ports over 10 ps; slow min period at most 6.25 ns and within 10 ps of sign-off's | 0 of 302 ports over 10 ps in each of 6 scenes; 6.1870 ns against 6.1867 ns | `signoff-1.1c` |
+| Supply grid current density | every segment, via and tap at most 100% of the LEF's limit at 1.25 times the window's power | worst Metal1 rail 80.4%, TopVia1 86.4%, nothing over | `signoff-1.1c` |
+| MBIST against planted faults | every planted fault of a class the test detects is caught | 41 of 41 on the RTL and the final netlist; release 1.0 caught 36 of 40 | `signoff-1.1c`, `mbist-faults` |
 
 ## What is closed and what is open
 
 RTL was frozen at commit `d9f3c71`, with the outline fixed at 2,709.12 x
 1,931.58 um (5.23 mm2), and again at commit `84565f7` after the setup miss
-of run `signoff-third` at the Viterbi decoder's ACS compare. The outline
-stays as frozen, and the specification's limits bound the die area to it.
+of run `signoff-third` at the Viterbi decoder's ACS compare. The one RTL
+change since is the MBIST port-B pass (commit `c487647`), made for the
+four fault runs behind port B that failed (run `mbist-faults`). The
+outline stays as frozen, and the specification's limits bound the die area
+to it.
 
 Closed: every target of the table above, by sign-off where it measures the
 target and by the project's own checks elsewhere. Density is measured by
@@ -138,15 +131,20 @@ chip's.
 
 Nothing is open at sign-off. The weaknesses below miss no target:
 
-- The placed instance count is 107,246 against the planned 103,000, with
+- The placed instance count is 107,174 against the planned 103,000, with
   `FINGERS` at its lower bound of 4, so the specification's size section
   gives the corrected figure.
-- Sign-off's setup margin is +0.031 ns, inside the ACS array. The flow's
-  extraction reads up to 0.087 ns more slack there than sign-off's, so the
-  ECO stage's aim of 0.10 ns leaves 0.013 ns of the intended 0.02 ns
-  tolerance ([runs/flow-correlation.rst](runs/flow-correlation.rst)).
-- The VDD drop is 1.56% against 1.6%, highest at the west edge at
-  mid-height ([runs/power-window.rst](runs/power-window.rst)).
+- Sign-off's setup margin is +0.063 ns, on a survivor bank's read path,
+  where the flow's ECO stage read +0.091 ns (run `signoff-1.1c`). On the
+  release 1.0 layout the flow's extraction read up to 0.087 ns more slack
+  than sign-off's in the ACS array, so the ECO stage aims at 0.10 ns
+  ([runs/flow-correlation.rst](runs/flow-correlation.rst)).
+- Power over the peak window rose from 291.64 mW (release 1.0) to
+  304.66 mW, 11.6 mW of it in the clock tree. The ECO stage's clock-tree
+  repair, which sized 764 clock buffers down in release 1.0, left hold
+  negative on each 1.1 layout and was taken back, and aiming every SRAM
+  early made smaller leaves and 1,100 more clock buffers
+  ([runs/power-1.1.rst](runs/power-1.1.rst)).
 - The two surviving mutants of the draw (the RS decoder's result-buffer
   select loaded while idle, and the LLR reader's word count without a
   reset) are proved by `make mutant-proof` to change no output of the unit
@@ -163,15 +161,17 @@ Nothing is open at sign-off. The weaknesses below miss no target:
 - An AXI reset between a committed frame's acceptance and its processing
   start loads the cleared finger table for that frame (interface,
   Section 8.4).
-- Release 1.0's timing models give clk_core a minimum period of 6.340 ns,
-  from the router's extraction; the views of main are extracted as
-  sign-off extracts (run `models-1.1`). The release holds no scan test
-  patterns. Release 1.0's MBIST misses four kinds of fault behind port B of
-  the LLR banks (run `mbist-faults`).
-- Scan chain 11, the clk_axi chain, has its scan ports timed against
-  clk_core, because the constraints find a chain's clock with a fan-out
-  query that none of the tools here provides. That budget is tighter than
-  the specification's.
+- The release holds no scan test patterns, and the mbist mode has no
+  timing model.
+- A timing model's input checks take out the port net's shielding for the
+  constraints' driving cell, which is exact for that cell alone.
+- The IR solution passes some rail current through nodes in the cells'
+  pin stubs. `make check-em` holds such a row to the width of the grid
+  wire at its end, not of the stub.
+- The clk_axi scan chain (port 10 on this layout, port 11 in release
+  1.0) has its scan ports timed against clk_core, because the constraints
+  find a chain's clock with a fan-out query that none of the tools here
+  provides. That budget is tighter than the specification's.
 
 ## Building and testing
 
