@@ -20,15 +20,18 @@ The figures below are those of the layout of release 1.1, and each names
 its run. That layout is the RTL of commit ``c487647`` and the flow of
 commit ``f95ccce``. ``make signoff SIGNOFF_FLAGS=--record`` in a clean
 checkout of ``f95ccce`` gave SIGNOFF PASS with 29 checks on it (run
-``signoff-1.1c``). Every project check of that run passed, and each
-failed on its planted fault, except that the self-test of ``make
-check-em`` missed one of its three (Section 10). The checkout reused a
-build folder whose stages, the hand-off views in ``build/views``
-included, had been built from the same files, so the run checked these
-views and did not write them again. The release run on this layout
-(``signoff run --release``, run ``release-1.1``) gave SIGNOFF PASS with
-the same figures. Release 1.0 was signed off on the layout of run
-``signoff-clean``, and its figures are given in *Tenonel-SMC release 1.0*.
+``signoff-1.1c``). Every project check of that run passed, and each failed
+on its planted fault, except that the self-test of ``make check-em``
+missed one of its three (Section 10). The checkout reused a build folder
+whose stages, the hand-off views in ``build/views`` included, had been
+built from the same files, so the run checked these views and did not
+write them again. The release run on this layout (``signoff run
+--release``, run ``release-1.1``) gave SIGNOFF PASS with the same figures.
+``make signoff`` in a clean checkout of commit ``3d97640``, which corrects
+that self-test, passed all 11 project checks, each failing on its planted
+fault, and gave SIGNOFF PASS with the same figures (run ``signoff-1.1d``).
+Release 1.0 was signed off on the layout of run ``signoff-clean``, and its
+figures are given in *Tenonel-SMC release 1.0*.
 
 1.1 Abstract
 ------------
@@ -779,5 +782,5 @@ one. The self-test of ``make check-em`` found its narrowed tap and its
 doubled current, and missed its third fault, a row of sign-off's current
 file moved 1 um north, because on this layout the moved segment still met
 a wire of its net. That fault now moves the segment 5 mm north, beyond the
-die (commit ``3d97640``). Rerun on the same layout, the self-test found all
-three planted faults.
+die (commit ``3d97640``). In run ``signoff-1.1d``, on the same layout, the
+self-test found all three planted faults.

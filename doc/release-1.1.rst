@@ -23,8 +23,10 @@ run, ``signoff run --release`` on the same layout, gave SIGNOFF PASS
 with 30 checks passed, the lock and the record included (run
 ``release-1.1``). Every project check of run ``signoff-1.1c`` passed and
 failed on its planted fault, but the self-test of ``make check-em``
-missed one of its three faults. Commit ``3d97640`` corrects that fault,
-and the self-test then finds all three on the same layout. Each figure in
+missed one of its three faults. Commit ``3d97640`` corrects that fault.
+``make signoff`` in a clean checkout of ``3d97640`` then passed all 11
+project checks, each failing on its planted fault, and gave SIGNOFF PASS
+with 30 checks and the same figures (run ``signoff-1.1d``). Each figure in
 this note names its run.
 
 Release 1.0 (commit ``13ba155``) stays buildable: a checkout of that
@@ -134,6 +136,9 @@ The table gives the commits and runs that the release rests on.
    Sign-off           run signoff-1.1c   signoff 1.6d, whole, SIGNOFF PASS, recorded at commit 97bb932
    Release run        run release-1.1    signoff run --release on the same layout at commit 3d97640,
                                          SIGNOFF PASS, 30 checks
+   Own checks         run signoff-1.1d   make signoff in a clean checkout of 3d97640, 11 of 11 own
+                                         checks, SIGNOFF PASS, 30 checks
+   Test command       run ci-b15b5b8     make test on a clean clone of commit b15b5b8, passed in 1,547 s
    ================== ================== ================================================================
 
 The table gives the headline figures of the release with the run that

@@ -66,3 +66,5 @@ grid-joint,commits c487647 and 73ae3f9 FINGERS=4,signoff (slack power ir; setup 
 signoff-1.1,commits c487647 to 458f081 FINGERS=4,signoff (whole --record on the flow's build; 27 pass; slack and clocks fail; ir VDD 1.34%),-0.004,-0.005,0.049,0,0,2176900,-
 signoff-1.1c,commits c487647 to f95ccce FINGERS=4,signoff (make signoff --record in a clean checkout; SIGNOFF PASS 29; check-em self-test misses its row fault),0.063,0.000,0.071,0,0,2183100,-
 release-1.1,commits c487647 to 3d97640 FINGERS=4,signoff (--release on the layout of signoff-1.1c; SIGNOFF PASS 30),0.063,0.000,0.071,0,0,2183100,-
+ci-b15b5b8,commits c487647 to b15b5b8 FINGERS=4,eco (clean-clone CI; 1547 s),0.091,0.000,0.068,0,0,-,-
+signoff-1.1d,commits c487647 to 3d97640 FINGERS=4,signoff (make signoff in a clean checkout; SIGNOFF PASS 30; 11 of 11 own checks),0.063,0.000,0.071,0,0,2183100,-

@@ -30,8 +30,10 @@ SIGNOFF_FLAGS=--record` in a clean checkout of `f95ccce` gave SIGNOFF PASS
 with 29 checks passed and the open-item list empty (run `signoff-1.1c`,
 recorded at commit `97bb932`), and `signoff run --release` on that layout
 at commit `3d97640` gave SIGNOFF PASS (run `release-1.1`, 30 checks
-passed, lock and record included). Its note is
-[doc/release-1.1.rst](doc/release-1.1.rst).
+passed, lock and record included). `make signoff` in a clean checkout of
+`3d97640` then passed every own check, each failing on its planted fault,
+and gave SIGNOFF PASS with 30 checks and the same figures (run
+`signoff-1.1d`). Its note is [doc/release-1.1.rst](doc/release-1.1.rst).
 
 What changed since release 1.0:
 
@@ -74,7 +76,7 @@ the MBIST change.
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, open-item list empty | `signoff-1.1c` |
-| Own checks of `make signoff` | all pass, each seen to fail | 10 of 11 pass, each failing on its planted fault, but the self-test of `make check-em`, corrected in commit `3d97640` and then finding its three faults on the same layout | `signoff-1.1c` |
+| Own checks of `make signoff` | all pass, each seen to fail | 11 of 11 pass, each planted fault found | `signoff-1.1d` |
 | Release run (`--release`) | SIGNOFF PASS | SIGNOFF PASS with 30 checks, lock and record included | `release-1.1` |
 | Clocks | clk_core 160 MHz; clk_axi 80 MHz divided, synchronous; tck 20 MHz, asynchronous | timed at 6.25, 12.5 and 50 ns; clk_core and clk_axi related, tck through synchronizers (crossings 11 of 11) | `signoff-1.1c` |
 | Modes | func, shift, mbist at slow, typical and fast | 3 modes at 3 corners, slack 63 of 63 items | `signoff-1.1c` |
@@ -186,7 +188,7 @@ check with its planted-fault self-test, sign-off's early run on the placed
 design, the flow on through the clock trees, routing and the ECO stage with
 its route checks, equivalence, the scan shift simulation, the reset
 check, and the MBIST fault runs on the RTL with their self-test. CI runs it
-on a clean clone in about 23 minutes.
+on a clean clone in about 26 minutes (run `ci-b15b5b8`, 1,547 s).
 
 `make signoff` rebuilds the final GDS and the hand-off views from the
 checkout, runs each own check on the final layout followed by its planted
