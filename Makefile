@@ -208,6 +208,10 @@ $(call ODB,eco): $(BUILD)/eco/inputs.sha
 # ----------------------------------------------------------------------------
 FINAL_DEF := $(BUILD)/final/$(DESIGN).def
 FINAL_GDS := $(BUILD)/final/$(DESIGN).gds
+# the layout that the checks read; the metal ECO names its own
+LAYOUT_DEF ?= $(FINAL_DEF)
+LAYOUT_GDS ?= $(FINAL_GDS)
+LAYOUT_ODB ?= $(call ODB,eco)
 KLAYOUT    = klayout -zz -r
 GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
              $(foreach macro,$(MACROS),$(call macro_view,gds,$(macro).gds))
@@ -253,25 +257,29 @@ $(VIEWS_DIR)/inputs.sha: $(FINAL_GDS) FORCE
 	@$(STAMP) $(call ODB,final) $(FINAL_DEF) $(FINAL_GDS) $(SDC) flow/views.tcl flow/views_extract.tcl \
 	  flow/timing_model.tcl flow/scale_spef.py flow/model_liberty.py flow/liberty_groups.py $(COMMON)
 
+# $(call write_views,ODB,DEF,GDS,DIR): netlist, abstract, constraints,
+# parasitics and timing models of a finished layout
+write_views = rm -f $(4)/*.lib && \
+  $(call stage,$(4),$(TREE) STAGE_IN=$(abspath $(1)) $(call pnr,flow/views.tcl,$(4)/log.txt) && \
+  STAGE_DIR=$(abspath $(4)) VIEW_DEF=$(abspath $(2)) \
+    openroad -exit -no_init -threads $(THREADS) -log $(4)/extract.log flow/views_extract.tcl > /dev/null && \
+  python3 flow/scale_spef.py $(4)/$(DESIGN).typ.spef $(4)/$(DESIGN).slow.spef $(CAP_SCALE_SLOW) && \
+  python3 flow/scale_spef.py $(4)/$(DESIGN).typ.spef $(4)/$(DESIGN).fast.spef $(CAP_SCALE_FAST) && \
+  for corner in $(MODEL_CORNERS); do \
+    for mode in $(MODEL_MODES); do \
+      VIEW_CORNER=$$corner VIEW_MODE=$$mode MODEL_RESETS="$(MODEL_RESETS)" STAGE_IN=$(abspath $(1)) \
+        STAGE_DIR=$(abspath $(4)) $(call pnr,flow/timing_model.tcl,$(4)/model_$${mode}_$$corner.log) || exit 1; \
+    done; \
+    for mode in $(MODEL_MODES); do \
+      resets=; [ $$mode = func ] && resets="--reset-insertion $(4)/work/reset_insertion.$$corner.tsv"; \
+      python3 flow/model_liberty.py --design $(DESIGN) --def $(2) --power $(4)/work/power.$$corner.rpt \
+        --raw $(4)/work/$(DESIGN).$$mode.$$corner.lib --out $(4)/$(DESIGN).$$mode.$$corner.lib $$resets || exit 1; \
+    done; \
+  done && cp $(3) $(4)/ && touch $(4)/done)
+
 $(VIEWS_DIR)/done: $(VIEWS_DIR)/inputs.sha
 	@echo "== views"
-	@rm -f $(@D)/*.lib
-	@$(call stage,$(@D),$(TREE) STAGE_IN=$(abspath $(call ODB,final)) $(call pnr,flow/views.tcl,$(@D)/log.txt) && \
-	  STAGE_DIR=$(abspath $(@D)) VIEW_DEF=$(abspath $(FINAL_DEF)) \
-	    openroad -exit -no_init -threads $(THREADS) -log $(@D)/extract.log flow/views_extract.tcl > /dev/null && \
-	  python3 flow/scale_spef.py $(@D)/$(DESIGN).typ.spef $(@D)/$(DESIGN).slow.spef $(CAP_SCALE_SLOW) && \
-	  python3 flow/scale_spef.py $(@D)/$(DESIGN).typ.spef $(@D)/$(DESIGN).fast.spef $(CAP_SCALE_FAST) && \
-	  for corner in $(MODEL_CORNERS); do \
-	    for mode in $(MODEL_MODES); do \
-	      VIEW_CORNER=$$corner VIEW_MODE=$$mode MODEL_RESETS="$(MODEL_RESETS)" STAGE_IN=$(abspath $(call ODB,final)) \
-	        STAGE_DIR=$(abspath $(@D)) $(call pnr,flow/timing_model.tcl,$(@D)/model_$${mode}_$$corner.log) || exit 1; \
-	    done; \
-	    for mode in $(MODEL_MODES); do \
-	      resets=; [ $$mode = func ] && resets="--reset-insertion $(@D)/work/reset_insertion.$$corner.tsv"; \
-	      python3 flow/model_liberty.py --design $(DESIGN) --def $(FINAL_DEF) --power $(@D)/work/power.$$corner.rpt \
-	        --raw $(@D)/work/$(DESIGN).$$mode.$$corner.lib --out $(@D)/$(DESIGN).$$mode.$$corner.lib $$resets || exit 1; \
-	    done; \
-	  done && cp $(FINAL_GDS) $(@D)/ && touch $@)
+	@$(call write_views,$(call ODB,final),$(FINAL_DEF),$(FINAL_GDS),$(@D))
 	@ls $(@D) | grep -v -E "log|sha|seconds|done"
 
 include flow/views_check.mk
@@ -315,17 +323,17 @@ check-selftest: $(call ODB,place)
 CHECK_DIR := $(BUILD)/check
 
 # insertion delay, skew and clk_axi balance on extracted wires
-check-clock: $(call ODB,eco)
+check-clock: $(LAYOUT_ODB)
 	@mkdir -p $(CHECK_DIR)
-	@$(TREE) PARASITICS=extract STAGE_IN=$(abspath $(call ODB,eco)) STAGE_DIR=$(abspath $(CHECK_DIR)) \
+	@$(TREE) PARASITICS=extract STAGE_IN=$(abspath $(LAYOUT_ODB)) STAGE_DIR=$(abspath $(CHECK_DIR)) \
 	  $(call pnr,flow/check_clock.tcl,$(CHECK_DIR)/clock.log) || { cat $(CHECK_DIR)/check_clock.txt; exit 1; }
 	@cat $(CHECK_DIR)/check_clock.txt
 
 # The check must refuse a copy with a string of delay cells ahead of one
 # register's clock pin.
-check-clock-selftest: $(call ODB,eco)
+check-clock-selftest: $(LAYOUT_ODB)
 	@mkdir -p $(CHECK_DIR)/clock_damaged
-	@$(TREE) STAGE_IN=$(abspath $(call ODB,eco)) DAMAGED_DB=$(abspath $(CHECK_DIR))/clock_damaged.odb \
+	@$(TREE) STAGE_IN=$(abspath $(LAYOUT_ODB)) DAMAGED_DB=$(abspath $(CHECK_DIR))/clock_damaged.odb \
 	  $(call pnr,flow/damage_clock.tcl,$(CHECK_DIR)/clock_damage.log)
 	@if $(TREE) PARASITICS=placement STAGE_IN=$(abspath $(CHECK_DIR))/clock_damaged.odb \
 	    STAGE_DIR=$(abspath $(CHECK_DIR))/clock_damaged \
@@ -338,12 +346,12 @@ check-clock-selftest: $(call ODB,eco)
 	fi
 
 # decap share and spread, spare count, groups and reach
-check-cells: $(FINAL_GDS)
-	@python3 flow/check_cells.py --def $(FINAL_DEF)
+check-cells: $(LAYOUT_GDS)
+	@python3 flow/check_cells.py --def $(LAYOUT_DEF)
 
-check-cells-selftest: $(FINAL_GDS)
+check-cells-selftest: $(LAYOUT_GDS)
 	@mkdir -p $(CHECK_DIR)
-	@python3 flow/damage_cells.py $(FINAL_DEF) $(CHECK_DIR)/cells_damaged.def $(DECAP_PREFIX) $(SPARE_PREFIX)
+	@python3 flow/damage_cells.py $(LAYOUT_DEF) $(CHECK_DIR)/cells_damaged.def $(DECAP_PREFIX) $(SPARE_PREFIX)
 	@if python3 flow/check_cells.py --def $(CHECK_DIR)/cells_damaged.def > $(CHECK_DIR)/cells_damaged.txt; then \
 	  echo "check-cells-selftest: the damaged copy passed"; exit 1; \
 	else \
@@ -355,15 +363,15 @@ DENSITY = $(KLAYOUT) flow/check_density.py -rd top=$(DESIGN) -rd rules="$(DENSIT
             -rd window=$(DENSITY_WINDOW) -rd step=$(DENSITY_STEP) -rd empty="$(EMPTY_LAYERS)" \
             -rd fill="$(FILL_CHECKS)"
 
-check-density: $(FINAL_GDS)
+check-density: $(LAYOUT_GDS)
 	@mkdir -p $(CHECK_DIR)
-	@$(DENSITY) -rd gds=$(FINAL_GDS) -rd report=$(CHECK_DIR)/density.txt > $(CHECK_DIR)/density.log 2>&1 \
+	@$(DENSITY) -rd gds=$(LAYOUT_GDS) -rd report=$(CHECK_DIR)/density.txt > $(CHECK_DIR)/density.log 2>&1 \
 	  || { cat $(CHECK_DIR)/density.txt; exit 1; }
 	@cat $(CHECK_DIR)/density.txt
 
-check-density-selftest: $(FINAL_GDS)
+check-density-selftest: $(LAYOUT_GDS)
 	@mkdir -p $(CHECK_DIR)
-	@$(KLAYOUT) flow/damage_gds.py -rd input=$(FINAL_GDS) -rd out=$(CHECK_DIR)/density_damaged.gds -rd top=$(DESIGN)
+	@$(KLAYOUT) flow/damage_gds.py -rd input=$(LAYOUT_GDS) -rd out=$(CHECK_DIR)/density_damaged.gds -rd top=$(DESIGN)
 	@if $(DENSITY) -rd gds=$(CHECK_DIR)/density_damaged.gds -rd report=$(CHECK_DIR)/density_damaged.txt \
 	    > $(CHECK_DIR)/density_damaged.log 2>&1; then \
 	  echo "check-density-selftest: the damaged copy passed"; exit 1; \
@@ -376,11 +384,11 @@ check-density-selftest: $(FINAL_GDS)
 	fi
 
 # the floorplan and scan targets held on the final DEF
-check-final: $(FINAL_GDS)
-	@$(CHECK) --def $(FINAL_DEF)
+check-final: $(LAYOUT_GDS)
+	@$(CHECK) --def $(LAYOUT_DEF)
 
-check-final-selftest: $(FINAL_GDS)
-	@$(call check_damaged,$(FINAL_DEF),$(CHECK_DIR)/final_damaged)
+check-final-selftest: $(LAYOUT_GDS)
+	@$(call check_damaged,$(LAYOUT_DEF),$(CHECK_DIR)/final_damaged)
 
 checks: check-clock check-cells check-density check-final check-views
 checks-selftest: check-clock-selftest check-cells-selftest check-density-selftest check-final-selftest \
@@ -406,9 +414,9 @@ picture: $(call ODB,place)
 	  openroad -exit -no_init -no_splash -threads $(THREADS) flow/picture.tcl > $(BUILD)/picture/log.txt 2>&1
 	@echo "picture: $(BUILD)/$(DESIGN).png"
 
-picture-final: $(FINAL_GDS)
+picture-final: $(LAYOUT_GDS)
 	@mkdir -p $(BUILD)/picture
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(FINAL_DEF)) \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(LAYOUT_DEF)) \
 	  PICTURE_FILE=$(abspath $(BUILD)/$(DESIGN)_final.png) \
 	  openroad -exit -no_init -no_splash -threads $(THREADS) flow/picture.tcl > $(BUILD)/picture/final.log 2>&1
 	@echo "picture: $(BUILD)/$(DESIGN)_final.png"
@@ -443,6 +451,7 @@ FORCE:
 include flow/verify.mk
 include flow/mbist_faults.mk
 include flow/ci.mk
+include flow/eco.mk
 include flow/signoff.mk
 include flow/correlate.mk
 include flow/mutants.mk

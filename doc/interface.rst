@@ -240,10 +240,16 @@ rises. An access in the first cycle after a reset ends is served normally.
   the first frame accepted after the reset; a commit taken by a frame that
   the reset lost returns to pending. CLEAR has no effect, since the counters
   are held at 0. ``byte_valid`` is low.
-- An AXI reset clears the shadow. A frame accepted before it with a pending
-  commit, whose processing begins after it, loads the cleared finger table
-  and decodes with zero weights; its bytes are still given, with undefined
-  values.
+- An AXI reset clears the shadow and the commit state. A frame that has
+  taken a commit keeps the configuration fields that it copied from the
+  shadow at its acceptance. Its finger table is copied at its processing
+  start only while COMMIT_TAKEN is still set in that ``clk_core`` cycle. Once
+  the reset has cleared it, the copy is not made, and the frame decodes with
+  the finger table of the frame before it, or with the reset table (all
+  entries 0) if no table has been copied since the core reset. The commit is
+  lost. After the reset COMMIT_PENDING and COMMIT_TAKEN read 0, and every
+  frame decodes with the table in use until the MAC writes the shadow again
+  and a frame takes the new COMMIT. COMMIT_TAKEN falling then marks the copy.
 - During the AXI reset, ``axi_awready``, ``axi_wready``, ``axi_arready``,
   ``axi_bvalid`` and ``axi_rvalid`` are low, and a transfer in progress is
   lost. Frames already accepted decode to the end.

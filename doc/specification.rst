@@ -473,6 +473,18 @@ takes effect where that frame's processing begins, 16 valid beats after its
 ``rx_start``, so the previous frame's tail is still processed with the old
 values. A frame uses exactly one table.
 
+The table is copied on the ``clk_core`` edge at which the front raises its
+copy request, and only while the commit state still holds the frame's commit
+(COMMIT_TAKEN). An AXI reset clears the shadow and the commit state together,
+so at that edge either both still hold the frame's values or both are
+cleared. In the second case the rake keeps the table of the frame before it.
+The frame's configuration fields were copied at its acceptance and set how
+its beats are counted, so they stay. A reset after the copy edge finds the
+table already copied, and the weights switch two cycles later from the rake's
+own copy. A core reset loses the frame and returns its commit to pending, as
+before, and resets the rake's table. A CANCEL acts only on a pending commit,
+so it never meets a copy.
+
 While a commit is pending, a shadow write completes at once with SLVERR and
 leaves the shadow unchanged, so the bus never waits for a frame. A CANCEL
 command withdraws a pending commit, unless a frame has already been accepted
@@ -531,9 +543,9 @@ asynchronously and is released directly.
                 frame accepted after the reset.
    rst_axi_n    The register file is reset: shadow, ENABLE, interrupt state and the
                 pending commit clear, and the AXI ready outputs are low. Frames
-                already accepted decode to the end with their own configuration,
-                except the finger table of a frame that takes a commit and begins
-                after the reset (interface description, Section 8.4). No new frame
+                already accepted decode to the end with their own configuration. A
+                frame that took a commit and whose table copy comes after the reset
+                keeps the table of the frame before it (Section 9.1). No new frame
                 is accepted until ENABLE is written again.
    trst_n       The TAP enters Test-Logic-Reset with IDCODE selected. A running MBIST
                 finishes.

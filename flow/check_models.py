@@ -79,18 +79,18 @@ def minimum_period(path, clock):
     return float(found.group(1))
 
 
-def signoff_slack(path):
-    """Sign-off's worst setup slack from its figures."""
+def signoff_slack(path, name):
+    """Sign-off's worst setup slack from its figures for the run `name`."""
     if not os.path.isfile(path):
         raise Unreadable(f"no file {path}")
     with open(path) as handle:
         for row in csv.DictReader(handle):
-            if row.get("figure") == "setup_slack_ns":
+            if row.get("name") == name and row.get("figure") == "setup_slack_ns":
                 try:
                     return float(row["value"])
                 except (TypeError, ValueError):
                     raise Unreadable(f"{path}: setup_slack_ns '{row.get('value')}' is no number")
-    raise Unreadable(f"{path}: no setup_slack_ns")
+    raise Unreadable(f"{path}: no setup_slack_ns of {name}")
 
 
 def gap_text(value):
@@ -202,13 +202,14 @@ def main():
     parser.add_argument("--modes", required=True)
     parser.add_argument("--corners", required=True)
     parser.add_argument("--signoff", required=True, help="sign-off's figures")
+    parser.add_argument("--name", required=True, help="the sign-off run's name in those figures")
     parser.add_argument("--tolerance", type=float, default=0.010)
     arguments = parser.parse_args()
 
     # Sign-off's worst setup lies inside the ACS array, a clk_core register
     # path in func at the slow corner; its figures give no other scene's.
     try:
-        signoff = signoff_slack(arguments.signoff)
+        signoff = signoff_slack(arguments.signoff, arguments.name)
     except Unreadable as error:
         signoff = math.nan
         results.append((False, "sign-off figure", str(error)))

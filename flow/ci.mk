@@ -2,7 +2,8 @@
 # ci.mk : the README's test command, as continuous integration runs it
 # ============================================================================
 
-SIGNOFF_CONFIG := signoff/tenonel_smc.toml
+SIGNOFF_CONFIG := signoff/tenonel_smc-eco.toml
+SIGNOFF_NAME   := $(basename $(notdir $(SIGNOFF_CONFIG)))
 SIGNOFF_JOBS   ?= 4
 
 # ----------------------------------------------------------------------------

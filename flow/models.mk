@@ -25,7 +25,7 @@ model_timing = mkdir -p $(1) && \
     --reference $(MODELS_CHECK_DIR)/flat.$$mode.$$corner.reference.tsv --out $(1)/model.$$mode.$$corner.sdc > /dev/null && \
   $(call model_session,model,$(1),$(2))
 
-CHECK_MODELS = python3 flow/check_models.py --flat $(MODELS_CHECK_DIR) --signoff $(SIGNOFF_FIGURES) \
+CHECK_MODELS = python3 flow/check_models.py --flat $(MODELS_CHECK_DIR) --signoff $(SIGNOFF_FIGURES) --name $(SIGNOFF_NAME) \
   --tolerance $(MODEL_TOLERANCE)
 
 # ----------------------------------------------------------------------------

@@ -4,9 +4,9 @@
 
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS  := $(BUILD)/signoff_checks
-FINAL_NETLIST := $(VIEWS_DIR)/$(DESIGN).v
+FINAL_NETLIST := $(ECO_VIEWS)/$(DESIGN).v
 
-# Targets that sign-off does not measure, each checked on the final layout
+# Targets that sign-off does not measure, each checked on release 1.2's layout
 # and then against its planted fault. The reset check reads the RTL and the
 # synthesized netlist, since scan_out of the final netlist follows the last
 # register of its chain, a data register that has no reset.
@@ -26,13 +26,13 @@ POST_CHECKS := check-em check-models
 run_checks = for check in $(1); do \
 	  for target in $$check $$check-selftest; do \
 	    echo "== $$target"; \
-	    $(MAKE) --no-print-directory $$target SCAN_NETLIST=$(FINAL_NETLIST) \
+	    $(MAKE) --no-print-directory $$target SCAN_NETLIST=$(FINAL_NETLIST) $(ECO_CHECK_VARS) \
 	      > $(SIGNOFF_LOGS)/$$target.log 2>&1; \
 	    echo $$? > $(SIGNOFF_LOGS)/$$target.status; \
 	  done; \
 	done
 
-signoff: views
+signoff: $(ECO_VIEWS)/done
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	@$(call run_checks,$(OWN_CHECKS))
 	@echo "== signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)"

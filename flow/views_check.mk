@@ -3,7 +3,7 @@
 # ============================================================================
 
 VIEWS_CHECK_DIR := $(BUILD)/views_check
-CHECK_VIEWS      = python3 flow/check_views.py --def $(FINAL_DEF) --gds $(FINAL_GDS) --model-modes "$(MODEL_MODES)"
+CHECK_VIEWS      = python3 flow/check_views.py --def $(LAYOUT_DEF) --gds $(LAYOUT_GDS) --model-modes "$(MODEL_MODES)"
 
 .PHONY: check-views check-views-selftest
 

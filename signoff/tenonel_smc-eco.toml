@@ -1,0 +1,31 @@
+# ============================================================================
+# tenonel_smc-eco.toml : sign-off of release 1.2, the metal-only ECO
+# ============================================================================
+include = ["signoff/tenonel_smc.limits.toml", "signoff/tenonel_smc.common.toml"]
+design  = "build/metal_eco/src/design.json"
+
+[files]
+synth = "build/metal_eco/synth/tenonel_smc.v"
+def   = "build/metal_eco/final/tenonel_smc.def"
+gds   = "build/metal_eco/final/tenonel_smc.gds"
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["build/metal_eco/src/constraints/tenonel_smc.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["build/metal_eco/src/constraints/tenonel_smc.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["build/metal_eco/src/constraints/tenonel_smc.sdc"]
+
+# ---------------------------------------------------------------- frozen
+# Release 1.1's masks are bought: the change is made on its final database
+# in metal and via masks alone.
+[frozen]
+start  = "build/final/tenonel_smc.def"
+keep   = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3"]
