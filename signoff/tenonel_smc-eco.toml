@@ -7,7 +7,7 @@ design  = "build/metal_eco/src/design.json"
 [files]
 synth = "build/metal_eco/synth/tenonel_smc.v"
 def   = "build/metal_eco/final/tenonel_smc.def"
-gds   = "build/metal_eco/final/tenonel_smc.gds"
+gds   = "build/metal_eco/gds/tenonel_smc.gds"
 
 # ---------------------------------------------------------------- modes
 [[mode]]
@@ -29,3 +29,21 @@ sdc  = ["build/metal_eco/src/constraints/tenonel_smc.sdc"]
 start  = "build/final/tenonel_smc.def"
 keep   = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3"]
+
+# ---------------------------------------------------------------- faults
+# Mutants of the changed logic, planted in the ECO's copy of the RTL
+[[fault]]
+patch = "eco/faults/table_gate_taken_high.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/table_gate_taken_low.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/table_gate_or.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/table_gate_inverted.patch"
+fails = "bench"

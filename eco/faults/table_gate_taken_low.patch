@@ -1,0 +1,14 @@
+# ============================================================================
+# table_gate_taken_low.patch : deliberate test bug, table copy never enabled
+# ============================================================================
+--- a/build/metal_eco/src/rtl/smc_rake.sv	2026-12-24 22:06:07.564345816 +0000
++++ b/build/metal_eco/src/rtl/smc_rake.sv	2026-12-24 22:06:07.585405815 +0000
+@@ -76,7 +76,7 @@
+   // holds the frame's commit: the table is then kept for the frame.
+   smc_clock_gate u_table_gate (
+     .clk         (clk),
+-    .enable      (cfg_load & commit_taken),
++    .enable      (cfg_load & 1'b0),
+     .test_enable (test_mode),
+     .gated_clk   (table_clk)
+   );
