@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_cells.py : decap share and spread, spare count and reach
+# check_cells.py : decap share and spread, free spares and reach
 # ============================================================================
 
 import argparse
@@ -35,7 +35,7 @@ def setting(name):
 # Readers
 # ----------------------------------------------------------------------------
 def read_lef(paths):
-    """Size, class and input pins of each cell."""
+    """Size, class, input and output pins of each cell."""
     cells = {}
     for path in paths:
         if not os.path.isfile(path):
@@ -47,7 +47,7 @@ def read_lef(paths):
                 if not words:
                     continue
                 if words[0] == "MACRO":
-                    cell = {"size": None, "class": "", "inputs": set()}
+                    cell = {"size": None, "class": "", "inputs": set(), "outputs": set()}
                     cells[words[1]] = cell
                     pin = None
                 elif cell is not None and words[0] == "CLASS" and pin is None:
@@ -58,18 +58,22 @@ def read_lef(paths):
                     pin = words[1]
                 elif pin is not None and words[0] == "DIRECTION" and words[1] == "INPUT":
                     cell["inputs"].add(pin)
+                elif pin is not None and words[0] == "DIRECTION" and words[1].startswith("OUTPUT"):
+                    cell["outputs"].add(pin)
                 elif pin is not None and words[0] == "USE" and words[1].rstrip(";") in ("POWER", "GROUND"):
                     cell["inputs"].discard(pin)
+                    cell["outputs"].discard(pin)
                 elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                     pin = None
     return cells
 
 
 def read_def(path):
-    """Die, rows, placed components and the nets named in `wanted`."""
+    """Die, rows, placed components, and the nets that reach a spare."""
     if not os.path.isfile(path):
         fail_input(f"no DEF {path}")
-    design = {"rows": [], "components": {}, "nets": {}}
+    design = {"rows": [], "components": {}, "nets": {}, "spare_pins": {}}
+    prefix = setting("SPARE_PREFIX")
     section = None
     statement = []
     with open(path) as handle:
@@ -101,13 +105,17 @@ def read_def(path):
                     if status in statement:
                         at = statement.index(status)
                         design["components"][name] = (master, int(statement[at + 2]), int(statement[at + 3]))
-            elif section == "NETS" and statement[1].startswith(setting("SPARE_PREFIX")):
+            elif section == "NETS":
                 pins = []
                 at = 2
                 while at + 3 < len(statement) and statement[at] == "(":
                     pins.append((statement[at + 1].replace("\\", ""), statement[at + 2]))
                     at += 4
-                design["nets"][statement[1]] = pins
+                spare_pins = [(inst, pin) for inst, pin in pins if inst.startswith(prefix)]
+                if spare_pins:
+                    design["nets"][statement[1]] = pins
+                    for inst_pin in spare_pins:
+                        design["spare_pins"][inst_pin] = statement[1]
             statement = []
     if "scale" not in design or "die" not in design or not design["rows"]:
         fail_input(f"{path}: no UNITS, DIEAREA or ROW")
@@ -176,9 +184,15 @@ def check_decap(design, cells):
 # ----------------------------------------------------------------------------
 # Spares
 # ----------------------------------------------------------------------------
+def natural(name):
+    """Sort key that orders the numbers in a name by value."""
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
 def check_spares(design, cells):
     scale = design["scale"]
     prefix = setting("SPARE_PREFIX")
+    tie = setting("SPARE_TIE")
     physical = re.compile(setting("PHYSICAL_CELLS"))
     groups = defaultdict(list)
     logic = []
@@ -196,37 +210,93 @@ def check_spares(design, cells):
         elif not physical.fullmatch(master) and not name.startswith(setting("DECAP_PREFIX")):
             logic.append(centre)
 
-    tie = setting("SPARE_TIE")
-    spare_logic = [(n, m) for members in groups.values() for n, m, _ in members if m != tie]
-    share = 100 * len(spare_logic) / max(1, len(logic))
+    def tie_net(group, net):
+        """Whether the net is named as one of the group's tie nets."""
+        return re.fullmatch(re.escape(prefix + group) + r"_low\d+", net) is not None
+
+    def tie_driven(group, net):
+        """Whether one of the group's tie cells drives the net."""
+        return any(re.match(re.escape(prefix + group) + "_", inst) and design["components"].get(inst, ("",))[0] == tie
+                   and pin in cells[tie]["outputs"] for inst, pin in design["nets"][net])
+
+    # A spare is free while every input but a flip-flop's clock is on a tie
+    # net of its own group and no output drives a net. An ECO that takes it
+    # moves an input or an output onto a functional net; an input on no net
+    # is a fault of the layout.
+    free = defaultdict(list)
+    used = []
+    loose = []
+    for group, members in groups.items():
+        for name, master, centre in members:
+            if master == tie:
+                continue
+            inputs = cells[master]["inputs"] - {setting("SPARE_CLOCK_PIN")}
+            nets = {pin: design["spare_pins"].get((name, pin)) for pin in inputs}
+            faults = []
+            taken = [pin for pin in cells[master]["outputs"] if (name, pin) in design["spare_pins"]]
+            for pin, net in sorted(nets.items()):
+                if net is None:
+                    faults.append(f"{name}/{pin} is on no net")
+                elif not tie_net(group, net):
+                    taken.append(pin)
+                elif not tie_driven(group, net):
+                    faults.append(f"{name}/{pin} is on {net} without its tie cell")
+            loose += faults
+            if taken:
+                used.append((name, master))
+            elif not faults:
+                free[group].append((name, master, centre))
+
+    # spare cells left by type
+    placed = defaultdict(int)
+    left = defaultdict(int)
+    for group, members in groups.items():
+        for _, master, _ in members:
+            if master != tie:
+                placed[master] += 1
+        for _, master, _ in free[group]:
+            left[master] += 1
+    print("spare cells left by type")
+    print(f"  {'cell':<20} {'free':>6} {'placed':>7}")
+    for master in sorted(placed):
+        print(f"  {master:<20} {left[master]:>6} {placed[master]:>7}")
+
+    count = sum(placed.values())
+    spare_free = sum(left.values())
+    share = 100 * spare_free / max(1, len(logic))
     minimum = float(setting("SPARE_MINIMUM"))
-    record(share >= minimum, "spare count",
-           f"{len(spare_logic)} spare gates and flip-flops in {len(groups)} groups, "
-           f"{share:.2f}% of {len(logic)} logic instances, at least {minimum:g}%")
+    names = [f"{name} ({master})" for name, master in sorted(used, key=lambda item: natural(item[0]))]
+    detail = (f"{spare_free} free spare gates and flip-flops of {count} in {len(groups)} groups, "
+              f"{share:.2f}% of {len(logic)} logic instances, at least {minimum:g}%; ")
+    if names:
+        detail += f"{len(names)} used: " + ", ".join(names[:12]) + (f" and {len(names) - 12} more" if len(names) > 12 else "")
+    else:
+        detail += "none used"
+    record(share >= minimum, "spare count", detail)
 
-    # each group holds gates and flip-flops, every input on a tie cell
+    # each group keeps free gates and flip-flops
     problems = []
-    ties = {}
-    for net, pins in design["nets"].items():
-        drivers = [inst for inst, _ in pins if design["components"].get(inst, ("",))[0] == tie]
-        for inst, pin in pins:
-            ties[(inst, pin)] = bool(drivers)
-    for group, members in sorted(groups.items()):
-        masters = [m for _, m, _ in members if m != tie]
-        flops = [m for m in masters if re.fullmatch(setting("SPARE_FLOPS"), m)]
-        if not flops or len(flops) == len(masters):
-            problems.append(f"group {group} lacks gates or flip-flops")
-        for name, master, _ in members:
-            for pin in cells[master]["inputs"] - {setting("SPARE_CLOCK_PIN")}:
-                if not ties.get((name, pin)):
-                    problems.append(f"{name}/{pin} is not tied")
-    record(bool(groups) and not problems, "spare groups",
-           f"{len(groups)} groups of gates and flip-flops, inputs tied" + ("; " + "; ".join(problems[:4]) if problems else ""))
+    for group in sorted(groups, key=natural):
+        masters = [master for _, master, _ in free[group]]
+        flops = [master for master in masters if re.fullmatch(setting("SPARE_FLOPS"), master)]
+        if not flops:
+            problems.append(f"group {group} has no free flip-flop")
+        if len(flops) == len(masters):
+            problems.append(f"group {group} has no free gate")
+    problems += loose
+    detail = f"{len(groups)} groups, each to keep a free gate and a free flip-flop, and every spare input on a net"
+    if problems:
+        detail += "; " + "; ".join(problems[:8]) + (f" and {len(problems) - 8} more" if len(problems) > 8 else "")
+    record(bool(groups) and not problems, "spare groups", detail)
 
-    if not groups or not logic:
-        record(False, "spare reach", "no groups or no cells")
+    # reach of the groups that still hold free spares, each at the centre of
+    # its free spares and tie cells
+    reaching = [free[group] + [member for member in members if member[1] == tie]
+                for group, members in groups.items() if free[group]]
+    if not reaching or not logic:
+        record(False, "spare reach", "no group with free spares, or no cells")
         return
-    centres = numpy.array([numpy.mean([c for _, _, c in members], axis=0) for members in groups.values()])
+    centres = numpy.array([numpy.mean([c for _, _, c in members], axis=0) for members in reaching])
     points = numpy.array(logic)
     nearest = numpy.full(len(points), numpy.inf)
     for start in range(0, len(centres), 16):
@@ -237,8 +307,8 @@ def check_spares(design, cells):
     worst = int(nearest.argmax())
     far = int((nearest > limit).sum())
     record(far == 0, "spare reach",
-           f"worst distance from a cell to its nearest group {nearest[worst]:.1f} um at "
-           f"({points[worst][0]:.0f}, {points[worst][1]:.0f}) um, limit {limit:g} um"
+           f"worst distance from a cell to its nearest group with free spares {nearest[worst]:.1f} um at "
+           f"({points[worst][0]:.0f}, {points[worst][1]:.0f}) um, {len(reaching)} groups, limit {limit:g} um"
            + (f"; {far} cells beyond it" if far else ""))
 
 

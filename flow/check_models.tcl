@@ -69,17 +69,32 @@ if {$role eq "flat"} {
   set sta_crpr_enabled 1
 
   # Arrival of each budget's reference pin, late and early, for the
-  # wrapper's port delays.
+  # wrapper's port delays. The pins are read from the constraints as
+  # written, since the constraints may move a budget off at_mean_arrival's
+  # own choice.
+  set source [open $stem.sdc]
+  set written [split [read $source] \n]
+  close $source
   set table [open $stem.reference.tsv w]
   puts $table [join {clock pin late_ns early_ns} \t]
   foreach clock [all_clocks] {
-    set words [at_mean_arrival [get_name $clock]]
-    set at [lsearch -exact $words -reference_pin]
-    if {$at < 0} {
-      puts "check_models: [get_name $clock] has no reference pin"
+    set labels {}
+    foreach line $written {
+      if {[regexp {\-clock \[get_clocks \{([^\}]*)\}\].*-reference_pin \[get_pins \{([^\}]*)\}\]} $line -> owner label]
+          && $owner eq [get_name $clock]} {
+        lappend labels $label
+      }
+    }
+    set labels [lsort -unique $labels]
+    if {[llength $labels] != 1} {
+      puts "check_models: [get_name $clock] has [llength $labels] reference pins in $stem.sdc, one expected"
       exit 1
     }
-    set pin [lindex $words $at+1]
+    set pin [get_pins [lindex $labels 0]]
+    if {[llength $pin] != 1} {
+      puts "check_models: the reference pin [lindex $labels 0] names [llength $pin] pins"
+      exit 1
+    }
     puts $table [join [list [get_name $clock] [get_full_name $pin] \
       [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]] \t]
   }
