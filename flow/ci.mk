@@ -14,8 +14,8 @@ test: model-test signoff-bench mbist-faults-rtl mbist-faults-selftest ci ci-rout
 model-test:
 	python3 model/test_model.py
 
-# Sign-off's bench, coverage and mutant checks on the RTL.
-signoff-bench:
+# Sign-off's bench, coverage and mutant checks on the RTL of release 1.2.
+signoff-bench: eco-sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_bench
 
 .PHONY: test model-test signoff-bench

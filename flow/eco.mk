@@ -14,12 +14,7 @@ ECO_SOURCES  := design.json $(shell git ls-files $(ECO_COPIED))
 ECO_RTL      := $(addprefix $(ECO_SRC)/,$(RTL))
 ECO_SDC      := $(ECO_SRC)/$(firstword $(SDC))
 ECO_NETLIST  := $(ECO_DIR)/synth/$(DESIGN).v
-ECO_FINAL    := $(ECO_DIR)/final
-ECO_ODB      := $(ECO_FINAL)/$(DESIGN).odb
-ECO_DEF      := $(ECO_FINAL)/$(DESIGN).def
-ECO_GDS      := $(ECO_FINAL)/$(DESIGN).gds
 ECO_VIEWS    := $(ECO_DIR)/views
-START_NETLIST = $(BUILD)/views/$(DESIGN).v
 
 .PHONY: eco-sources eco-synth eco-views
 
@@ -50,6 +45,11 @@ $(ECO_NETLIST): $(ECO_DIR)/synth/inputs.sha
 	@echo "== eco synth"
 	@$(call stage,$(@D),$(call synthesize,$(DESIGN),$(@D),$(abspath $(ECO_SDC)),$(ECO_RTL)))
 	@$(call synthesis_summary,$(@D))
+
+# ----------------------------------------------------------------------------
+# Patch on the spare cells, its routing and GDS
+# ----------------------------------------------------------------------------
+ECO_EDITS := $(ECO_DIR)/patch/edits.tsv
 
 # ----------------------------------------------------------------------------
 # Hand-off views of the changed layout
