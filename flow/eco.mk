@@ -49,7 +49,10 @@ $(ECO_NETLIST): $(ECO_DIR)/synth/inputs.sha
 # ----------------------------------------------------------------------------
 # Patch on the spare cells, its routing and GDS
 # ----------------------------------------------------------------------------
-ECO_EDITS := $(ECO_DIR)/patch/edits.tsv
+include flow/eco_patch.mk
+ECO_EDITS := $(PATCH_DIR)/edits.tsv
+include flow/eco_route.mk
+$(ECO_DIR)/edit/inputs.sha: $(ECO_EDITS)
 
 # ----------------------------------------------------------------------------
 # Hand-off views of the changed layout

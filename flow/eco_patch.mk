@@ -19,7 +19,10 @@ PATCH_FIND = python3 flow/eco_patch.py --base $(PATCH_BASE) --base-def $(PATCH_B
 .PHONY: eco-patch eco-patch-selftest eco-patch-equiv eco-patch-equiv-selftest eco-patch-equiv-released \
         eco-patch-equiv-unreset
 
+# the edit list proved again on the released netlist, as a check
 eco-patch: $(PATCH_DIR)/edits.tsv
+	@$(PATCH_FIND) --edits $< --out $(PATCH_DIR)/proof > $(PATCH_DIR)/proof.log 2>&1 || { cat $(PATCH_DIR)/proof.log; exit 1; }
+	@grep -E "^(patch|proof):" $(PATCH_DIR)/proof.log
 
 # ----------------------------------------------------------------------------
 # Netlist of the released layout

@@ -849,6 +849,11 @@ class Patch:
             return self.ports.get(driver[1])
         return self.places.get(driver[0])
 
+    def sink_place(self, sink):
+        if sink[0] == "port":
+            return self.ports.get(sink[1])
+        return self.places.get(sink[0])
+
     def rank(self, net, sink_place):
         driver = self.base.driver[net]
         register = driver[0] != "port" and \
@@ -1167,7 +1172,12 @@ class Patch:
             spots = [spot for _, _, cut_spots in branch for spot in cut_spots]
             source = base_net
             place = self.driver_place(base_net)
-            if place and min(distance(place, spot) for spot in spots) > self.far:
+            # The net's wire already runs to its present pins, so a new sink
+            # beside one of them, such as the pin it takes over, adds no
+            # long wire and needs no buffer.
+            reached = [self.sink_place(sink) for sink in self.base.sinks.get(base_net, [])]
+            reached = [spot for spot in reached + [place] if spot]
+            if place and min(distance(near, spot) for near in reached for spot in spots) > self.far:
                 buffer = self.spares.take(buffer_cell, place)
                 buffered = new_name(f"{self.label(base_net)}_buffered")
                 self.spare_edit(buffer, buffer_cell, {self.input_pin(buffer_cell): source},

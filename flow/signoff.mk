@@ -7,10 +7,13 @@ SIGNOFF_LOGS  := $(BUILD)/signoff_checks
 FINAL_NETLIST := $(ECO_VIEWS)/$(DESIGN).v
 
 # Targets that sign-off does not measure, each checked on release 1.2's layout
-# and then against its planted fault. The reset check reads the RTL and the
+# and then against its planted fault. The ECO's own checks prove the patch on
+# the released netlist, hold every other net's wiring to release 1.1's, and
+# list the masks that differ from it. The reset check reads the RTL and the
 # synthesized netlist, since scan_out of the final netlist follows the last
 # register of its chain, a data register that has no reset.
-OWN_CHECKS := check-final check-clock check-cells check-density check-views scan-shift reset-check mbist-faults
+OWN_CHECKS := check-final check-clock check-cells check-density check-views scan-shift reset-check mbist-faults \
+              eco-patch eco-nets eco-masks
 # Checks that read the whole run's results. check-models compares the slow
 # func minimum_period with the setup slack of runs/signoff.csv, which only
 # the run with --record brings up to this layout.

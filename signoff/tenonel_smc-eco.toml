@@ -28,7 +28,7 @@ sdc  = ["build/metal_eco/src/constraints/tenonel_smc.sdc"]
 [frozen]
 start  = "build/final/tenonel_smc.def"
 keep   = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3"]
+layers = ["Via1", "Metal2", "Via2", "Metal3"]
 
 # ---------------------------------------------------------------- faults
 # Mutants of the changed logic, planted in the ECO's copy of the RTL
