@@ -24,11 +24,14 @@ sdc  = ["build/metal_eco/src/constraints/tenonel_smc.sdc"]
 
 # ---------------------------------------------------------------- frozen
 # Release 1.1's masks are bought: the change is made on its final database
-# in metal and via masks alone.
+# in the Via1, Metal2, Via2 and Metal3 masks alone, and every layer listed
+# here keeps its wires, vias and fill. Metal1 is not listed, because a new
+# Via1 counts there by its bottom pad, which lies inside the cell pin; the
+# project's mask comparison holds the Metal1 mask itself.
 [frozen]
 start  = "build/final/tenonel_smc.def"
 keep   = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["Via1", "Metal2", "Via2", "Metal3"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 # ---------------------------------------------------------------- faults
 # Mutants of the changed logic, planted in the ECO's copy of the RTL
