@@ -247,6 +247,8 @@ $(FINAL_GDS): $(BUILD)/final/inputs.sha
 # scaled to the slow corner its model put clk_core at 6.340 ns against
 # sign-off's 6.219 ns.
 VIEWS_DIR     := $(BUILD)/views
+# the views that the checks read; the metal ECO names its own
+LAYOUT_VIEWS  ?= $(VIEWS_DIR)
 MODEL_MODES   := func shift
 MODEL_CORNERS := slow typ fast
 MODEL_RESETS  := rst_core_n rst_axi_n

@@ -11,7 +11,7 @@ ECO_SRC      := $(ECO_DIR)/src
 ECO_PATCHES  := eco/rtl.patch eco/bench.patch eco/constraints.patch
 ECO_COPIED   := rtl tb model tests constraints
 ECO_SOURCES  := design.json $(shell git ls-files $(ECO_COPIED))
-ECO_RTL      := $(addprefix $(ECO_SRC)/,$(RTL))
+ECO_RTL      := $(addprefix $(ECO_SRC)/,$(shell python3 flow/design_files.py design.json files))
 ECO_SDC      := $(ECO_SRC)/$(firstword $(SDC))
 ECO_NETLIST  := $(ECO_DIR)/synth/$(DESIGN).v
 ECO_VIEWS    := $(ECO_DIR)/views
@@ -73,7 +73,7 @@ $(ECO_VIEWS)/done: $(ECO_VIEWS)/inputs.sha
 # ----------------------------------------------------------------------------
 # The project's own checks, run by make on these layout files, views,
 # sources and folders.
-ECO_CHECK_VARS = LAYOUT_DEF=$(ECO_DEF) LAYOUT_GDS=$(ECO_GDS) LAYOUT_ODB=$(ECO_ODB) VIEWS_DIR=$(ECO_VIEWS) \
+ECO_CHECK_VARS = LAYOUT_DEF=$(ECO_DEF) LAYOUT_GDS=$(ECO_GDS) LAYOUT_ODB=$(ECO_ODB) LAYOUT_VIEWS=$(ECO_VIEWS) \
   SDC_FILE=$(abspath $(ECO_SDC)) RTL="$(ECO_RTL)" RESET_NETLIST=$(ECO_NETLIST) \
   CHECK_DIR=$(ECO_DIR)/check VERIFY=$(ECO_DIR)/verify MODELS_CHECK_DIR=$(ECO_DIR)/models_check \
   VIEWS_CHECK_DIR=$(ECO_DIR)/views_check

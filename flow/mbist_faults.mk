@@ -3,7 +3,7 @@
 # ============================================================================
 
 MBIST_DIR       = $(VERIFY)/mbist
-MBIST_NETLIST  ?= $(VIEWS_DIR)/$(DESIGN).v
+MBIST_NETLIST  ?= $(LAYOUT_VIEWS)/$(DESIGN).v
 MBIST_BENCH     = tb/tb_smc_pkg.sv flow/tb_mbist_faults.sv
 # the injector check and 40 runs: fault-free, 24 by class, 15 by macro
 MBIST_RESULTS   = 41

@@ -5,7 +5,7 @@
 MODELS_CHECK_DIR := $(BUILD)/models_check
 MODEL_SCENES     := $(foreach mode,$(MODEL_MODES),$(foreach corner,$(MODEL_CORNERS),$(mode).$(corner)))
 MODEL_FLAT       := $(foreach scene,$(MODEL_SCENES),$(MODELS_CHECK_DIR)/flat.$(scene).ports.tsv)
-MODEL_LIBRARY    := $(VIEWS_DIR)/$(DESIGN).MODE.CORNER.lib
+MODEL_LIBRARY    := $(LAYOUT_VIEWS)/$(DESIGN).MODE.CORNER.lib
 MODEL_TOLERANCE  := 0.010
 SIGNOFF_FIGURES  := runs/signoff.csv
 
@@ -13,13 +13,13 @@ SIGNOFF_FIGURES  := runs/signoff.csv
 
 # $(call model_session,ROLE,DIR,LIBRARY): one timing session of the scene
 # in the shell's $mode and $corner
-model_session = MODEL_ROLE=$(1) MODEL_MODE=$$mode MODEL_CORNER=$$corner VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+model_session = MODEL_ROLE=$(1) MODEL_MODE=$$mode MODEL_CORNER=$$corner VIEWS_DIR=$(abspath $(LAYOUT_VIEWS)) \
   STAGE_DIR=$(abspath $(2)) MODEL_LIB=$(abspath $(3)) $(call pnr,flow/check_models.tcl,$(2)/$(1).$$mode.$$corner.log)
 
 # $(call model_timing,DIR,LIBRARY): the model in its wrapper, under the flat
 # run's constraints with each reference pin moved to the model's clock pin
 model_timing = mkdir -p $(1) && \
-  python3 flow/model_wrapper.py --netlist $(VIEWS_DIR)/$(DESIGN).v --design $(DESIGN) --top $(DESIGN)_wrapper \
+  python3 flow/model_wrapper.py --netlist $(LAYOUT_VIEWS)/$(DESIGN).v --design $(DESIGN) --top $(DESIGN)_wrapper \
     --instance u_model --out $(1)/wrapper.v > /dev/null && \
   python3 flow/model_constraints.py --sdc $(MODELS_CHECK_DIR)/flat.$$mode.$$corner.sdc \
     --reference $(MODELS_CHECK_DIR)/flat.$$mode.$$corner.reference.tsv --out $(1)/model.$$mode.$$corner.sdc > /dev/null && \
@@ -31,7 +31,7 @@ CHECK_MODELS = python3 flow/check_models.py --flat $(MODELS_CHECK_DIR) --signoff
 # ----------------------------------------------------------------------------
 # Flat timing, one session a mode and corner
 # ----------------------------------------------------------------------------
-$(MODELS_CHECK_DIR)/flat.%.ports.tsv: $(VIEWS_DIR)/done flow/check_models.tcl
+$(MODELS_CHECK_DIR)/flat.%.ports.tsv: $(LAYOUT_VIEWS)/done flow/check_models.tcl
 	@mkdir -p $(@D)
 	@scene=$*; mode=$${scene%.*}; corner=$${scene#*.}; SECONDS=0; \
 	  $(call model_session,flat,$(@D),) && echo "flat $$mode $$corner: $$SECONDS s" > $(@D)/flat.$*.seconds
@@ -56,10 +56,10 @@ MODELS_SELFTEST := $(MODELS_CHECK_DIR)/selftest
 check-models-selftest: $(MODELS_CHECK_DIR)/flat.func.slow.ports.tsv
 	@rm -rf $(MODELS_SELFTEST)
 	@mode=func; corner=slow; \
-	  $(call model_timing,$(MODELS_SELFTEST)/clean,$(VIEWS_DIR)/$(DESIGN).func.slow.lib) && \
-	  { $(CHECK_MODELS) --model $(MODELS_SELFTEST)/clean --library $(VIEWS_DIR)/$(DESIGN).MODE.CORNER.lib \
+	  $(call model_timing,$(MODELS_SELFTEST)/clean,$(LAYOUT_VIEWS)/$(DESIGN).func.slow.lib) && \
+	  { $(CHECK_MODELS) --model $(MODELS_SELFTEST)/clean --library $(LAYOUT_VIEWS)/$(DESIGN).MODE.CORNER.lib \
 	      --modes func --corners slow > $(MODELS_SELFTEST)/clean.txt || true; } && \
-	  python3 flow/damage_models.py --model $(VIEWS_DIR)/$(DESIGN).func.slow.lib \
+	  python3 flow/damage_models.py --model $(LAYOUT_VIEWS)/$(DESIGN).func.slow.lib \
 	    --table $(MODELS_SELFTEST)/clean/compare.func.slow.tsv --out $(MODELS_SELFTEST)/$(DESIGN).func.slow.lib \
 	    --faults $(MODELS_SELFTEST)/faults.tsv && \
 	  $(call model_timing,$(MODELS_SELFTEST)/damaged,$(MODELS_SELFTEST)/$(DESIGN).func.slow.lib)
