@@ -11,8 +11,9 @@ SIGNOFF_JOBS   ?= 4
 # ----------------------------------------------------------------------------
 test: model-test signoff-bench mbist-faults-rtl mbist-faults-selftest ci ci-route verify
 
-model-test:
-	python3 model/test_model.py
+# the model of release 1.2, in the ECO's copy of the sources
+model-test: eco-sources
+	cd $(ECO_SRC) && python3 model/test_model.py
 
 # Sign-off's bench, coverage and mutant checks on the RTL of release 1.2.
 signoff-bench: eco-sources

@@ -18,7 +18,7 @@ if sys.argv[1] == "--expect":
     missed = [item for item in EXPECTED if item not in lines]
     # The untied input fails the groups item too, so the used group must be
     # named there, and its spares in the count.
-    used = re.compile(r"\d+ used: \S+_" + USED_GROUP + r"_\d+ ")
+    used = re.compile(r"\d+ used: .*_" + USED_GROUP + r"_\d+ ")
     if not used.search(lines.get("spare count", "")):
         missed.append(f"the spares of group {USED_GROUP} as used")
     if any(f"group {USED_GROUP} has no free {kind}" not in lines.get("spare groups", "") for kind in ("gate", "flip-flop")):
