@@ -21,6 +21,7 @@ PATCH_FIND = python3 flow/eco_patch.py --base $(PATCH_BASE) --base-def $(PATCH_B
 
 # the edit list proved again on the released netlist, as a check
 eco-patch: $(PATCH_DIR)/edits.tsv
+	@mkdir -p $(PATCH_DIR)/proof
 	@$(PATCH_FIND) --edits $< --out $(PATCH_DIR)/proof > $(PATCH_DIR)/proof.log 2>&1 || { cat $(PATCH_DIR)/proof.log; exit 1; }
 	@grep -E "^(patch|proof):" $(PATCH_DIR)/proof.log
 
