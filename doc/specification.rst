@@ -473,17 +473,20 @@ takes effect where that frame's processing begins, 16 valid beats after its
 ``rx_start``, so the previous frame's tail is still processed with the old
 values. A frame uses exactly one table.
 
-The table is copied on the ``clk_core`` edge at which the front raises its
-copy request, and only while the commit state still holds the frame's commit
-(COMMIT_TAKEN). An AXI reset clears the shadow and the commit state together,
-so at that edge either both still hold the frame's values or both are
-cleared. In the second case the rake keeps the table of the frame before it.
-The frame's configuration fields were copied at its acceptance and set how
-its beats are counted, so they stay. A reset after the copy edge finds the
-table already copied, and the weights switch two cycles later from the rake's
-own copy. A core reset loses the frame and returns its commit to pending, as
-before, and resets the rake's table. A CANCEL acts only on a pending commit,
-so it never meets a copy.
+The table is copied on the ``clk_core`` edge that ends the cycle in which
+the front raises its copy request, and only while the commit state still
+holds the frame's commit (COMMIT_TAKEN). The AXI reset clears the shadow and
+the commit state from the same synchronizer output, so the table's clock
+gate sees COMMIT_TAKEN low exactly when the shadow is cleared. A reset that
+reaches the commit state before the copy edge, in the cycle of the copy
+request or earlier, stops the copy, and the rake keeps the table of the
+frame before it. A reset that reaches it on the copy edge or in the cycle
+after finds the table already copied, and the weights switch two cycles
+later from the rake's own copy. The frame's configuration fields were
+copied at its acceptance and set how its beats are counted, so they stay in
+every case. A core reset loses the frame and returns its commit to pending,
+as before, and resets the rake's table. A CANCEL acts only on a pending
+commit, so it never meets a copy.
 
 While a commit is pending, a shadow write completes at once with SLVERR and
 leaves the shadow unchanged, so the bus never waits for a frame. A CANCEL

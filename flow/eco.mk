@@ -16,7 +16,7 @@ ECO_SDC      := $(ECO_SRC)/$(firstword $(SDC))
 ECO_NETLIST  := $(ECO_DIR)/synth/$(DESIGN).v
 ECO_VIEWS    := $(ECO_DIR)/views
 
-.PHONY: eco-sources eco-synth eco-views
+.PHONY: eco-sources eco-synth eco-views picture-eco
 
 # ----------------------------------------------------------------------------
 # Patched copy of the sources
@@ -77,3 +77,15 @@ ECO_CHECK_VARS = LAYOUT_DEF=$(ECO_DEF) LAYOUT_GDS=$(ECO_GDS) LAYOUT_ODB=$(ECO_OD
   SDC_FILE=$(abspath $(ECO_SDC)) RTL="$(ECO_RTL)" RESET_NETLIST=$(ECO_NETLIST) \
   CHECK_DIR=$(ECO_DIR)/check VERIFY=$(ECO_DIR)/verify MODELS_CHECK_DIR=$(ECO_DIR)/models_check \
   VIEWS_CHECK_DIR=$(ECO_DIR)/views_check
+
+# ----------------------------------------------------------------------------
+# Picture of the rerouted nets
+# ----------------------------------------------------------------------------
+ECO_PICTURE_NETS = $(shell awk -F'\t' 'NR > 1 && $$4 != "" && $$4 !~ /^spare_/ { print $$4 }' $(ECO_EDITS) | sort -u)
+
+picture-eco: $(ECO_GDS)
+	@mkdir -p $(BUILD)/picture
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(ECO_DEF)) PICTURE_FILE=$(abspath $(BUILD)/$(DESIGN)_eco.png) \
+	  PICTURE_NETS="$(ECO_PICTURE_NETS)" \
+	  openroad -gui -no_init -no_splash -threads $(THREADS) flow/eco_picture.tcl > $(BUILD)/picture/eco.log 2>&1
+	@echo "picture: $(BUILD)/$(DESIGN)_eco.png"
