@@ -68,3 +68,7 @@ signoff-1.1c,commits c487647 to f95ccce FINGERS=4,signoff (make signoff --record
 release-1.1,commits c487647 to 3d97640 FINGERS=4,signoff (--release on the layout of signoff-1.1c; SIGNOFF PASS 30),0.063,0.000,0.071,0,0,2183100,-
 ci-b15b5b8,commits c487647 to b15b5b8 FINGERS=4,eco (clean-clone CI; 1547 s),0.091,0.000,0.068,0,0,-,-
 signoff-1.1d,commits c487647 to 3d97640 FINGERS=4,signoff (make signoff in a clean checkout; SIGNOFF PASS 30; 11 of 11 own checks),0.063,0.000,0.071,0,0,2183100,-
+bench-axi-reset-1.1,c487647 with eco/bench.patch at 09d2930 FINGERS=4,bench (design and bench; FAIL 16 of 17: test=resets at frame 5),-,-,-,-,-,-,-
+eco-1.2,c487647 with eco/rtl.patch at d0fc126 FINGERS=4,eco (metal ECO on release 1.1; 3 spares; 9 nets rerouted; Via1 Metal2 Via2 Metal3),0.091,0.000,0.068,0,0,-,-
+ci-d0fc126,commits c487647 to d0fc126 FINGERS=4,eco (clean-clone CI; 1412 s),0.091,0.000,0.068,0,0,-,-
+signoff-1.2,c487647 with eco/rtl.patch at d0fc126 FINGERS=4,signoff (make signoff --record; SIGNOFF PASS 31 with frozen and faults; 13 of 14 own checks; eco-patch harness fixed in 8fa7d81 and passed alone),0.063,0.000,0.071,0,0,2183100,-
