@@ -2,9 +2,9 @@
 .. bench-axi-reset.rst : AXI reset against a committed frame's table copy
 .. ============================================================================
 
-===============================================
+================================================
 AXI reset against a committed frame's table copy
-===============================================
+================================================
 
 1 Runs
 ======
