@@ -200,6 +200,9 @@ Nothing is open at sign-off. The weaknesses below miss no target:
   counts a new Via1's bottom pad on Metal1 although the pad lies inside
   the cell pin, so Metal1 is held by the project's mask comparison
   (`make eco-masks`), which finds its mask unchanged.
+- The ECO's constraints pick the functional register nearest the mean
+  clock arrival by timing every register of the clock, which takes about
+  a minute more in each session of the router with six scenes.
 - CI runs the new bench case on the RTL of release 1.2 and the flow of
   release 1.1 through routing. The ECO stage, its views and checks, and
   the whole sign-off are left to `make signoff`.
