@@ -74,3 +74,4 @@ ci-d0fc126,commits c487647 to d0fc126 FINGERS=4,eco (clean-clone CI; 1412 s),0.0
 signoff-1.2,c487647 with eco/rtl.patch at d0fc126 FINGERS=4,signoff (make signoff --record; SIGNOFF PASS 31 with frozen and faults; 13 of 14 own checks; eco-patch harness fixed in 8fa7d81 and passed alone),0.063,0.000,0.071,0,0,2183100,-
 ci-d2a9cdb,commits c487647 to d2a9cdb FINGERS=4,eco (clean-clone CI; 1470 s),0.091,0.000,0.068,0,0,-,-
 release-1.2,c487647 with eco/rtl.patch at d0fc126 FINGERS=4,signoff (--release on the layout of signoff-1.2; SIGNOFF PASS 32),0.063,0.000,0.071,0,0,2183100,-
+ci-9622ceb,commits c487647 to 9622ceb FINGERS=4,eco (clean-clone CI; 1333 s),0.091,0.000,0.068,0,0,-,-
