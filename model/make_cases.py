@@ -504,6 +504,27 @@ def case_commit(rng):
     return "finger table commit against frames", frames, [cfg_a, cfg_b, cfg_c], near, {}
 
 
+def case_reset_copy(rng):
+    near = channel_pair(SHORT_DELAYS, decay=1.5, seed=130)
+    late = channel_pair(LATE_DELAYS, decay=1.5, seed=132)
+    middle = channel_pair(MIDDLE_DELAYS, decay=2.5, seed=134)
+    cfg_a = config(late, 0, 7, 1, 12, seed=0x3A5C)
+    cfg_b = config(near, 0, 3, 1, 16, n=200, seed=0x4B6D)
+    cfg_c = config(middle, 0, 7, 1, 10, seed=0x5C7E)
+    reset = sm.RESET_TABLE
+
+    # An AXI reset that reaches the commit state before the copy edge of a
+    # committed frame leaves the rake's table in place: the reset table after
+    # a core reset, else the table of the frame before. Frames 1, 4 and 7
+    # take no commit. A core reset comes before frames 0 and 9.
+    plan = [(cfg_a, late, reset), (cfg_a, late, reset), (cfg_b, near, reset), (cfg_c, middle, None),
+            (cfg_c, middle, None), (cfg_a, late, cfg_c), (cfg_b, near, cfg_c), (cfg_b, middle, cfg_c),
+            (cfg_a, late, None), (cfg_c, middle, reset), (cfg_b, near, None)]
+    frames = [sm.FrameSpec(cfg, payload(rng, cfg.num_bytes), channels=chans, table=table, tail_beats=16)
+              for cfg, chans, table in plan]
+    return "AXI resets against the finger table copy", frames, [cfg_a, cfg_b, cfg_c], near, {}
+
+
 def case_buffer(rng):
     near = channel_pair(SHORT_DELAYS, decay=1.5, seed=100)
     long_block = config(near, 0, 7, 1, 400, n=4000, seed=0x5555)
@@ -556,6 +577,7 @@ CASES = {
     "buffer": case_buffer,
     "repeats": case_repeats,
     "reset_read": case_reset_read,
+    "reset_copy": case_reset_copy,
 }
 
 

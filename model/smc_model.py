@@ -94,6 +94,10 @@ class FrameConfig:
         return words
 
 
+# rake table after a core reset
+RESET_TABLE = FrameConfig()
+
+
 def code_layout(num_bytes, constraint):
     """S, C, K_LAST and the smallest N for a payload (specification, Section 2.4)."""
     symbols = -(-8 * num_bytes // 6)
@@ -472,8 +476,12 @@ class Stream:
 # Receiver: rake and metrics (Section 4)
 # ----------------------------------------------------------------------------
 
-def rake_sums(stream, chain, first_beat, cfg, hop, polarity):
-    """ZI and ZQ of both halves of every symbol of a frame, before the shift."""
+def rake_sums(stream, chain, first_beat, cfg, hop, polarity, table=None):
+    """ZI and ZQ of both halves of every symbol of a frame, before the shift.
+
+    table is the configuration whose finger table the rake holds, when it
+    is not the frame's own.
+    """
     length, cpb, _, _ = cfg.fmt
     count = cfg.repeats * cfg.n
     base = 4 * first_beat
@@ -486,7 +494,7 @@ def rake_sums(stream, chain, first_beat, cfg, hop, polarity):
     z_q = np.zeros((count, 2), dtype=np.int64)
     rx_i = stream.rx_i[chain]
     rx_q = stream.rx_q[chain]
-    for finger in cfg.fingers(chain):
+    for finger in (table or cfg).fingers(chain):
         wi = to_signed(finger.weight_i, 6)
         wq = to_signed(finger.weight_q, 6)
         if wi == 0 and wq == 0:
@@ -633,7 +641,7 @@ def frame_keystream(stream, first_beat, cfg):
     return valid, bits
 
 
-def receive_frame(stream, first_beat, cfg, dropped=False):
+def receive_frame(stream, first_beat, cfg, dropped=False, table=None):
     """Bytes and counter events of one accepted frame."""
     # The drop depends on the decoder's progress, so the case marks the frame.
     if dropped:
@@ -647,7 +655,7 @@ def receive_frame(stream, first_beat, cfg, dropped=False):
     llr_par = np.zeros(cfg.repeats * cfg.n, dtype=np.int64)
     floors_end = []
     for chain in (0, 1):
-        z_i, z_q = rake_sums(stream, chain, first_beat, cfg, hop, polarity)
+        z_i, z_q = rake_sums(stream, chain, first_beat, cfg, hop, polarity, table)
         m_sys, m_par, e_off = rake_metrics(z_i, z_q, cfg.z_shift)
         before, last = noise_floors(e_off, cfg)
         llr_sys += scale_llr(m_sys, before, cfg.scale_shift)
@@ -710,6 +718,7 @@ class FrameSpec:
     channels: list = None         # own channels of the frame's chips
     interference: list = None     # (symbol, symbols, sigma) of strong noise
     blank: list = None            # (symbol, symbols) sent as zero chips
+    table: FrameConfig = None     # finger table in the rake when the copy is not made
     first_beat: int = 0
     beats: int = 0
     result: FrameResult = None
@@ -800,5 +809,5 @@ def receive(stream, frames):
         if not spec.accepted or spec.lost:
             spec.result = FrameResult(output=[])
         else:
-            spec.result = receive_frame(stream, spec.first_beat, spec.cfg, spec.dropped)
+            spec.result = receive_frame(stream, spec.first_beat, spec.cfg, spec.dropped, spec.table)
     return frames

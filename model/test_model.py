@@ -185,6 +185,24 @@ def test_underrun_flags_frame():
     assert spec.result.output[-1][2] == 1
 
 
+def test_frame_keeps_table_in_rake():
+    rng = np.random.default_rng(9)
+    cfg = _frame(0, 7, 1, 0x00, 12)
+    other = _frame(0, 7, 1, 0x00, 12)
+    other.fingers0[0] = sm.Finger(5, 31, 0)
+    other.fingers1[0] = sm.Finger(5, 0, 31)
+    channels = [sm.Channel([(0, 1.0)], 0.0, 40.0), sm.Channel([(0, 1j)], 0.0, 40.0)]
+    payload = [int(b) for b in rng.integers(0, 256, size=12)]
+    specs = [sm.FrameSpec(cfg=cfg, payload=payload, tail_beats=16, table=table)
+             for table in (None, sm.RESET_TABLE, other)]
+    stream = sm.build_stream(specs, channels, rng)
+    sm.receive(stream, specs)
+    own, reset, wrong = [[b for b, _, _ in spec.result.output] for spec in specs]
+    assert own == payload
+    assert reset == [0] * 12 and specs[1].result.floors == (0, 0)
+    assert wrong != payload
+
+
 def main():
     tests = [(name, fn) for name, fn in sorted(globals().items()) if name.startswith("test_")]
     for name, fn in tests:

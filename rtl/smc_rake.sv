@@ -21,6 +21,7 @@ module smc_rake
   input  logic                 sym_ks_err,
   input  logic                 frame_begin,
   input  logic                 cfg_load,
+  input  logic                 commit_taken,
   input  frame_cfg_t           act_cfg,
   input  finger_t [15:0]       shadow_fingers,
   // symbol metrics
@@ -71,9 +72,11 @@ module smc_rake
   logic [FINGERS-1:0][5:0]  weight_q;
   logic [3:0]               z_shift;
 
+  // After an AXI reset the shadow is cleared and the commit state no longer
+  // holds the frame's commit: the table is then kept for the frame.
   smc_clock_gate u_table_gate (
     .clk         (clk),
-    .enable      (cfg_load),
+    .enable      (cfg_load & commit_taken),
     .test_enable (test_mode),
     .gated_clk   (table_clk)
   );

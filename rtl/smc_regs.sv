@@ -35,6 +35,7 @@ module smc_regs
   output finger_t [15:0]  shadow_fingers1,
   output logic            enable,
   output logic            commit_pending,
+  output logic            commit_taken,
   // core events
   input  logic            ev_accept,
   input  logic            ev_cfg_load,
@@ -436,7 +437,6 @@ module smc_regs
   logic first_half;
   logic clear_go;
   logic core_held;
-  logic commit_taken;
 
   smc_regs_commit u_commit (
     .clk_core       (clk_core),

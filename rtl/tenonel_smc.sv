@@ -88,6 +88,7 @@ module tenonel_smc
   finger_t [15:0] shadow_fingers1;
   logic           enable;
   logic           commit_pending;
+  logic           commit_taken;
   logic           armed;
   logic           mbist_busy;
   logic           mbist_done;
@@ -227,6 +228,7 @@ module tenonel_smc
     .sym_ks_err     (sym_ks_err0),
     .frame_begin    (frame_begin0),
     .cfg_load       (cfg_load0),
+    .commit_taken   (commit_taken),
     .act_cfg        (act_cfg0),
     .shadow_fingers (shadow_fingers0),
     .met_valid      (met_valid0),
@@ -256,6 +258,7 @@ module tenonel_smc
     .sym_ks_err     (sym_ks_err1),
     .frame_begin    (frame_begin1),
     .cfg_load       (cfg_load1),
+    .commit_taken   (commit_taken),
     .act_cfg        (act_cfg1),
     .shadow_fingers (shadow_fingers1),
     .met_valid      (met_valid1),
@@ -491,6 +494,7 @@ module tenonel_smc
     .shadow_fingers1  (shadow_fingers1),
     .enable           (enable),
     .commit_pending   (commit_pending),
+    .commit_taken     (commit_taken),
     .ev_accept        (ev_accept),
     .ev_cfg_load      (cfg_load0),
     .ev_start_ignored (ev_start_ignored),

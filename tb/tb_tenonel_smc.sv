@@ -1363,6 +1363,111 @@ module tb_tenonel_smc;
     check(byte_index == byte_count, $sformatf("%0d bytes received, %0d expected", byte_index, byte_count));
     reg_expect(REG_FRAMES_DONE, 32'hFFFF_FFFF, done_before + 1, "FRAMES_DONE after frame 5");
     expect_idle_status(5);
+
+    copy_resets();
+  endtask
+
+  // ---------------------------------------------------------------- AXI reset against the table copy
+  localparam int NO_RESET = 1000;
+
+  // Beat first + 16 of a frame starts its processing: cfg_load rises on the
+  // edge after the one that samples it, and the table is copied on the next
+  // edge. The AXI reset pin falls at the drive point of beat first + 16 +
+  // offset, just after a falling clk_axi edge, so the synchronizer takes it
+  // on the next two clk_axi edges and the commit state clears on the copy
+  // edge plus offset. The phase of the rx_start beat sets that parity.
+  task automatic copy_window_reset(input int frame, input int offset);
+    int fall_beat;
+    fall_beat = frames[frame].first_beat + 16 + offset;
+    wait_beat(fall_beat);
+    check(source_last_beat == fall_beat && core_cycle - measure_first_cycle == 16 + offset && clk_axi === 1'b0,
+          $sformatf("frame %0d: AXI reset pin not on beat %0d, %0d cycles after rx_start, after a falling clk_axi edge",
+                    frame, fall_beat, 16 + offset));
+    rst_axi_n = 1'b0;
+    wait (axi_in_reset);
+    repeat (4) @(posedge clk_axi);
+    #(period_ns / 2.0);
+    rst_axi_n = 1'b1;
+    wait (!axi_in_reset);
+    reset_shadow_mirror();
+    committed_config   = -1;
+    commit_outstanding = 1'b0;
+    commit_taker       = -1;
+    reg_expect(REG_STATUS, 32'h3, 32'h0, $sformatf("COMMIT_PENDING and COMMIT_TAKEN after the AXI reset in frame %0d",
+                                                  frame));
+    reg_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h0, $sformatf("ENABLE after the AXI reset in frame %0d", frame));
+    reg_expect(REG_FINGER0, 32'hFFFF_FFFF, 32'h0, $sformatf("shadow FINGER0[0] after the AXI reset in frame %0d",
+                                                           frame));
+  endtask
+
+  task automatic copy_window_frame(input int frame, input bit take_commit, input int offset);
+    int count;
+    if (take_commit)
+      commit_config(frames[frame].config_index, frame);
+    reg_write(REG_CTRL, 32'h1);
+
+    // rx_start after a rising clk_axi edge for an odd offset, a falling one for an even
+    do
+      @(posedge clk_core);
+    while (clk_axi !== 1'(offset & 1));
+    measure_first_beat = frames[frame].first_beat;
+    fork
+      send_segment(frame);
+      if (offset != NO_RESET)
+        copy_window_reset(frame, offset);
+    join
+    frame_bytes_end(frame, count);
+    wait_bytes(count);
+    if (offset == NO_RESET)
+      wait_commit_taken();
+  endtask
+
+  task automatic core_reset_between();
+    core_wait(20);
+    core_drive_point();
+    rst_core_n = 1'b0;
+    wait (core_in_reset);
+    core_wait(4);
+    core_drive_point();
+    rst_core_n = 1'b1;
+    wait (!core_in_reset);
+    reg_expect(REG_FRAMES_DONE, 32'hFFFF_FFFF, 32'h0, "FRAMES_DONE after a core reset between frames");
+  endtask
+
+  // Committed frames meet an AXI reset well before the copy, on the edge that
+  // raises cfg_load (no copy), on the copy edge and on the edge after it (copy
+  // made), after a core reset and with a table in use. Frames 1, 4 and 7 take
+  // no commit.
+  task automatic copy_resets();
+    load_case("reset_copy");
+    shadow_mirror[6 + case_fingers - 1] = 32'h0;
+    byte_index         = 0;
+    source_last_beat   = -1;
+    committed_config   = -1;
+    commit_outstanding = 1'b0;
+    commit_taker       = -1;
+    core_reset_between();
+
+    copy_window_frame(0, 1'b1, -12);
+    copy_window_frame(1, 1'b0, NO_RESET);
+    copy_window_frame(2, 1'b1, -1);
+    copy_window_frame(3, 1'b1, 0);
+    copy_window_frame(4, 1'b0, NO_RESET);
+    copy_window_frame(5, 1'b1, -12);
+    copy_window_frame(6, 1'b1, -1);
+    copy_window_frame(7, 1'b0, NO_RESET);
+    copy_window_frame(8, 1'b1, 0);
+    core_wait(300);
+    expect_counters(0, 8, 0);
+
+    core_reset_between();
+    copy_window_frame(9, 1'b1, -1);
+    copy_window_frame(10, 1'b1, 1);
+    core_wait(300);
+    check(byte_index == byte_count, $sformatf("%0d bytes of case reset_copy received, %0d expected", byte_index,
+                                              byte_count));
+    expect_counters(9, 10, 0);
+    expect_idle_status(10);
   endtask
 
   // ---------------------------------------------------------------- mbist
