@@ -15,9 +15,9 @@ top_supply_layer = "TopMetal1"
 
 # Density: the kit's density deck also holds TopMetal2 to its global
 # minimum, and TopMetal2 is the chip grid's layer, left empty in the block.
-# The block's own layers, Metal1 to TopMetal1, are held to their density
-# rules on the final GDS by the project's own check, so [decks] density
-# stays off here.
+# Every other rule of that deck (Activ, GatPoly, Metal1 to TopMetal1 and
+# the slit rules) is held on the final GDS by the project's own check, so
+# [decks] density stays off here.
 
 [power]
 # the peak workload: both decoders on one long block while the rakes and
