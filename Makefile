@@ -208,7 +208,7 @@ $(call ODB,eco): $(BUILD)/eco/inputs.sha
 # ----------------------------------------------------------------------------
 FINAL_DEF := $(BUILD)/final/$(DESIGN).def
 FINAL_GDS := $(BUILD)/final/$(DESIGN).gds
-# the layout that the checks read; the metal ECO names its own
+# the layout that the checks read
 LAYOUT_DEF ?= $(FINAL_DEF)
 LAYOUT_GDS ?= $(FINAL_GDS)
 LAYOUT_ODB ?= $(call ODB,eco)
@@ -247,7 +247,7 @@ $(FINAL_GDS): $(BUILD)/final/inputs.sha
 # scaled to the slow corner its model put clk_core at 6.340 ns against
 # sign-off's 6.219 ns.
 VIEWS_DIR     := $(BUILD)/views
-# the views that the checks read; the metal ECO names its own
+# the views that the checks read
 LAYOUT_VIEWS  ?= $(VIEWS_DIR)
 MODEL_MODES   := func shift
 MODEL_CORNERS := slow typ fast
@@ -453,7 +453,6 @@ FORCE:
 include flow/verify.mk
 include flow/mbist_faults.mk
 include flow/ci.mk
-include flow/eco.mk
 include flow/signoff.mk
 include flow/correlate.mk
 include flow/mutants.mk

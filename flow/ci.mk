@@ -2,7 +2,7 @@
 # ci.mk : the README's test command, as continuous integration runs it
 # ============================================================================
 
-SIGNOFF_CONFIG := signoff/tenonel_smc-eco.toml
+SIGNOFF_CONFIG := signoff/tenonel_smc.toml
 SIGNOFF_NAME   := $(basename $(notdir $(SIGNOFF_CONFIG)))
 SIGNOFF_JOBS   ?= 4
 
@@ -11,12 +11,11 @@ SIGNOFF_JOBS   ?= 4
 # ----------------------------------------------------------------------------
 test: model-test signoff-bench mbist-faults-rtl mbist-faults-selftest ci ci-route verify
 
-# the model of release 1.2, in the ECO's copy of the sources
-model-test: eco-sources
-	cd $(ECO_SRC) && python3 model/test_model.py
+model-test:
+	python3 model/test_model.py
 
-# Sign-off's bench, coverage and mutant checks on the RTL of release 1.2.
-signoff-bench: eco-sources
+# Sign-off's bench, coverage and mutant checks on the RTL.
+signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_bench
 
 .PHONY: test model-test signoff-bench

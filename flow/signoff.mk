@@ -4,16 +4,13 @@
 
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS  := $(BUILD)/signoff_checks
-FINAL_NETLIST := $(ECO_VIEWS)/$(DESIGN).v
+FINAL_NETLIST := $(VIEWS_DIR)/$(DESIGN).v
 
-# Targets that sign-off does not measure, each checked on release 1.2's layout
-# and then against its planted fault. The ECO's own checks prove the patch on
-# the released netlist, hold every other net's wiring to release 1.1's, and
-# list the masks that differ from it. The reset check reads the RTL and the
+# Targets that sign-off does not measure, each checked on the final layout
+# and then against its planted fault. The reset check reads the RTL and the
 # synthesized netlist, since scan_out of the final netlist follows the last
 # register of its chain, a data register that has no reset.
-OWN_CHECKS := check-final check-clock check-cells check-density check-views scan-shift reset-check mbist-faults \
-              eco-patch eco-nets eco-masks
+OWN_CHECKS := check-final check-clock check-cells check-density check-views scan-shift reset-check mbist-faults
 # Checks that read the whole run's results. check-models compares the slow
 # func minimum_period with the setup slack of runs/signoff.csv, which only
 # the run with --record brings up to this layout.
@@ -29,13 +26,13 @@ POST_CHECKS := check-em check-models
 run_checks = for check in $(1); do \
 	  for target in $$check $$check-selftest; do \
 	    echo "== $$target"; \
-	    $(MAKE) --no-print-directory $$target SCAN_NETLIST=$(FINAL_NETLIST) $(ECO_CHECK_VARS) \
+	    $(MAKE) --no-print-directory $$target SCAN_NETLIST=$(FINAL_NETLIST) \
 	      > $(SIGNOFF_LOGS)/$$target.log 2>&1; \
 	    echo $$? > $(SIGNOFF_LOGS)/$$target.status; \
 	  done; \
 	done
 
-signoff: $(ECO_VIEWS)/done
+signoff: views
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	@$(call run_checks,$(OWN_CHECKS))
 	@echo "== signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)"
