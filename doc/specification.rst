@@ -129,11 +129,15 @@ polarity bit of that chip (Section 2.3). All other chips are zero.
 ----------------------------------
 
 In a standard symbol, ``h`` and the polarity bits come from the 802.15.4
-scrambler. Symbol ``k`` of the frame (counted from 0 over all repeats) uses
-scrambler outputs ``s[k * N_cpb]`` to ``s[k * N_cpb + N_cpb - 1]``:
+scrambler. Symbol ``k`` of the frame (counted from 0 over all repeats) takes
+them from the outputs that start at ``s[k * N_cpb]``:
 
 - ``h = s[k*N_cpb] + 2 * s[k*N_cpb + 1] + ... + 2^(m-1) * s[k*N_cpb + m - 1]``;
 - burst chip ``j`` of either half uses ``b_j = s[k * N_cpb + j]``.
+
+The hop uses the first ``m`` outputs and the polarity bits the first
+``N_cpb``, so for SYM_CODE 1 (``m`` = 3, ``N_cpb`` = 2) the hop also uses
+``s[k*N_cpb + 2]``, the next symbol's first output.
 
 The scrambler is the sequence ``s[n] = s[n-14] xor s[n-15]``. It is loaded
 at the start of each frame from ``SEED``: bit ``i`` of ``SEED`` is
@@ -254,8 +258,11 @@ armed are idle chips, neither processed nor counted.
 The front end must send 16 more valid beats after the last payload beat, so
 that the last chips pass the delay line. The beats of a directly following
 frame serve the same purpose. The block processes them as the frame's tail,
-outside its payload count. A frame whose tail has not arrived stays
-unfinished until it does.
+outside its payload count. A frame can finish once the beat that holds the
+last chip of its last burst window has been processed, on the arrival of the
+16th valid beat after it, and stays unfinished until then. The arriving beat
+is the 15th tail beat for SYM_CODE 0, the 9th to 12th for SYM_CODE 1, and a
+payload beat of the frame itself for SYM_CODE 2 and 3.
 
 3.3 Processing side
 -------------------
