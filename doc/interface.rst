@@ -101,9 +101,10 @@ first beat, or any beat of its two burst windows, arrives without
 
 The register file is an AXI4-Lite slave with 32-bit data on ``clk_axi``. It
 takes one write and one read at a time; a write takes its address and data
-in the same or different cycles. A write takes effect at the ``clk_axi``
-edge after both address and data are held, and ``axi_bvalid`` rises one edge
-later, so any read issued after the response sees the write's effect.
+in the same or different cycles. A write takes effect on the ``clk_axi``
+edge after the one that completes the later of its address and data
+handshakes, and ``axi_bvalid`` rises on the edge after that, so any read
+issued after the response sees the write's effect.
 ``axi_rvalid`` rises one cycle after the read address handshake. Addresses
 are byte addresses of 32-bit registers; bits 1:0 are ignored. Byte strobes
 apply to every writable field, COMMAND and IRQ_STATUS included. A write to a
@@ -157,12 +158,38 @@ pending or taken changes nothing. Counters count up, stop at 0xFFFFFFFF and
 clear on CLEAR; an event in the cycle in which CLEAR acts is counted after
 the clear. COMMIT_PENDING is set from a COMMIT until a frame that takes it
 is accepted, or until a CANCEL. COMMIT_TAKEN is set from that acceptance
-until the copy at the frame's processing start. CORE_RESET is set while the core domain is in reset and
+until the copy at the frame's processing start. RX_BUSY is set from a
+frame's acceptance until its last payload beat has been processed, on the
+arrival of the 16th valid beat after it. DEC_BUSY is set from the arrival of
+a frame's first symbol at the combiner until its last byte has left, or
+until its decoding ends when it gives no byte. Neither bit covers the rakes
+and noise trackers. CORE_RESET is set while the core domain is in reset and
 for one ``clk_core`` cycle after it. FLOOR0 and FLOOR1 hold each chain's last
-floor bin. IRQ_STATUS.MBIST_DONE is set when MBIST completes. An event that
-meets its own W1C clear leaves the bit set, and events during the AXI reset
-are lost. ``irq`` is high, one ``clk_axi`` cycle after the cause, while any
-bit is set in both IRQ_STATUS and IRQ_ENABLE.
+floor bin.
+
+The table gives the event that sets each IRQ_STATUS bit and the ``clk_axi``
+edge on which it is set. ``H`` is the ``clk_core`` edge of a byte handshake,
+and ``P`` the ``clk_core`` edge that takes the 16th valid beat after the beat
+holding the last chip of a symbol's half-1 burst window.
+
+.. table:: Interrupt events
+
+   ============ ============================================== ==============================================
+   Bit          Event                                          clk_axi edge that sets the bit
+   ============ ============================================== ==============================================
+   FRAME_DONE   every byte handshake with ``byte_last``, a     first at or after ``H + 2``
+                dropped frame's byte included
+   FRAME_ERROR  every such handshake with ``byte_error``       first at or after ``H + 2``
+   OVERFLOW     every dropped frame                            not fixed by the ports, because the drop
+                                                               depends on the decoders' progress
+   KS_UNDERRUN  every secure symbol with a keystream underrun  first at or after ``P + 3``
+   MBIST_DONE   the end of every MBIST run                     not fixed by the ports
+   ============ ============================================== ==============================================
+
+An event that reaches IRQ_STATUS on the edge on which a W1C write to its bit
+takes effect leaves the bit set, and events during the AXI reset are lost.
+``irq`` is registered one ``clk_axi`` edge after IRQ_STATUS and is high
+while any bit is set in both IRQ_STATUS and IRQ_ENABLE.
 
 7 Test access port
 ==================
@@ -239,11 +266,15 @@ rises. An access in the first cycle after a reset ends is served normally.
   register domain, so a COMMIT or CANCEL acts on it at once and applies to
   the first frame accepted after the reset; a commit taken by a frame that
   the reset lost returns to pending. CLEAR has no effect, since the counters
-  are held at 0. ``byte_valid`` is low.
-- An AXI reset clears the shadow and the commit state. A frame that has
-  taken a commit keeps the configuration fields that it copied from the
-  shadow at its acceptance. Its finger table is copied at its processing
-  start only while COMMIT_TAKEN is still set in that ``clk_core`` cycle. Once
+  are held at 0. ``byte_valid`` is low. The active copy returns to the
+  shadow's reset values (Section 6.2), finger tables included, so a frame
+  accepted after the reset that takes no commit has BYTES 0 and gives no
+  byte, no ``byte_last`` and no FRAMES_DONE count.
+- An AXI reset clears the shadow and the commit state and keeps the active
+  copy. A frame that has taken a commit keeps the configuration fields that
+  it copied from the shadow at its acceptance. Its finger table is copied at
+  its processing start only while COMMIT_TAKEN is still set in that
+  ``clk_core`` cycle. Once
   the reset has cleared it, the copy is not made, and the frame decodes with
   the finger table of the frame before it, or with the reset table (all
   entries 0) if no table has been copied since the core reset. The commit is

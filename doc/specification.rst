@@ -548,15 +548,18 @@ asynchronously and is released directly.
                 core part of the register file are reset. ``byte_valid`` is low and
                 chips are ignored and not counted. The register file keeps answering;
                 status reads return the values that the core holds in reset. The
-                commit state belongs to the register domain, so a COMMIT or CANCEL
-                written during the reset acts on it at once and applies to the first
-                frame accepted after the reset.
+                active copy returns to the shadow's reset values, finger tables
+                included, so the first frame after the reset must take a commit to
+                give bytes (interface description, Section 8.4). The commit state
+                belongs to the register domain, so a COMMIT or CANCEL written during
+                the reset acts on it at once and applies to the first frame accepted
+                after the reset.
    rst_axi_n    The register file is reset: shadow, ENABLE, interrupt state and the
-                pending commit clear, and the AXI ready outputs are low. Frames
-                already accepted decode to the end with their own configuration. A
-                frame that took a commit and whose table copy comes after the reset
-                keeps the table of the frame before it (Section 9.1). No new frame
-                is accepted until ENABLE is written again.
+                pending commit clear, and the AXI ready outputs are low. The active
+                copy is kept. Frames already accepted decode to the end with their
+                own configuration. A frame that took a commit and whose table copy
+                comes after the reset keeps the table already in the rakes (Section
+                9.1). No new frame is accepted until ENABLE is written again.
    trst_n       The TAP enters Test-Logic-Reset with IDCODE selected. A running MBIST
                 finishes.
    ============ ======================================================================
