@@ -258,11 +258,9 @@ armed are idle chips, neither processed nor counted.
 The front end must send 16 more valid beats after the last payload beat, so
 that the last chips pass the delay line. The beats of a directly following
 frame serve the same purpose. The block processes them as the frame's tail,
-outside its payload count. A frame can finish once the beat that holds the
-last chip of its last burst window has been processed, on the arrival of the
-16th valid beat after it, and stays unfinished until then. The arriving beat
-is the 15th tail beat for SYM_CODE 0, the 9th to 12th for SYM_CODE 1, and a
-payload beat of the frame itself for SYM_CODE 2 and 3.
+outside its payload count. A frame stays unfinished until the 16 valid beats
+that follow the beat holding the last chip of its last burst window have
+arrived, which can be before the end of its tail or of its payload.
 
 3.3 Processing side
 -------------------
