@@ -7,8 +7,9 @@ module smc_mbist
   input  logic             clk,
   input  logic             rst_n,
   input  logic             test_mode,
-  // from the TAP, tck domain
-  input  logic             start_toggle,
+  // handshake with the TAP, request in tck
+  input  logic             request,
+  output logic             ack,
   input  logic             datapath_idle,
   // status
   output logic             busy,
@@ -25,29 +26,30 @@ module smc_mbist
 );
 
   // ------------------------------------------------------------------ start request
-  logic start_sync;
-  logic start_seen;
-  logic start;
+  logic request_sync;
+  logic accept;
 
-  smc_sync2 u_start_sync (
+  smc_sync2 u_request_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (start_toggle),
-    .q     (start_sync)
+    .d     (request),
+    .q     (request_sync)
   );
 
-  // The TAP raises its request and lowers it once busy is seen, so only a
-  // rise starts a run, and a rise during a run is dropped. In test_mode the
-  // request is left for later.
+  // Four-phase handshake with the TAP. The acknowledge rises on the edge
+  // that starts the run and falls once the request has. A request found
+  // during a run is acknowledged and dropped, and one in test_mode waits.
+  assign accept = request_sync & ~ack & ~test_mode;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      start_seen <= 1'b0;
-    end else if (!test_mode) begin
-      start_seen <= start_sync;
+      ack <= 1'b0;
+    end else if (accept) begin
+      ack <= 1'b1;
+    end else if (!request_sync) begin
+      ack <= 1'b0;
     end
   end
-
-  assign start = start_sync & ~start_seen;
 
   // ------------------------------------------------------------------ sequencer
   typedef enum logic [2:0] {
@@ -108,7 +110,7 @@ module smc_mbist
       end
       case (phase)
         PHASE_IDLE: begin
-          if (start) begin
+          if (accept) begin
             busy  <= 1'b1;
             done  <= 1'b0;
             fail  <= '0;
@@ -263,6 +265,13 @@ module smc_mbist
   logic any_men;
 
   assign any_men = men_a | men_llr_a | men_b | men_surv;
+
+  // The TAP takes the fail bits with done as one step, so they must hold
+  // from the step that sets done until the next start.
+  a_fail_still : assert property (
+    @(posedge clk) disable iff (!rst_n)
+      ($past(done) && done) |-> (fail == $past(fail))
+  );
 
   // bist_en moves only while busy, and busy clears with the reset.
   a_bist_en_quiet : assert property (

@@ -8,7 +8,8 @@ module smc_tap (
   input  logic        tdi,
   output logic        tdo,
   // MBIST, clk_core domain
-  output logic        mbist_start_toggle,
+  output logic        mbist_request,
+  input  logic        mbist_ack,
   input  logic        mbist_busy,
   input  logic        mbist_done,
   input  logic [14:0] mbist_fail
@@ -94,33 +95,59 @@ module smc_tap (
   end
 
   // ------------------------------------------------------------------ MBIST status
-  logic busy_sync;
-  logic done_sync;
+  localparam int STATUS_BITS = 18;
 
-  smc_sync2 u_busy_sync (
-    .clk   (tck),
-    .rst_n (trst_n),
-    .d     (mbist_busy),
-    .q     (busy_sync)
-  );
+  logic [STATUS_BITS-1:0] status_core;
+  logic [STATUS_BITS-1:0] status_sync;
+  logic [STATUS_BITS-1:0] status_last;
+  logic [STATUS_BITS-1:0] status_held;
+  logic [STATUS_BITS-1:0] status_view;
 
-  smc_sync2 u_done_sync (
-    .clk   (tck),
-    .rst_n (trst_n),
-    .d     (mbist_done),
-    .q     (done_sync)
-  );
+  assign status_core = {mbist_fail, mbist_done, mbist_busy, mbist_ack};
 
-  // A request reads as busy until the controller shows busy. DONE is
-  // masked while busy, so that mbist_fail is captured only while the
-  // controller holds it still.
-  logic        busy_view;
-  logic        done_view;
-  logic [14:0] fail_view;
+  for (genvar i = 0; i < STATUS_BITS; i++) begin : g_status_sync
+    smc_sync2 u_sync (
+      .clk   (tck),
+      .rst_n (trst_n),
+      .d     (status_core[i]),
+      .q     (status_sync[i])
+    );
+  end
 
-  assign busy_view = mbist_start_toggle | busy_sync;
-  assign done_view = done_sync & ~busy_view;
-  assign fail_view = done_view ? mbist_fail : '0;
+  // Each bit has its own synchronizer, so one controller step can arrive
+  // over two tck edges. The view takes the vector only when two successive
+  // samples agree, which a step caught half way never does.
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      status_last <= '0;
+      status_held <= '0;
+    end else begin
+      status_last <= status_sync;
+      status_held <= status_view;
+    end
+  end
+
+  assign status_view = (status_sync == status_last) ? status_sync : status_held;
+
+  logic        view_ack;
+  logic        view_busy;
+  logic        view_done;
+  logic [14:0] view_fail;
+
+  assign view_ack  = status_view[0];
+  assign view_busy = status_view[1];
+  assign view_done = status_view[2];
+  assign view_fail = status_view[17:3];
+
+  // BUSY, DONE and fail bits
+  logic        start_pending;
+  logic        tap_busy;
+  logic        tap_done;
+  logic [14:0] tap_fail;
+
+  assign tap_busy = (mbist_request & ~view_ack) | start_pending | view_busy;
+  assign tap_done = view_done & ~tap_busy;
+  assign tap_fail = tap_done ? view_fail : '0;
 
   // ------------------------------------------------------------------ data registers
   localparam logic [31:0] IDCODE_VALUE = 32'h15C3_1001;
@@ -133,8 +160,8 @@ module smc_tap (
     end else if (state == CAPTURE_DR) begin
       case (instruction)
         IR_IDCODE:       dr_shift <= IDCODE_VALUE;
-        IR_MBIST_CTRL:   dr_shift <= {31'd0, busy_view};
-        IR_MBIST_STATUS: dr_shift <= {15'd0, fail_view, done_view, busy_view};
+        IR_MBIST_CTRL:   dr_shift <= {31'd0, tap_busy};
+        IR_MBIST_STATUS: dr_shift <= {15'd0, tap_fail, tap_done, tap_busy};
         default:         dr_shift <= '0;
       endcase
     end else if (state == SHIFT_DR) begin
@@ -146,16 +173,26 @@ module smc_tap (
     end
   end
 
-  // The start request is a level that returns to 0 once the controller
-  // shows busy, and the controller starts on its rise. A TAP reset can
-  // therefore only lower it and never starts a run.
+  // ------------------------------------------------------------------ start request
+  // Four-phase handshake with the controller. The request rises only while
+  // it and the acknowledge both read low, and falls once the acknowledge
+  // reads high. A start that finds either high waits as pending, and one
+  // while BUSY is dropped.
+  logic start_update;
+  logic start_wanted;
+  logic request_raise;
+
+  assign start_update  = (state == UPDATE_DR) && (instruction == IR_MBIST_CTRL) && dr_shift[0];
+  assign start_wanted  = (start_update & ~tap_busy) | start_pending;
+  assign request_raise = start_wanted & ~mbist_request & ~view_ack;
+
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
-      mbist_start_toggle <= 1'b0;
-    end else if (state == UPDATE_DR && instruction == IR_MBIST_CTRL && dr_shift[0]) begin
-      mbist_start_toggle <= 1'b1;
-    end else if (busy_sync) begin
-      mbist_start_toggle <= 1'b0;
+      mbist_request <= 1'b0;
+      start_pending <= 1'b0;
+    end else begin
+      mbist_request <= request_raise | (mbist_request & ~view_ack);
+      start_pending <= start_wanted & ~request_raise;
     end
   end
 

@@ -515,13 +515,15 @@ module tenonel_smc
   );
 
   // ------------------------------------------------------------------ memory BIST
-  logic mbist_start_toggle;
+  logic mbist_request;
+  logic mbist_ack;
 
   smc_mbist u_mbist (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
     .test_mode     (test_mode),
-    .start_toggle  (mbist_start_toggle),
+    .request       (mbist_request),
+    .ack           (mbist_ack),
     .datapath_idle (datapath_idle),
     .busy          (mbist_busy),
     .done          (mbist_done),
@@ -542,7 +544,8 @@ module tenonel_smc
     .tms                (tms),
     .tdi                (tdi),
     .tdo                (tdo),
-    .mbist_start_toggle (mbist_start_toggle),
+    .mbist_request      (mbist_request),
+    .mbist_ack          (mbist_ack),
     .mbist_busy         (mbist_busy),
     .mbist_done         (mbist_done),
     .mbist_fail         (mbist_fail)
