@@ -225,9 +225,11 @@ set_input_delay {*}$axi_clock  -min 0.0                                  $test_i
 # tck crossings
 # ============================================================================
 
-# Signals between tck and clk_core pass two-flop synchronizers or registers
-# held stable by a synchronized handshake. Each direction is bounded to one
-# core cycle of wire and logic, and has no hold relation.
+# Every signal between tck and clk_core enters a two-flop synchronizer: the
+# MBIST request one way, the controller's status vector the other. Each
+# direction is bounded to one core cycle of wire and logic, which also keeps
+# the skew among the vector's bits well inside a tck period, and has no hold
+# relation.
 # TAP to core
 set_max_delay 6.25 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk_core]
 # core to TAP

@@ -47,17 +47,10 @@ reason = "test_mode bypasses the reset synchronizers and the tester drives each 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_tap.mbist_start_toggle"]
-reason = "the TAP's MBIST start request enters clk_core through the two-flop synchronizer in the MBIST controller"
+from   = ["u_tap.mbist_request"]
+reason = "the TAP's MBIST request is a level held until the acknowledge is seen, and enters clk_core through the two-flop synchronizer in the MBIST controller"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_mbist.busy", "u_mbist.done"]
-to     = ["u_tap.u_busy_sync.stage1", "u_tap.u_done_sync.stage1"]
-reason = "MBIST busy and done enter tck through the two-flop synchronizers in the TAP"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_mbist.fail"]
-to     = ["u_tap.dr_shift"]
-reason = "the fail bits hold still once done is set, and the TAP captures them only behind its synchronized done"
+from   = ["u_mbist.ack", "u_mbist.busy", "u_mbist.done", "u_mbist.fail"]
+reason = "the MBIST acknowledge, busy, done and fail bits enter tck as one vector, each bit through its own two-flop synchronizer in the TAP, and the TAP takes the vector only when two successive samples agree"
