@@ -210,15 +210,80 @@ loads 0101. Test-Logic-Reset selects IDCODE.
    ======= ============= ======== ==============================================================
 
 Shift-DR shifts towards ``tdo``, least significant bit first. Update-IR
-and Update-DR act on the rising edge of ``tck``. ``tdo`` changes on the
-falling edge of ``tck`` and is 0 outside Shift-IR and Shift-DR.
+and Update-DR act on the rising edge of ``tck`` that leaves the state.
+``tdo`` changes on the falling edge of ``tck`` and is 0 outside Shift-IR and
+Shift-DR.
 
-A start request stays raised until the MBIST controller reports busy; a
-request while MBIST is busy is dropped, and one raised during ``test_mode``
-acts after it. BUSY includes a raised request. DONE reads 0 while BUSY, and
-the fail bits read 0 unless DONE. Once the datapath is idle a run takes
-about 5,140 ``clk_core`` cycles. DONE and the fail bits hold until the next
-start; a core reset clears them.
+7.1 MBIST start and status
+--------------------------
+
+An Update-DR of MBIST_CTRL with 1 is a start. The TAP and the MBIST
+controller then exchange a four-phase request and acknowledge, and each
+signal enters the other clock domain through a two-flop synchronizer:
+
+1. The TAP raises the request.
+2. The controller raises the acknowledge and busy on one ``clk_core`` edge.
+3. The TAP lowers the request once it sees the acknowledge.
+4. The controller lowers the acknowledge once it sees the request low.
+
+Neither side waits for the other's clock during the run, so a run whose
+request was raised before ``tck`` stopped completes and sets MBIST_DONE in
+STATUS and IRQ_STATUS while ``tck`` stands, and the TAP shows the result once
+``tck`` runs again. The handshake makes no assumption on the rate of
+``tck``, which may be slower than ``clk_core`` by any ratio or stop in a
+stable state. From the request to MBIST_DONE in STATUS a run takes 5,145 to
+5,146 ``clk_core`` cycles with the datapath idle (RTL simulation of 64
+requests at random ``tck`` phases). A busy datapath adds its wait
+(Section 8.3).
+
+The acknowledge, busy, done and the 15 fail bits cross into ``tck`` as one
+vector, each bit through its own synchronizer. The TAP takes the
+synchronized vector into its view only when it reads the same at two
+successive rising edges of ``tck``, and keeps the previous view otherwise.
+Every change of the vector is a step of the controller or the core reset,
+each of which changes its bits on one ``clk_core`` edge, so the view holds
+only states that the controller had. A step is in the view after the third
+rising edge of ``tck`` that follows it. The last fail bit of a run is set at
+least five ``clk_core`` cycles before the step that lowers busy and sets
+done, and the fail bits then hold until the next start or core reset.
+
+The table gives the MBIST fields that Capture-DR takes.
+
+.. table:: MBIST fields
+
+   ======= =================================================================
+   Field   Reads 1 while
+   ======= =================================================================
+   BUSY    a start waits for its acknowledge, or the view shows busy
+   DONE    the view shows done and BUSY is 0
+   fail    the view shows the macro's fail bit and DONE is 1
+   ======= =================================================================
+
+A start while BUSY reads 1 is dropped. A start that finds the previous
+acknowledge still high in the view waits as pending, reads as BUSY, and
+raises the request once the acknowledge reads low. The controller gives no
+acknowledge during ``test_mode``, so a request raised then acts after it.
+DONE and the fail bits hold until the next start.
+
+The table gives the effect of each reset on the handshake.
+
+.. table:: Resets against the MBIST handshake
+
+   ============ ================================================================
+   Reset        Effect
+   ============ ================================================================
+   trst_n       The request, a pending start and the view are cleared. A start
+                whose request meets ``trst_n`` before the controller reports
+                busy gives either one run or none, as the controller's
+                synchronizer took the request or not. A running test finishes.
+                The view holds the controller's state again after the third
+                ``tck`` edge from the release, before any Capture-DR can follow.
+   rst_core_n   The acknowledge, busy, done and the fail bits are cleared. A
+                request that the TAP has not yet seen acknowledged is accepted
+                again after the reset. A start that meets the reset before the
+                controller reports busy therefore runs once after it, and a run
+                whose acknowledge the TAP had not yet seen starts again.
+   ============ ================================================================
 
 8 Ordering rules
 ================

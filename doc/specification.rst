@@ -589,11 +589,13 @@ at once through the macros' BIST ports:
 ``up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)``, with
 all-zero and all-one words. The two-port banks then run the same elements a
 second time, writing through port A and reading through port B, so that
-port B's decoder and read path also see both values. A run takes about
-5,140 cycles. Each collar compares read data one cycle after capture. A
-macro's ``BIST_EN`` changes only with both ``MEN`` and ``BIST_MEN`` low for
-one cycle on each side. Done, busy and one fail bit per macro are read
-through the TAP and the register file.
+port B's decoder and read path also see both values. Each collar compares
+read data one cycle after capture. A macro's ``BIST_EN`` changes only with
+both ``MEN`` and ``BIST_MEN`` low for one cycle on each side. Done, busy and
+one fail bit per macro are read through the TAP and the register file. The
+start request and the status cross between ``tck`` and ``clk_core`` through
+a four-phase request and acknowledge, which the interface, Section 7.1,
+specifies together with the run's length.
 
 .. table:: Macro numbering for MBIST results
 
