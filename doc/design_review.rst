@@ -83,6 +83,24 @@ plusargs (``test=NAME``); their results are in Section 2.
                                                             each burst chip
    ==== ========================================== ======== ============================================== ==========================================
 
+The table below gives a finding in the RTL of release 1.2, in the same
+columns.
+
+.. table:: MBIST crossing after release 1.2
+
+   ==== ========================================== ======== ============================================== ==========================================
+   ID   Failing case                               Severity Fix                                            Covered by
+   ==== ========================================== ======== ============================================== ==========================================
+   T1   A start, then ``tck`` stopped in           serious  Four-phase request and acknowledge; the        ``test=mbist`` (start, a start while busy,
+        Run-Test/Idle for longer than a run: the            controller's acknowledge, busy, done and fail  ``trst_n`` and core reset); the stopped
+        TAP reads BUSY until ``trst_n`` and no              bits cross into ``tck`` as one vector, taken   ``tck`` and the reset after a failed run
+        later start runs. Busy and done through             by the TAP only when two successive samples    are not in the bench
+        separate synchronizers can read neither at          agree (interface, Section 7.1)
+        a run's end, and a core reset after a
+        failed run can read DONE with its fail
+        bits cleared
+   ==== ========================================== ======== ============================================== ==========================================
+
 2 Status
 ========
 
@@ -126,4 +144,7 @@ from a clean checkout.
             average, not the window's as this row said before (run
             ``power-window``)
    R6       passes (``test=formats`` and ``test=format4096``)
+   T1       the 12 bench runs pass on the new handshake; the stopped ``tck``
+            and the core reset after a failed run are not bench cases and
+            rest on RTL simulation outside the bench
    ======== =====================================================================
