@@ -146,5 +146,8 @@ from a clean checkout.
    R6       passes (``test=formats`` and ``test=format4096``)
    T1       the 12 bench runs pass on the new handshake; the stopped ``tck``
             and the core reset after a failed run are not bench cases and
-            rest on RTL simulation outside the bench
+            rest on RTL simulation outside the bench. Open by reasoning: a
+            core reset one ``tck`` period from another step can mix the two
+            in the view for one period (interface, Section 7.1), and the
+            crossing check has not run, since it needs a layout
    ======== =====================================================================

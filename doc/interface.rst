@@ -241,9 +241,13 @@ vector, each bit through its own synchronizer. The TAP takes the
 synchronized vector into its view only when it reads the same at two
 successive rising edges of ``tck``, and keeps the previous view otherwise.
 Every change of the vector is a step of the controller or the core reset,
-each of which changes its bits on one ``clk_core`` edge, so the view holds
-only states that the controller had. A step is in the view after the third
-rising edge of ``tck`` that follows it. The last fail bit of a run is set at
+each of which changes its bits on one ``clk_core`` edge, so a step is never
+taken half way. Two steps can mix in the view only if each falls within the
+synchronizers' sampling window at successive edges of ``tck``. At the
+specified ``tck`` rate or below, only a core reset and the controller's step
+one ``tck`` period before or after it can fall so, and their mix, held for
+one ``tck`` period, reads DONE=0 without fail bits and may read BUSY=0. A
+step is in the view after the third rising edge of ``tck`` that follows it. The last fail bit of a run is set at
 least five ``clk_core`` cycles before the step that lowers busy and sets
 done, and the fail bits then hold until the next start or core reset.
 
