@@ -247,9 +247,10 @@ synchronizers' sampling window at successive edges of ``tck``. At the
 specified ``tck`` rate or below, only a core reset and the controller's step
 one ``tck`` period before or after it can fall so, and their mix, held for
 one ``tck`` period, reads DONE=0 without fail bits and may read BUSY=0. A
-step is in the view after the third rising edge of ``tck`` that follows it. The last fail bit of a run is set at
-least five ``clk_core`` cycles before the step that lowers busy and sets
-done, and the fail bits then hold until the next start or core reset.
+step is in the view after the third rising edge of ``tck`` that follows it.
+The last fail bit of a run is set at least five ``clk_core`` cycles before
+the step that lowers busy and sets done, and the fail bits then hold until
+the next start or core reset.
 
 The table gives the MBIST fields that Capture-DR takes.
 
