@@ -49,6 +49,7 @@ SHORT_DELAYS = list(range(12))
 SPREAD_DELAYS = [0, 33, 63, 17, 48, 7, 25, 40, 55, 12, 3, 58]
 LATE_DELAYS = list(range(20, 32))
 MIDDLE_DELAYS = [8, 9, 10, 11, 13, 15, 17, 19, 21, 23, 25, 27]
+SINGLE_DELAY = [0]
 
 
 # ----------------------------------------------------------------------------
@@ -564,6 +565,30 @@ def case_repeats(rng):
         {"full": {id(full)}, "fixed": fixed}
 
 
+def full_block(channels, sym_code, constraint, repeats, n, seed):
+    """A block of 4,095 or 4,096 symbols with the most bytes its code allows."""
+    return config(channels, sym_code, constraint, repeats, 445 if constraint == 3 else 444, n=n, seed=seed)
+
+
+def case_follow(rng):
+    clean = channel_pair(SINGLE_DELAY, noise=3.0, seed=140)
+    # (full block, follower, idle beats between them); the last follower has 64-chip symbols
+    pairs = [
+        (full_block(clean, 0, 3, 1, 4096, 0x1C1C), config(clean, 0, 3, 2, 2, n=97, seed=0x2D2D), 0),
+        (full_block(clean, 0, 7, 1, 4095, 0x3E3E), config(clean, 0, 7, 1, 2, seed=0x4F4F), 1),
+        (full_block(clean, 0, 7, 2, 4096, 0x5A1A), config(clean, 0, 3, 1, 2, seed=0x6B2B), 2),
+        (full_block(clean, 0, 3, 1, 4095, 0x7C3C), config(clean, 1, 7, 2, 2, seed=0x0D4D), 0),
+    ]
+    frames = []
+    configs = []
+    for block, follower, gap in pairs:
+        frames.append(sm.FrameSpec(block, payload(rng, block.num_bytes)))
+        frames.append(sm.FrameSpec(follower, payload(rng, follower.num_bytes), gap_beats=gap))
+        configs += [block, follower]
+    frames[-1].tail_beats = 16
+    return "frames 0 to 2 beats behind blocks of 4,095 and 4,096 symbols", frames, configs, clean, {}
+
+
 CASES = {
     "workload": case_workload,
     "formats": case_formats,
@@ -578,6 +603,7 @@ CASES = {
     "repeats": case_repeats,
     "reset_read": case_reset_read,
     "reset_copy": case_reset_copy,
+    "follow": case_follow,
 }
 
 

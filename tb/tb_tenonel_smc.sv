@@ -839,6 +839,31 @@ module tb_tenonel_smc;
     join
   endtask
 
+  // A further case of a run starts from cleared counters and commit state.
+  task automatic next_case(input string name);
+    command(CMD_CLEAR);
+    load_case(name);
+    shadow_mirror[6 + case_fingers - 1] = 32'h0;
+    byte_index         = 0;
+    source_last_beat   = -1;
+    committed_config   = -1;
+    commit_outstanding = 1'b0;
+    commit_taker       = -1;
+    for (int i = 0; i < MAX_FRAMES; i++)
+      frame_ready[i] = 1'b0;
+  endtask
+
+  // frames of a case with rx_valid high in every cycle from its first beat to its last
+  task automatic run_frames_unbroken(input string name);
+    measure_first_beat = 0;
+    measure_last_beat  = beat_count - 1;
+    run_frames(0, frame_count - 1);
+    check(measure_last_cycle - measure_first_cycle == beat_count - 1,
+          $sformatf("%s: %0d beats took %0d cycles", name, beat_count, measure_last_cycle - measure_first_cycle + 1));
+    measure_first_beat = -1;
+    measure_last_beat  = -1;
+  endtask
+
   // ==========================================================================
   // Expected counters and status
   // ==========================================================================
@@ -1697,6 +1722,11 @@ module tb_tenonel_smc;
     reg_write(REG_CTRL, 32'h1);
     run_frames(0, frame_count - 1);
     finish_frames(0, frame_count - 1, 0, 5'b0);
+
+    // frames 0, 1 and 2 beats behind blocks of 4,095 and 4,096 symbols
+    next_case("follow");
+    run_frames_unbroken("follow");
+    finish_frames(0, frame_count - 1, 0, 5'b0);
   endtask
 
   // ---------------------------------------------------------------- repeats
@@ -1859,6 +1889,7 @@ module tb_tenonel_smc;
 
     case (test_name)
       "format4096": watchdog_cycles = 110000;
+      "buffer":     watchdog_cycles = 160000;
       "rs":         watchdog_cycles = 120000;
       "workload":   watchdog_cycles = 100000;
       default:      watchdog_cycles = 80000;
