@@ -589,6 +589,16 @@ def case_follow(rng):
     return "frames 0 to 2 beats behind blocks of 4,095 and 4,096 symbols", frames, configs, clean, {}
 
 
+def case_queue(rng):
+    clean = channel_pair(SINGLE_DELAY, noise=3.0, seed=150)
+    long_block = full_block(clean, 0, 7, 1, 4096, 0x1E2E)
+    minimal = config(clean, 0, 3, 1, 1, seed=0x3F4F)
+    # While the long block decodes, about 31 minimal frames queue behind it.
+    frames = [sm.FrameSpec(long_block, payload(rng, long_block.num_bytes), tail_beats=16)]
+    frames += [sm.FrameSpec(minimal, payload(rng, 1), tail_beats=16) for _ in range(40)]
+    return "40 minimal frames queued behind a block of 4,096 symbols", frames, [long_block, minimal], clean, {}
+
+
 CASES = {
     "workload": case_workload,
     "formats": case_formats,
@@ -604,6 +614,7 @@ CASES = {
     "reset_read": case_reset_read,
     "reset_copy": case_reset_copy,
     "follow": case_follow,
+    "queue": case_queue,
 }
 
 

@@ -6,7 +6,7 @@ module tb_tenonel_smc;
 
   localparam int MAX_BEATS   = 131072;
   localparam int MAX_BYTES   = 4096;
-  localparam int MAX_FRAMES  = 16;
+  localparam int MAX_FRAMES  = 64;
   localparam int MAX_CONFIGS = 16;
 
   localparam real TCK_PERIOD_NS = 50.0;
@@ -1638,6 +1638,18 @@ module tb_tenonel_smc;
     sink_mode    = SINK_RANDOM;
     sink_percent = 70;
     finish_frames(0, frame_count - 1, 0, 5'b0);
+
+    // 40 minimal frames behind a block of 4,096 symbols, none dropped
+    sink_mode = SINK_READY;
+    next_case("queue");
+    run_frames_unbroken("queue");
+    finish_frames(0, frame_count - 1, 0, 5'b0);
+
+    // the same with 22% of the cycles idle
+    next_case("queue");
+    source_gap_percent = 22;
+    run_frames(0, frame_count - 1);
+    finish_frames(0, frame_count - 1, 0, 5'b0);
   endtask
 
   // ---------------------------------------------------------------- commit
@@ -1890,6 +1902,7 @@ module tb_tenonel_smc;
     case (test_name)
       "format4096": watchdog_cycles = 110000;
       "buffer":     watchdog_cycles = 160000;
+      "overflow":   watchdog_cycles = 140000;
       "rs":         watchdog_cycles = 120000;
       "workload":   watchdog_cycles = 100000;
       default:      watchdog_cycles = 80000;
