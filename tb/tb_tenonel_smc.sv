@@ -131,11 +131,16 @@ module tb_tenonel_smc;
     end
   end
 
+  // tck_stopped holds tck low from its next falling edge
+  bit tck_stopped;
+
   initial begin : clock_tck
-    tck = 1'b0;
+    tck         = 1'b0;
+    tck_stopped = 1'b0;
     #(TCK_PHASE_NS);
     forever begin
-      tck = ~tck;
+      if (!tck_stopped || tck)
+        tck = ~tck;
       #(TCK_PERIOD_NS / 2.0);
     end
   end
@@ -1624,6 +1629,47 @@ module tb_tenonel_smc;
     check(byte_index == byte_count, $sformatf("%0d bytes received, %0d expected", byte_index, byte_count));
     reg_expect(REG_FRAMES_DONE, 32'hFFFF_FFFF, 32'h1, "FRAMES_DONE after frame 3");
     reg_expect(REG_MBIST_RESULT, 32'hFFFF_FFFF, 32'h0, "MBIST_RESULT after frame 3");
+    mbist_tck_stopped();
+  endtask
+
+  // A start request whose tck stops in Run-Test/Idle, right after the edge
+  // that leaves Update-DR, for longer than a run. The TAP may take up to 8
+  // tck edges after tck resumes before its status shows the controller's
+  // state, so 8 edges pass before the status is read.
+  task automatic mbist_tck_stopped();
+    logic [3:0]  captured_ir;
+    logic [31:0] captured;
+    logic [16:0] mbist_status;
+    logic        unused;
+    int          tries;
+    tap_ir(IR_MBIST_CTRL, captured_ir);
+    tap_dr(1, 32'h1, captured);
+    check(captured[0] === 1'b0, "MBIST_CTRL captured busy before the start with tck stopped");
+    tck_stopped = 1'b1;
+    core_wait(6400);
+    tck_stopped = 1'b0;
+    repeat (8)
+      tap_clock(1'b0, 1'b0, unused);
+    tap_mbist_status(mbist_status);
+    check(mbist_status === 17'b10, $sformatf("MBIST_STATUS %05x after a run with tck stopped, expected DONE alone",
+                                            mbist_status));
+
+    // a second request starts a second run
+    tap_ir(IR_MBIST_CTRL, captured_ir);
+    tap_dr(1, 32'h1, captured);
+    check(captured[0] === 1'b0, "MBIST_CTRL captured busy after the run with tck stopped");
+    tap_mbist_status(mbist_status);
+    check(mbist_status === 17'b01, $sformatf("MBIST_STATUS %05x in the second run, expected BUSY alone",
+                                            mbist_status));
+    tries = 0;
+    do begin
+      core_wait(400);
+      tap_mbist_status(mbist_status);
+      tries++;
+    end while (mbist_status[0] === 1'b1 && tries < 30);
+    check(mbist_status === 17'b10, $sformatf("MBIST_STATUS %05x after the second run, expected DONE alone",
+                                            mbist_status));
+    reg_expect(REG_MBIST_RESULT, 32'hFFFF_FFFF, 32'h0, "MBIST_RESULT after the second run");
   endtask
 
   // ---------------------------------------------------------------- overflow
