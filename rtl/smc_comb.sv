@@ -72,9 +72,9 @@ module smc_comb
   end
 
   // ------------------------------------------------------------------ frame settings
-  // The settings are taken one cycle after the first symbol and stay valid
-  // long after it. The hand-over of the previous block reads them before
-  // they change.
+  // The settings are taken one cycle after the first symbol. The hand-over
+  // reads them from the admission of the last symbol to the cycle after,
+  // and the next frame's first symbol loads them at least 3 cycles later.
   logic [11:0] n_m1;
   logic [2:0]  repeats_m1;
   logic        k7;
@@ -157,6 +157,7 @@ module smc_comb
   logic              symbol_first;
   logic              symbol_last;
   logic              symbol_ks_err;
+  logic              symbol_short;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -166,6 +167,7 @@ module smc_comb
       symbol_first   <= 1'b0;
       symbol_last    <= 1'b0;
       symbol_ks_err  <= 1'b0;
+      symbol_short   <= 1'b0;
     end else begin
       symbol_valid <= in_valid;
       if (in_valid) begin
@@ -174,6 +176,7 @@ module smc_comb
         symbol_first   <= in_first;
         symbol_last    <= frame_end;
         symbol_ks_err  <= in_ks_err;
+        symbol_short   <= (this_n_m1 < 12'd61);
       end
     end
   end
@@ -181,11 +184,11 @@ module smc_comb
   // ------------------------------------------------------------------ admission
   // A word is free once the decoder has issued the read of its previous
   // contents, 2,048 words back, so the writer compares word addresses that
-  // carry the wrap bit.
+  // carry the wrap bit. A frame of fewer than 62 symbols is dropped at its
+  // first symbol, so every block holds at least 31 words.
   logic [11:0] read_pointer;
   logic [11:0] distance;
   logic        word_free;
-  logic        queue_full;
   logic        frame_dropped;
   logic        frame_error;
   logic        discard;
@@ -195,7 +198,7 @@ module smc_comb
   assign distance  = symbol_word - read_pointer;
   assign word_free = (distance < 12'd2048);
   assign discard   = frame_dropped && !symbol_first;
-  assign drop      = symbol_valid && !discard && ((symbol_first && queue_full) || (symbol_repeat0 && !word_free));
+  assign drop      = symbol_valid && !discard && ((symbol_first && symbol_short) || (symbol_repeat0 && !word_free));
   assign accept    = symbol_valid && !discard && !drop;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -226,7 +229,6 @@ module smc_comb
   logic       write_first;
   logic       read_old;
   logic [3:1] modify;
-  logic [3:1] finish;
 
   assign write_first = accept && symbol_repeat0;
   assign read_old    = accept && !symbol_repeat0;
@@ -234,10 +236,8 @@ module smc_comb
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       modify <= '0;
-      finish <= '0;
     end else begin
       modify <= {modify[2:1], read_old};
-      finish <= {finish[2:1], accept && symbol_last};
     end
   end
 
@@ -340,30 +340,29 @@ module smc_comb
   end
 
   // ------------------------------------------------------------------ descriptor queue
-  block_t push_block;
-  logic   queue_pending;
-  logic   reader_idle;
-  logic   take_block;
+  // The block is handed over at the admission of its last pair, with the
+  // error flag of that pair. The write-back of a last repeat reaches the
+  // block's last word 3 cycles later, long before the decoder reads it.
+  queued_block_t push_block;
+  logic          queue_pending;
+  logic          reader_idle;
+  logic          take_block;
 
   always_comb begin
-    push_block           = '0;
     push_block.k7        = k7;
-    push_block.n         = {1'b0, n_m1} + 13'd1;
+    push_block.n_m1      = n_m1;
     push_block.bytes     = bytes;
     push_block.codewords = codewords;
     push_block.k_last    = k_last;
-    push_block.error     = frame_error;
+    push_block.error     = (frame_error && !symbol_first) || symbol_ks_err;
   end
 
   smc_comb_queue u_queue (
     .clk          (clk),
     .rst_n        (rst_n),
-    .reserve      (accept && symbol_first),
-    .release_slot (drop && !symbol_first),
-    .push         (finish[3]),
+    .push         (accept && symbol_last),
     .push_block   (push_block),
     .mark_dropped (drop),
-    .full         (queue_full),
     .pending      (queue_pending),
     .reader_idle  (reader_idle),
     .blk_valid    (blk_valid),
@@ -391,21 +390,23 @@ module smc_comb
   );
 
   // ------------------------------------------------------------------ status
-  assign busy = in_valid || symbol_valid || (|modify) || (|finish) || frame_active
-             || queue_pending || !reader_idle;
+  assign busy = in_valid || symbol_valid || (|modify) || frame_active || queue_pending || !reader_idle;
 
   // ------------------------------------------------------------------ assertions
   logic        checking;
   logic [3:1]  recent_valid;
   logic [11:0] words_waiting;
+  logic        taken_before;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       checking      <= 1'b0;
       recent_valid  <= '0;
       words_waiting <= '0;
+      taken_before  <= 1'b0;
     end else begin
       checking      <= 1'b1;
+      taken_before  <= take_block;
       recent_valid  <= {recent_valid[2:1], llr0_valid};
       words_waiting <= words_waiting
                      + ((accept && symbol_last) ? (symbol_word + 12'd1 - frame_base) : 12'd0)
@@ -436,6 +437,12 @@ module smc_comb
 
   read_write_apart: assert property (@(posedge clk)
     (rst_n !== 1'b1) || (checking !== 1'b1) || !(a_wen && ((a_men & b_men) != 8'd0) && (symbol_word[7:0] == b_addr)));
+
+  written_before_read: assert property (@(posedge clk)
+    (rst_n !== 1'b1) || (checking !== 1'b1) || !((|b_men) && (read_old || (|modify)) && (read_pointer[10:0] == symbol_word[10:0])));
+
+  first_read_after_take: assert property (@(posedge clk)
+    (rst_n !== 1'b1) || (checking !== 1'b1) || !taken_before || (|b_men));
 
   words_accounted: assert property (@(posedge clk)
     (rst_n !== 1'b1) || (checking !== 1'b1) || ((next_base - read_pointer) == words_waiting));

@@ -46,6 +46,16 @@ package smc_pkg;
     logic        error;
   } block_t;
 
+  // block settings as the combiner's queue keeps them
+  typedef struct packed {
+    logic        k7;
+    logic [11:0] n_m1;
+    logic [8:0]  bytes;
+    logic [3:0]  codewords;
+    logic [5:0]  k_last;
+    logic        error;
+  } queued_block_t;
+
   // SRAM collar controls, one port
   typedef struct packed {
     logic       men;
