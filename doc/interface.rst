@@ -296,11 +296,17 @@ The table gives the effect of each reset on the handshake.
 8.1 LLR buffer writer and reader
 --------------------------------
 
-The combiner writes a word only after the decoder has read it, and never
-in the cycle of a decoder read of the same word. When the combiner finds its
-next word still unread at repeat 0, or four blocks already waiting, the frame
-is dropped as the specification, Section 6.3, states. The earlier blocks
-decode unchanged.
+The combiner writes a word only after the decoder has issued its read, and
+never in the cycle of a decoder read of the same word. When the combiner
+finds its next word still unread at repeat 0, the frame is dropped, and a
+frame whose ``N`` is below 62 is dropped at its first symbol, as the
+specification, Section 6.3, states. No limit on the number of blocks that
+wait for the decoder drops a frame: the descriptor queue holds all complete
+blocks that the buffer's words can hold, each from the cycle after the
+admission of its last pair until the decoder takes it. A block is handed
+over at the admission of its last pair, so that a frame that follows
+directly finds its first word read (specification, Section 6.4). The
+earlier blocks decode unchanged.
 
 8.2 Finger table commit against a frame start
 ---------------------------------------------

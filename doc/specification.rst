@@ -388,20 +388,83 @@ read.
 6.3 Overflow
 ------------
 
-Before a pair of repeat 0 is written, its word must be free. If it is not
-(the decoder is behind, for example during a long ``byte_ready`` stall), or
-if four blocks already wait for the decoder, the frame is dropped from that
-point: its allocation is returned, its remaining chips are discarded,
-FRAMES_DROPPED increments, and its output is a single byte 0x00 with
-``byte_last`` and ``byte_error``. Earlier and later frames are not affected.
+Before a pair of repeat 0 is written, its word must be free, which it is
+once the decoder has issued the read of the word's previous contents. If it
+is not (the decoder is behind, for example during a long ``byte_ready``
+stall), the frame is dropped from that point: its allocation is returned,
+its remaining chips are discarded, FRAMES_DROPPED increments, and its output
+is a single byte 0x00 with ``byte_last`` and ``byte_error``. A frame whose
+``N`` is below 62, outside Section 2.4, is dropped in the same way at its
+first symbol. Earlier and later frames are not affected. No other rule drops
+a frame.
+
+Complete blocks wait for the decoder in a descriptor queue. A block holds an
+entry from the cycle after the admission of its last pair until the decoder
+takes it, unless it goes straight to the descriptor register from which the
+decoder takes blocks (Section 6.4). A dropped frame holds no entry. Its marker is counted in the
+entry of the next block, or in a tail count while no block follows. The
+queue is sized by the buffer, so that it never limits: every accepted block
+has at least 62 symbols, and all its words stay unread until the decoder
+takes it. The table gives the sizing.
+
+.. table:: Descriptor queue
+
+   ======================================= ============================
+   Figure                                  Value
+   ======================================= ============================
+   buffer words                            2,048
+   words of the smallest block (N = 62)    31
+   complete blocks that can wait           floor(2,048 / 31) = 66
+   queue entries                           66
+   bits of an entry                        33 settings and error, 8 for
+                                           the dropped frames before it
+   ======================================= ============================
+
+With ``byte_ready`` high the queue fills only behind a long block. A block
+of ``N`` symbols arrives over at least ``4 * N`` cycles and holds the
+Viterbi decoder for about ``2 * N`` cycles plus its final traceback, so the
+minimal frames that arrive meanwhile, one every 248 cycles at 4 chips per
+cycle, are decoded once it ends, each in less time than the next takes to
+arrive.
 
 6.4 Hand-over
 -------------
 
-After the last pair of repeat ``R - 1`` is written, the block is handed to
-the decoders with its own settings (K, ``N``, ``B``, ``C``, ``K_LAST`` and
-its error flags). A decoder always decodes a block with the settings that
-the block's frame had, whatever frames follow it.
+At the admission of the last pair of repeat ``R - 1``, the block is handed
+to the decoders with its own settings (K, ``N``, ``B``, ``C``, ``K_LAST``
+and its error flags, the last pair's included). A decoder always decodes a
+block with the settings that the block's frame had, whatever frames follow
+it.
+
+A frame that follows directly must find its first word free. With cycle
+``T`` the admission of the block's last pair, the next frame's first pair is
+admitted in cycle ``T + 4`` at the earliest, because symbols come at least 4
+cycles apart. A block of 4,095 or 4,096 symbols fills all 2,048 words, so
+that pair is written to the block's first word, whose read must be issued
+by ``T + 3``. This holds for every ``R``, symbol format and code, and more
+so for a frame that follows after idle beats. The table gives the cycles
+when the decoder is waiting for the block.
+
+.. table:: Hand-over cycles
+
+   ========= ===================================================================
+   Cycle     Event
+   ========= ===================================================================
+   ``T``     last pair admitted, block pushed with its error flag
+   ``T + 1`` block offered and taken by the Viterbi decoder
+   ``T + 2`` read of the block's first word issued, one cycle inside the budget
+   ``T + 3`` write-back of the last pair (``R`` of 2 or more), and the latest
+             cycle for the first read
+   ``T + 4`` earliest admission of the next frame's first pair
+   ========= ===================================================================
+
+The last pair's write-back goes to the block's last word, at least 30 words
+after the first. The reader keeps at most two words ahead of the Viterbi
+decoder, which takes a pair every 2 cycles, so that word is read long after
+the write-back. An assertion checks that no word is read while a write-back
+to it is pending, and another that no word is written before its read. A
+block that finds the decoder busy with an earlier block waits in the queue,
+and a following frame is then dropped only if its word is not free.
 
 7 Viterbi decoder
 =================
