@@ -65,7 +65,10 @@ plusargs (``test=NAME``); their results are in Section 2.
    R1   The next frame's configuration reaches     serious  Each frame's settings travel with its data:    ``test=buffer``: a K=7 frame followed on
         the decoders while they still hold the              the combiner takes them at its own first       the next beat by a K=3 frame of another
         previous frame's block                              symbol and hands every block over with its     length and repeat count
-                                                            code, length and RS layout
+                                                            code, length, RS layout and error flag at
+                                                            the admission of its last pair, so that a
+                                                            frame that follows a 4,096-symbol block
+                                                            finds its first word read
    R2   A shadow write during a pending commit     serious  Shadow writes while a commit is pending end    ``test=commit``: shadow write while
         waits for a frame and can hang the bus              at once with SLVERR; CANCEL withdraws a        pending, CANCEL, commit during core reset
                                                             pending commit
@@ -81,6 +84,10 @@ plusargs (``test=NAME``); their results are in Section 2.
    R6   The keystream bits that give the hop       serious  Specified: hop from the bits of the symbol's   ``test=formats``: secure repeats at every
         position are not defined                            first ``m`` chips, polarity from the bit of    symbol length against the model
                                                             each burst chip
+   R7   Minimal frames behind a 4,096-symbol       serious  Descriptor queue of 66 entries, as many as     no bench run yet: the bench holds at most
+        block: from the fifth on, each is dropped  (after   complete blocks of 62 or more symbols can      16 frames a run, and the queue is full
+        by a limit of four waiting blocks          the      hold buffer words; no queue limit remains;     only after 66
+                                                   reviews) frames below 62 symbols are dropped
    ==== ========================================== ======== ============================================== ==========================================
 
 The table below gives a finding in the RTL of release 1.2, in the same
