@@ -55,8 +55,8 @@ clock and edge of the die.
    trst_n           in     1                         south  JTAG reset, active low
    test_mode        in     1                         south  scan test mode
    scan_en          in     1                         south  scan shift enable
-   scan_in          in     20                        south  scan chain inputs (``SCAN_CHAINS``)
-   scan_out         out    20                        south  scan chain outputs (``SCAN_CHAINS``)
+   scan_in          in     21                        south  scan chain inputs (``SCAN_CHAINS``)
+   scan_out         out    21                        south  scan chain outputs (``SCAN_CHAINS``)
    ================ ====== ============= =========== ====== ========================================================
 
 3 Soft chips

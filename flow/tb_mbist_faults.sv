@@ -443,7 +443,7 @@ module tb_mbist_faults;
   import tb_smc_pkg::*;
   import tb_mbist_fault_pkg::*;
 
-  localparam int  SCAN_CHAINS  = 20;
+  localparam int  SCAN_CHAINS  = 21;
   localparam real CORE_PERIOD  = 6.25;
   localparam real AXI_PERIOD   = 12.5;
   localparam real TCK_PERIOD   = 50.0;

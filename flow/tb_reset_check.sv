@@ -4,7 +4,7 @@
 `timescale 1ns/1ps
 module tb_reset_check;
 
-  localparam int  SCAN_CHAINS    = 20;
+  localparam int  SCAN_CHAINS    = 21;
   localparam int  RESET_CYCLES   = 8;
   localparam int  CHECK_CYCLES   = 64;
   localparam real CORE_PERIOD    = 6.25;

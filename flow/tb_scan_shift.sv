@@ -4,7 +4,7 @@
 `timescale 1ns/1ps
 module tb_scan_shift;
 
-  localparam int  SCAN_CHAINS  = 20;
+  localparam int  SCAN_CHAINS  = 21;
   localparam int  MAX_LENGTH   = 1000;
   localparam int  PATTERN_BITS = 96;
   localparam int  MAX_SHIFTS   = MAX_LENGTH + PATTERN_BITS;

@@ -5,7 +5,7 @@ module tenonel_smc
   import smc_pkg::*;
 #(
   parameter int FINGERS     = 4,
-  parameter int SCAN_CHAINS = 20
+  parameter int SCAN_CHAINS = 21
 ) (
   // clocks and resets
   input  logic                   clk_core,

@@ -59,8 +59,8 @@ module tb_tenonel_smc;
   logic        trst_n;
   logic        test_mode;
   logic        scan_en;
-  logic [19:0] scan_in;
-  logic [19:0] scan_out;
+  logic [20:0] scan_in;
+  logic [20:0] scan_out;
 
   tenonel_smc dut (.*);
 
