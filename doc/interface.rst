@@ -234,21 +234,27 @@ STATUS and IRQ_STATUS while ``tck`` stands, and the TAP shows the result once
 stable state. From the request to MBIST_DONE in STATUS a run takes 5,145 to
 5,146 ``clk_core`` cycles with the datapath idle (RTL simulation of 64
 requests at random ``tck`` phases). A busy datapath adds its wait
-(Section 8.3).
+(Section 8.3). The receiver is armed again on the step that sets done,
+whatever the level of the request.
 
 The acknowledge, busy, done and the 15 fail bits cross into ``tck`` as one
-vector, each bit through its own synchronizer. The TAP takes the
-synchronized vector into its view only when it reads the same at two
-successive rising edges of ``tck``, and keeps the previous view otherwise.
-Every change of the vector is a step of the controller or the core reset,
-each of which changes its bits on one ``clk_core`` edge, so a step is never
-taken half way. Two steps can mix in the view only if each falls within the
-synchronizers' sampling window at successive edges of ``tck``. At the
-specified ``tck`` rate or below, only a core reset and the controller's step
-one ``tck`` period before or after it can fall so, and their mix, held for
-one ``tck`` period, reads DONE=0 without fail bits and may read BUSY=0. A
-step is in the view after the third rising edge of ``tck`` that follows it.
-The last fail bit of a run is set at least five ``clk_core`` cycles before
+vector, each bit through its own two-flop synchronizer. The TAP compares the
+synchronizer outputs with their value at the previous rising edge of
+``tck`` and takes them into its view only when the two agree, and keeps the
+previous view otherwise. Every change of the vector is a step of the
+controller or the core reset, each of which changes its bits on one
+``clk_core`` edge, so a step is never taken half way. A step that the
+synchronizers take at a rising edge is in the view after the second rising
+edge after that one, and Capture-DR reads it from the third; any step is in
+the view after the fourth rising edge that follows it. Two steps can mix in
+the view only if each falls within the synchronizers' sampling window at
+successive rising edges. With a ``tck`` period shorter than a run (about 32
+us), only a core reset and the controller's step one ``tck`` period before
+or after it can fall so, and their mix reads DONE=0 without fail bits and
+may read BUSY=0 for one ``tck`` period. With a longer period, the start and
+the end of one run can also mix, and the view can read BUSY=0 and DONE=0 for
+one ``tck`` period, so a test program that runs ``tck`` that slowly reads
+MBIST_STATUS twice. The last fail bit of a run is set at least five ``clk_core`` cycles before
 the step that lowers busy and sets done, and the fail bits then hold until
 the next start or core reset.
 
@@ -264,7 +270,8 @@ The table gives the MBIST fields that Capture-DR takes.
    fail    the view shows the macro's fail bit and DONE is 1
    ======= =================================================================
 
-A start while BUSY reads 1 is dropped. A start that finds the previous
+A start is judged by BUSY and the view as they read before its Update-DR
+edge. A start while BUSY reads 1 is dropped. A start that finds the previous
 acknowledge still high in the view waits as pending, reads as BUSY, and
 raises the request once the acknowledge reads low. The controller gives no
 acknowledge during ``test_mode``, so a request raised then acts after it.
@@ -283,11 +290,16 @@ The table gives the effect of each reset on the handshake.
                 synchronizer took the request or not. A running test finishes.
                 The view holds the controller's state again after the third
                 ``tck`` edge from the release, before any Capture-DR can follow.
-   rst_core_n   The acknowledge, busy, done and the fail bits are cleared. A
-                request that the TAP has not yet seen acknowledged is accepted
-                again after the reset. A start that meets the reset before the
-                controller reports busy therefore runs once after it, and a run
-                whose acknowledge the TAP had not yet seen starts again.
+   rst_core_n   The acknowledge, busy, done and the fail bits are cleared, and a
+                running test ends. A request still raised when the controller
+                leaves the reset is accepted again. A start that meets the reset
+                before the controller reports busy therefore runs once after it.
+                The TAP lowers the request once its view shows the acknowledge,
+                up to four ``tck`` edges after the controller raised it, so a
+                reset that comes within that time gives one run or none, as the
+                end of the reset and the TAP's view come in either order. A
+                request left raised by a stopped ``tck`` is run again after a
+                reset, which clears the previous result.
    ============ ================================================================
 
 8 Ordering rules

@@ -182,8 +182,9 @@ The payload of ``B`` bytes is coded in three steps:
    at least ``6 * (S + 8*C) + K - 1``, so that the encoder ends in state 0.
 
 Software writes ``B``, ``C`` and ``K_LAST`` as computed above; the block
-does not check them. ``B`` ranges from 1 to 445, so ``N`` lies between 62 and
-4,096, and every frame's payload is at least 248 beats.
+does not check them. ``B`` ranges from 1 to 445 (444 for K=7, whose 445 bytes
+would need ``N`` = 4,098), so ``N`` lies between 62 and 4,096, and every
+frame's payload is at least 248 beats.
 
 2.5 RS(63,55)
 -------------
@@ -396,7 +397,10 @@ its remaining chips are discarded, FRAMES_DROPPED increments, and its output
 is a single byte 0x00 with ``byte_last`` and ``byte_error``. A frame whose
 ``N`` is below 62, outside Section 2.4, is dropped in the same way at its
 first symbol. Earlier and later frames are not affected. No other rule drops
-a frame.
+a frame. Which frames a ``byte_ready`` stall drops depends on the decoders'
+progress and is free. The count of dropped frames in front of a block stops
+at 255, so a run of more than 255 drops between two accepted blocks gives 255
+markers, while FRAMES_DROPPED and OVERFLOW count every drop.
 
 Complete blocks wait for the decoder in a descriptor queue. A block holds an
 entry from the cycle after the admission of its last pair until the decoder
