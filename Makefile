@@ -360,10 +360,12 @@ check-cells-selftest: $(LAYOUT_GDS)
 	  python3 flow/damage_cells.py --expect $(CHECK_DIR)/cells_damaged.txt; \
 	fi
 
-# density of every block layer on the final GDS, TopMetal2 empty
+# density of every block layer, fill width and space, slits in wide
+# plates and an empty TopMetal2 on the final GDS
 DENSITY = $(KLAYOUT) flow/check_density.py -rd top=$(DESIGN) -rd rules="$(DENSITY_RULES)" \
             -rd window=$(DENSITY_WINDOW) -rd step=$(DENSITY_STEP) -rd empty="$(EMPTY_LAYERS)" \
-            -rd fill="$(FILL_CHECKS)"
+            -rd fill="$(FILL_CHECKS)" -rd slits="$(DENSITY_SLITS)" -rd plate=$(DENSITY_PLATE) \
+            -rd slit_share=$(DENSITY_SLIT_MIN)
 
 check-density: $(LAYOUT_GDS)
 	@mkdir -p $(CHECK_DIR)

@@ -920,11 +920,20 @@ squares 1.2 um apart on Metal5, 5 um squares 3 um apart on TopMetal1), kept
 0.45 um from the layer's own shapes and off the SRAMs below Metal5. Where a
 square is cut by a shape, the largest rectangle in each piece stays if it is
 at least 1 um wide both ways, so every fill shape is a rectangle that meets
-the fill width and space rules.
+the fill width and space rules. Activ fill is laid the same way in 3.4 um
+squares 1.6 um apart, because the rows and SRAMs alone fall short of the
+35% Activ minimum. It is kept 1.1 um off every cell, which holds it at the
+Activ fill spacings from Activ, GatPoly, Cont and NWell. GatPoly has no
+fill, since the cells and SRAMs alone meet its 15% minimum.
 
 Density is measured by the project's own check of the final GDS
-(``make check-density``). It holds Metal1 to TopMetal1 to their global and
-window density rules, checks the fill's width and space, and requires
-TopMetal2 to be empty. Sign-off does not run the kit's density deck,
+(``make check-density``). It holds every rule of the kit's density deck
+except those of TopMetal2: the global and 800 um window limits of Activ and
+of Metal1 to Metal5, the global limits of GatPoly, TopMetal1 and LBE, and a
+slit share of at least 6% in every plate wider than 35 um on Metal1 to
+TopMetal1. Note that a plate without any slit fails this check, although
+the kit's deck measures only plates that hold a slit. The check also holds
+the fill to its width and space rules and requires TopMetal2 to be empty.
+Sign-off does not run the kit's density deck,
 because that deck also holds TopMetal2 to its global minimum, and TopMetal2
 is the chip grid's layer. Its density is a chip-level item.

@@ -220,11 +220,18 @@ export FILL_RULES        = Metal1:8/22:4.5:0.6:0.45:1.0:no Metal2:10/22:4.5:0.6:
 export FILL_MARGIN       = 2.0
 # Density of drawing and fill together, in percent of the die and of each
 # window: LAYER:GDS:GLOBAL_MIN:GLOBAL_MAX:WINDOW_MIN:WINDOW_MAX, as the
-# PDK's density rules give them. TopMetal1 has global limits only.
-export DENSITY_RULES     = Metal1:8:35:60:25:75 Metal2:10:35:60:25:75 Metal3:30:35:60:25:75 \
-                           Metal4:50:35:60:25:75 Metal5:67:35:60:25:75 TopMetal1:126:25:70:0:100
+# PDK's density rules give them. GatPoly, TopMetal1 and LBE have global
+# limits only.
+export DENSITY_RULES     = Activ:1:35:55:25:65 GatPoly:5:15:100:0:100 \
+                           Metal1:8:35:60:25:75 Metal2:10:35:60:25:75 Metal3:30:35:60:25:75 \
+                           Metal4:50:35:60:25:75 Metal5:67:35:60:25:75 TopMetal1:126:25:70:0:100 \
+                           LBE:157:0:20:0:100
 export DENSITY_WINDOW    = 800
 export DENSITY_STEP      = 400
+# metal plates wider than DENSITY_PLATE um hold DENSITY_SLIT_MIN % of slits
+export DENSITY_SLITS     = Metal1:8 Metal2:10 Metal3:30 Metal4:50 Metal5:67 TopMetal1:126
+export DENSITY_PLATE     = 35
+export DENSITY_SLIT_MIN  = 6
 # the chip grid owns TopMetal2
 export EMPTY_LAYERS      = TopMetal2:134
 # least width and space of each layer's fill, LAYER:GDS:WIDTH:SPACE in um
