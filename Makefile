@@ -366,6 +366,8 @@ DENSITY = $(KLAYOUT) flow/check_density.py -rd top=$(DESIGN) -rd rules="$(DENSIT
             -rd window=$(DENSITY_WINDOW) -rd step=$(DENSITY_STEP) -rd empty="$(EMPTY_LAYERS)" \
             -rd fill="$(FILL_CHECKS)" -rd slits="$(DENSITY_SLITS)" -rd plate=$(DENSITY_PLATE) \
             -rd slit_share=$(DENSITY_SLIT_MIN)
+DENSITY_FAULTS = "Metal3 global" "Metal2 fill" "TopMetal2 empty" "Activ global" "Activ windows:.*highest at" \
+                 "GatPoly global" "Metal4 slits" "LBE global"
 
 check-density: $(LAYOUT_GDS)
 	@mkdir -p $(CHECK_DIR)
@@ -376,16 +378,19 @@ check-density: $(LAYOUT_GDS)
 check-density-selftest: $(LAYOUT_GDS)
 	@mkdir -p $(CHECK_DIR)
 	@$(KLAYOUT) flow/damage_gds.py -rd input=$(LAYOUT_GDS) -rd out=$(CHECK_DIR)/density_damaged.gds -rd top=$(DESIGN)
-	@if $(DENSITY) -rd gds=$(CHECK_DIR)/density_damaged.gds -rd report=$(CHECK_DIR)/density_damaged.txt \
-	    > $(CHECK_DIR)/density_damaged.log 2>&1; then \
-	  echo "check-density-selftest: the damaged copy passed"; exit 1; \
-	elif grep -q "^FAIL Metal3 global" $(CHECK_DIR)/density_damaged.txt && \
-	     grep -q "^FAIL TopMetal2 empty" $(CHECK_DIR)/density_damaged.txt && \
-	     grep -q "^FAIL Metal2 fill" $(CHECK_DIR)/density_damaged.txt; then \
-	  echo "check-density-selftest: the missing fill, the fill sliver and the TopMetal2 shape were found"; \
-	else \
-	  echo "check-density-selftest: a planted fault passed"; cat $(CHECK_DIR)/density_damaged.txt; exit 1; \
-	fi
+	@rm -f $(CHECK_DIR)/density_damaged.txt; \
+	$(DENSITY) -rd gds=$(CHECK_DIR)/density_damaged.gds -rd report=$(CHECK_DIR)/density_damaged.txt \
+	  > $(CHECK_DIR)/density_damaged.log 2>&1; status=$$?; \
+	if [ $$status != 1 ]; then \
+	  echo "check-density-selftest: the check of the damaged copy exited with $$status, not 1"; \
+	  cat $(CHECK_DIR)/density_damaged.log; exit 1; \
+	fi; \
+	for fault in $(DENSITY_FAULTS); do \
+	  grep -q "^FAIL $$fault" $(CHECK_DIR)/density_damaged.txt || \
+	    { echo "check-density-selftest: the planted fault $$fault passed"; cat $(CHECK_DIR)/density_damaged.txt; exit 1; }; \
+	done; \
+	echo "check-density-selftest: the missing Metal3 fill, the fill sliver, the TopMetal2 shape, the missing Activ," \
+	  "the crowded Activ window, the missing GatPoly, the plate without slits and the LBE opening were found"
 
 # the floorplan and scan targets held on the final DEF
 check-final: $(LAYOUT_GDS)
