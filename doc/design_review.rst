@@ -62,11 +62,11 @@ plusargs (``test=NAME``); their results are in Section 2.
    ==== ========================================== ======== ============================================== ==========================================
    ID   Failing case                               Severity Fix                                            Covered by
    ==== ========================================== ======== ============================================== ==========================================
-   R1   The next frame's configuration reaches     serious  Each frame's settings travel with its data:    ``test=buffer``: a K=7 frame followed on
-        the decoders while they still hold the              the combiner takes them at its own first       the next beat by a K=3 frame of another
-        previous frame's block                              symbol and hands every block over with its     length and repeat count
-                                                            code, length, RS layout and error flag at
-                                                            the admission of its last pair, so that a
+   R1   The next frame's configuration reaches     serious  Each frame's settings travel with its data:    ``test=buffer``: blocks of 4,095 and 4,096
+        the decoders while they still hold the              the combiner takes them at its own first       symbols (K=3 and 7, 1 and 2 repeats) each
+        previous frame's block                              symbol and hands every block over with its     followed 0, 1 or 2 beats behind by a
+                                                            code, length, RS layout and error flag at      frame of another length; sign-off fault
+                                                            the admission of its last pair, so that a      ``handover_late``
                                                             frame that follows a 4,096-symbol block
                                                             finds its first word read
    R2   A shadow write during a pending commit     serious  Shadow writes while a commit is pending end    ``test=commit``: shadow write while
@@ -84,16 +84,12 @@ plusargs (``test=NAME``); their results are in Section 2.
    R6   The keystream bits that give the hop       serious  Specified: hop from the bits of the symbol's   ``test=formats``: secure repeats at every
         position are not defined                            first ``m`` chips, polarity from the bit of    symbol length against the model
                                                             each burst chip
-   R7   Minimal frames behind a 4,096-symbol       serious  Descriptor queue of 66 entries, as many as     no bench run yet: the bench holds at most
-        block: from the fifth on, each is dropped  (after   complete blocks of 62 or more symbols can      16 frames a run, and the queue is full
-        by a limit of four waiting blocks          the      hold buffer words; no queue limit remains;     only after 66
-                                                   reviews) frames below 62 symbols are dropped
    ==== ========================================== ======== ============================================== ==========================================
 
-The table below gives a finding in the RTL of release 1.2, in the same
-columns.
+The table below gives the findings in the RTL of release 1.2 that the
+mends of release 1.3 answer, in the same columns.
 
-.. table:: MBIST crossing after release 1.2
+.. table:: Findings in release 1.2
 
    ==== ========================================== ======== ============================================== ==========================================
    ID   Failing case                               Severity Fix                                            Covered by
@@ -106,6 +102,37 @@ columns.
         a run's end, and a core reset after a
         failed run can read DONE with its fail
         bits cleared
+   Q1   Minimal frames behind a 4,096-symbol       serious  Descriptor queue of 66 entries, as many as     ``test=overflow``: a 4,096-symbol block and
+        block: from the fifth on, each is dropped           complete blocks of 62 or more symbols can      40 minimal frames, at full rate and at 78%
+        by a limit of four waiting blocks                   hold buffer words; no queue limit remains;     of cycles; sign-off fault ``queue_four``
+                                                            frames below 62 symbols are dropped
+   ==== ========================================== ======== ============================================== ==========================================
+
+.. table:: Third review, of the hand-over, queue and MBIST changes
+
+   ==== ========================================== ======== ============================================== ==========================================
+   ID   Failing case                               Severity Fix                                            Covered by
+   ==== ========================================== ======== ============================================== ==========================================
+   D1   A ``byte_ready`` stall long enough for 256 serious  Not changed: the count stops at 255, which     not in the bench; the queue's assertion
+        drops between two accepted blocks: the              the specification (Section 6.3) now states;    ``markers_kept`` flags the case in
+        dropped-frame count wraps                           FRAMES_DROPPED and OVERFLOW count every drop   simulation
+   D2   K=7 with 445 bytes needs ``N`` = 4,098     minor    Specification, Section 2.4: 444 bytes at most  ``test=format4096`` (444 bytes, K=7)
+                                                            for K=7
+   D3   A core reset within four ``tck`` edges of  serious  Stated: one run or none, as the end of the     not in the bench (interface, Section 7.1)
+        the acknowledge: the TAP lowers its                 reset and the TAP's view come in either
+        request and no run follows                          order
+   D4   ``tck`` slower than a run: a run's start   minor    Stated: the mix is limited to a ``tck`` period not in the bench
+        and end can mix in the view                         shorter than a run; slower, the test program
+                                                            reads MBIST_STATUS twice
+   D5   The view's latency, "the third edge",      minor    Stated as the third edge after the             ``test=mbist`` reads the status 8 edges
+        does not hold at every phase                        synchronizers take a step, the fourth at any   after ``tck`` resumes
+                                                            phase
+   D6   ``tck`` stopped with the request raised:   minor    Stated: the receiver is armed again at done;   not in the bench
+        the receiver could stay disarmed                    a core reset reruns the request
+   D7   A start on the edge where the view         minor    Stated: judged by the view before the          not in the bench
+        changes                                             Update-DR edge
+   D8   Which frames a ``byte_ready`` stall drops  minor    Stated: free                                   ``test=overflow`` checks one stall's drop
+        is not given to the cycle                                                                          as the design times it
    ==== ========================================== ======== ============================================== ==========================================
 
 2 Status
