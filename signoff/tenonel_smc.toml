@@ -21,3 +21,18 @@ sdc  = ["constraints/tenonel_smc.sdc"]
 [[mode]]
 name = "mbist"
 sdc  = ["constraints/tenonel_smc.sdc"]
+
+# ---------------------------------------------------------------- faults
+# Each mend of the hand-over, the descriptor queue and the MBIST handshake
+# taken back in a copy of the RTL, for the bench run that covers it
+[[fault]]
+patch = "signoff/faults/handover_late.patch"
+fails = "bench:run/test=buffer"
+
+[[fault]]
+patch = "signoff/faults/queue_four.patch"
+fails = "bench:run/test=overflow"
+
+[[fault]]
+patch = "signoff/faults/mbist_level_request.patch"
+fails = "bench:run/test=mbist"
