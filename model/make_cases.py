@@ -599,6 +599,25 @@ def case_queue(rng):
     return "40 minimal frames queued behind a block of 4,096 symbols", frames, [long_block, minimal], clean, {}
 
 
+def case_short(rng):
+    clean = channel_pair(SINGLE_DELAY, noise=3.0, seed=160)
+    minimal = config(clean, 0, 3, 1, 1, seed=0x1A2A)
+    long_block = config(clean, 0, 7, 1, 100, n=1400, seed=0x2B3B)
+    below = {n: config(clean, 0, 3, 1, 1, n=n, seed=0x3C4C, short=True) for n in (61, 40, 1)}
+    # Frames of fewer than 62 symbols are dropped at their first symbol, once
+    # with the decoder idle and then while the long block decodes, so that
+    # their markers wait in front of queued blocks and in the tail count. A
+    # decoded frame comes last, since the floors that STATUS reads at the end
+    # are those of a decoded frame.
+    plan = [(minimal, False), (below[61], True), (minimal, False), (long_block, False), (below[40], True),
+            (below[1], True), (minimal, False), (below[1], True), (minimal, False), (below[61], True),
+            (minimal, False)]
+    frames = [sm.FrameSpec(cfg, payload(rng, cfg.num_bytes), dropped=dropped, short=dropped, tail_beats=16)
+              for cfg, dropped in plan]
+    return "frames below 62 symbols between decoded frames", frames, \
+        [minimal, long_block, below[61], below[40], below[1]], clean, {}
+
+
 CASES = {
     "workload": case_workload,
     "formats": case_formats,
@@ -615,6 +634,7 @@ CASES = {
     "reset_copy": case_reset_copy,
     "follow": case_follow,
     "queue": case_queue,
+    "short": case_short,
 }
 
 
