@@ -1696,6 +1696,12 @@ module tb_tenonel_smc;
     source_gap_percent = 22;
     run_frames(0, frame_count - 1);
     finish_frames(0, frame_count - 1, 0, 5'b0);
+
+    // frames of 61, 40 and 1 symbols, each dropped with its marker byte
+    next_case("short");
+    source_gap_percent = 0;
+    run_frames(0, frame_count - 1);
+    finish_frames(0, frame_count - 1, 0, 5'b0);
   endtask
 
   // ---------------------------------------------------------------- commit
@@ -1948,7 +1954,7 @@ module tb_tenonel_smc;
     case (test_name)
       "format4096": watchdog_cycles = 110000;
       "buffer":     watchdog_cycles = 160000;
-      "overflow":   watchdog_cycles = 140000;
+      "overflow":   watchdog_cycles = 160000;
       "rs":         watchdog_cycles = 120000;
       "workload":   watchdog_cycles = 100000;
       default:      watchdog_cycles = 80000;
