@@ -752,6 +752,23 @@ module tb_tenonel_smc;
     tap_clock(1'b0, 1'b0, unused);
   endtask
 
+  // A start through MBIST_CTRL, then from Update-DR straight to Select-DR-Scan
+  // and a second capture, whose scan shifts in 0 and starts nothing
+  task automatic tap_start_recapture(output logic busy_before, output logic busy_after);
+    logic unused;
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    tap_clock(1'b1, 1'b1, busy_before);
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    tap_clock(1'b1, 1'b0, busy_after);
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+  endtask
+
   task automatic tap_read_idcode(input string what);
     logic [3:0]  captured_ir;
     logic [31:0] captured;
@@ -1508,6 +1525,8 @@ module tb_tenonel_smc;
     logic [31:0] chips_before;
     logic [31:0] chips_after;
     logic [16:0] mbist_status;
+    logic        busy_before;
+    logic        busy_after;
     int          count;
     load_case("mbist");
     commit_config(frames[0].config_index, 0);
@@ -1520,8 +1539,9 @@ module tb_tenonel_smc;
         tap_idle();
         tap_ir(IR_MBIST_CTRL, captured_ir);
         check(captured_ir === IR_CAPTURE, $sformatf("Capture-IR gave %b", captured_ir));
-        tap_dr(1, 32'h1, captured);
-        check(captured[0] === 1'b0, "MBIST_CTRL captured busy before the start");
+        tap_start_recapture(busy_before, busy_after);
+        check(busy_before === 1'b0, "MBIST_CTRL captured busy before the start");
+        check(busy_after === 1'b1, "MBIST_CTRL captured no BUSY two tck edges after the start");
       end
     join
     core_wait(20);
@@ -1640,8 +1660,12 @@ module tb_tenonel_smc;
     logic [3:0]  captured_ir;
     logic [31:0] captured;
     logic [16:0] mbist_status;
+    logic [31:0] status;
     logic        unused;
+    logic        busy_before;
+    logic        busy_after;
     int          tries;
+    longint      watch_start;
     tap_ir(IR_MBIST_CTRL, captured_ir);
     tap_dr(1, 32'h1, captured);
     check(captured[0] === 1'b0, "MBIST_CTRL captured busy before the start with tck stopped");
@@ -1654,22 +1678,70 @@ module tb_tenonel_smc;
     check(mbist_status === 17'b10, $sformatf("MBIST_STATUS %05x after a run with tck stopped, expected DONE alone",
                                             mbist_status));
 
-    // a second request starts a second run
+    // a second request starts a second run, and BUSY reads 1 before the
+    // view can show the acknowledge
     tap_ir(IR_MBIST_CTRL, captured_ir);
-    tap_dr(1, 32'h1, captured);
-    check(captured[0] === 1'b0, "MBIST_CTRL captured busy after the run with tck stopped");
+    tap_start_recapture(busy_before, busy_after);
+    check(busy_before === 1'b0, "MBIST_CTRL captured busy after the run with tck stopped");
+    check(busy_after === 1'b1, "MBIST_CTRL captured no BUSY two tck edges after the second start");
     tap_mbist_status(mbist_status);
     check(mbist_status === 17'b01, $sformatf("MBIST_STATUS %05x in the second run, expected BUSY alone",
                                             mbist_status));
+
+    // a start while BUSY reads 1 is dropped, so no run follows the second
+    tap_ir(IR_MBIST_CTRL, captured_ir);
+    tap_dr(1, 32'h1, captured);
+    check(captured[0] === 1'b1, "MBIST_CTRL captured no BUSY in the second run");
+    wait_status(32'h1 << ST_MBIST_DONE, 32'h1 << ST_MBIST_DONE, 1000, "MBIST done after the second run");
+    watch_start = core_cycle;
+    do
+      reg_status(status);
+    while (status[ST_MBIST_BUSY] === 1'b0 && status[ST_MBIST_DONE] === 1'b1 && core_cycle - watch_start < 6000);
+    check(status[ST_MBIST_BUSY] === 1'b0 && status[ST_MBIST_DONE] === 1'b1,
+          $sformatf("a run followed the start dropped while BUSY (STATUS %08x, %0d cycles after the second run)",
+                    status, core_cycle - watch_start));
     tries = 0;
     do begin
-      core_wait(400);
       tap_mbist_status(mbist_status);
       tries++;
     end while (mbist_status[0] === 1'b1 && tries < 30);
     check(mbist_status === 17'b10, $sformatf("MBIST_STATUS %05x after the second run, expected DONE alone",
                                             mbist_status));
     reg_expect(REG_MBIST_RESULT, 32'hFFFF_FFFF, 32'h0, "MBIST_RESULT after the second run");
+
+    // A third start holds its request through a run with tck stopped. The
+    // first edge after tck resumes takes the acknowledge into the
+    // synchronizers, the TAP lowers the request on the fourth and the view
+    // shows the acknowledge low from the seventh at the earliest. A start
+    // that acts on the sixth edge therefore waits as pending, and a fourth
+    // run must follow. The capture on the third edge reads BUSY from the
+    // raised request alone.
+    tap_ir(IR_MBIST_CTRL, captured_ir);
+    tap_dr(1, 32'h1, captured);
+    check(captured[0] === 1'b0, "MBIST_CTRL captured busy before the third start");
+    tck_stopped = 1'b1;
+    core_wait(6400);
+    reg_expect(REG_STATUS, 32'h0000_0030, 32'h0000_0020, "STATUS after the third run with tck stopped");
+    tms         = 1'b1;
+    tck_stopped = 1'b0;
+    @(posedge tck);
+    tap_clock(1'b0, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    tap_clock(1'b1, 1'b1, busy_after);
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    check(busy_after === 1'b1, "MBIST_CTRL captured no BUSY on the third tck edge after tck resumed");
+    wait_status(32'h1 << ST_MBIST_BUSY, 32'h1 << ST_MBIST_BUSY, 100,
+                "MBIST busy after a start that found the acknowledge high");
+    tries = 0;
+    do begin
+      core_wait(400);
+      tap_mbist_status(mbist_status);
+      tries++;
+    end while (mbist_status[0] === 1'b1 && tries < 30);
+    check(mbist_status === 17'b10, $sformatf("MBIST_STATUS %05x after the fourth run, expected DONE alone",
+                                            mbist_status));
+    reg_expect(REG_MBIST_RESULT, 32'hFFFF_FFFF, 32'h0, "MBIST_RESULT after the fourth run");
   endtask
 
   // ---------------------------------------------------------------- overflow
@@ -1957,6 +2029,7 @@ module tb_tenonel_smc;
       "overflow":   watchdog_cycles = 160000;
       "rs":         watchdog_cycles = 120000;
       "workload":   watchdog_cycles = 100000;
+      "mbist":      watchdog_cycles = 100000;
       default:      watchdog_cycles = 80000;
     endcase
     fork
