@@ -14,6 +14,9 @@ module tb_tenonel_smc;
 
   localparam int AXI_TIMEOUT_CYCLES = 2000;
 
+  // clk_core cycles from an MBIST request to MBIST_DONE in STATUS, at most
+  localparam int RUN_CYCLES_MAX = 5146;
+
   // ==========================================================================
   // Ports of the block
   // ==========================================================================
@@ -754,7 +757,7 @@ module tb_tenonel_smc;
 
   // A start through MBIST_CTRL, then from Update-DR straight to Select-DR-Scan
   // and a second capture, whose scan shifts in 0 and starts nothing
-  task automatic tap_start_recapture(output logic busy_before, output logic busy_after);
+  task automatic tap_start_recapture(output logic busy_before, output logic busy_after, output realtime request_time);
     logic unused;
     tap_clock(1'b1, 1'b0, unused);
     tap_clock(1'b0, 1'b0, unused);
@@ -762,6 +765,7 @@ module tb_tenonel_smc;
     tap_clock(1'b1, 1'b1, busy_before);
     tap_clock(1'b1, 1'b0, unused);
     tap_clock(1'b1, 1'b0, unused);
+    request_time = $realtime;
     tap_clock(1'b0, 1'b0, unused);
     tap_clock(1'b0, 1'b0, unused);
     tap_clock(1'b1, 1'b0, busy_after);
@@ -1527,6 +1531,7 @@ module tb_tenonel_smc;
     logic [16:0] mbist_status;
     logic        busy_before;
     logic        busy_after;
+    realtime     request_time;
     int          count;
     load_case("mbist");
     commit_config(frames[0].config_index, 0);
@@ -1539,7 +1544,7 @@ module tb_tenonel_smc;
         tap_idle();
         tap_ir(IR_MBIST_CTRL, captured_ir);
         check(captured_ir === IR_CAPTURE, $sformatf("Capture-IR gave %b", captured_ir));
-        tap_start_recapture(busy_before, busy_after);
+        tap_start_recapture(busy_before, busy_after, request_time);
         check(busy_before === 1'b0, "MBIST_CTRL captured busy before the start");
         check(busy_after === 1'b1, "MBIST_CTRL captured no BUSY two tck edges after the start");
       end
@@ -1666,6 +1671,8 @@ module tb_tenonel_smc;
     logic        busy_after;
     int          tries;
     longint      watch_start;
+    realtime     request_time;
+    realtime     done_time;
     tap_ir(IR_MBIST_CTRL, captured_ir);
     tap_dr(1, 32'h1, captured);
     check(captured[0] === 1'b0, "MBIST_CTRL captured busy before the start with tck stopped");
@@ -1681,22 +1688,38 @@ module tb_tenonel_smc;
     // a second request starts a second run, and BUSY reads 1 before the
     // view can show the acknowledge
     tap_ir(IR_MBIST_CTRL, captured_ir);
-    tap_start_recapture(busy_before, busy_after);
+    tap_start_recapture(busy_before, busy_after, request_time);
     check(busy_before === 1'b0, "MBIST_CTRL captured busy after the run with tck stopped");
     check(busy_after === 1'b1, "MBIST_CTRL captured no BUSY two tck edges after the second start");
     tap_mbist_status(mbist_status);
     check(mbist_status === 17'b01, $sformatf("MBIST_STATUS %05x in the second run, expected BUSY alone",
                                             mbist_status));
 
-    // a start while BUSY reads 1 is dropped, so no run follows the second
+    // A start on the first tck edge after the second run can have set DONE
+    // in STATUS. The controller has ended the run, but the view shows busy
+    // until the third edge after its step at least, so BUSY reads 1 and the
+    // start is dropped. The scan waits in Pause-DR with the 1 shifted in.
     tap_ir(IR_MBIST_CTRL, captured_ir);
-    tap_dr(1, 32'h1, captured);
-    check(captured[0] === 1'b1, "MBIST_CTRL captured no BUSY in the second run");
-    wait_status(32'h1 << ST_MBIST_DONE, 32'h1 << ST_MBIST_DONE, 1000, "MBIST done after the second run");
-    watch_start = core_cycle;
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    tap_clock(1'b1, 1'b1, busy_after);
+    tap_clock(1'b0, 1'b0, unused);
+    check(busy_after === 1'b1, "MBIST_CTRL captured no BUSY in the second run");
+    done_time = request_time + real'(RUN_CYCLES_MAX) * period_ns;
     do
+      @(negedge tck);
+    while ($realtime + TCK_PERIOD_NS / 2.0 <= done_time - 2.0 * TCK_PERIOD_NS);
+    tms = 1'b1;
+    @(posedge tck);
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    reg_status(status);
+    check(status[ST_MBIST_BUSY] === 1'b0 && status[ST_MBIST_DONE] === 1'b1,
+          $sformatf("STATUS %08x after the second run, expected MBIST_DONE alone", status));
+    watch_start = core_cycle;
+    while (status[ST_MBIST_BUSY] === 1'b0 && status[ST_MBIST_DONE] === 1'b1 && core_cycle - watch_start < 6000)
       reg_status(status);
-    while (status[ST_MBIST_BUSY] === 1'b0 && status[ST_MBIST_DONE] === 1'b1 && core_cycle - watch_start < 6000);
     check(status[ST_MBIST_BUSY] === 1'b0 && status[ST_MBIST_DONE] === 1'b1,
           $sformatf("a run followed the start dropped while BUSY (STATUS %08x, %0d cycles after the second run)",
                     status, core_cycle - watch_start));
