@@ -76,3 +76,6 @@ ci-d2a9cdb,commits c487647 to d2a9cdb FINGERS=4,eco (clean-clone CI; 1470 s),0.0
 release-1.2,c487647 with eco/rtl.patch at d0fc126 FINGERS=4,signoff (--release on the layout of signoff-1.2; SIGNOFF PASS 32),0.063,0.000,0.071,0,0,2183100,-
 ci-9622ceb,commits c487647 to 9622ceb FINGERS=4,eco (clean-clone CI; 1333 s),0.091,0.000,0.068,0,0,-,-
 bench-tapfix,commit b1d4654,bench (signoff lock design bench coverage mutants; 5 passed; control mutants 20 of 20; survivors 22 23 27),-,-,-,-,-,-,-
+bench-1.3-before,commit 679a086 (release 1.2 combiner),bench (design and bench; FAIL 15 of 17: buffer and overflow),-,-,-,-,-,-,-
+bench-1.3,commit c08fa9f,bench (lock design bench coverage mutants; 5 passed; survivors 22 23 27 90),-,-,-,-,-,-,-
+faults-1.3,commit 46ef085,faults (the three mends taken back; 3 of 3 caught in 841 s),-,-,-,-,-,-,-
