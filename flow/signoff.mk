@@ -32,11 +32,14 @@ run_checks = for check in $(1); do \
 	  done; \
 	done
 
+# The own checks read only the built layout and write folders of their own,
+# so they run beside the sign-off run.
 signoff: views
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
-	@$(call run_checks,$(OWN_CHECKS))
-	@echo "== signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)"
-	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/signoff.log 2>&1; \
-	  echo $$? > $(SIGNOFF_LOGS)/signoff.status
+	@echo "== signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS), own checks beside it"
+	@{ signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/signoff.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/signoff.status; } & \
+	  $(call run_checks,$(OWN_CHECKS)); \
+	  wait
 	@$(call run_checks,$(POST_CHECKS))
 	@python3 flow/signoff_summary.py $(SIGNOFF_LOGS) $(OWN_CHECKS) $(POST_CHECKS)
