@@ -10,8 +10,11 @@
 repair_clock_tree -max_skew $::env(CTS_MAX_SKEW) -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
 # Each round repairs setup, hold, slew and load on extracted wires, routes
-# the changes in detail, extracts again and is taken back if it loses.
-repair_routed_timing -rounds $::env(ECO_ROUNDS) \
+# the changes in detail, extracts again and is taken back if it loses. A
+# narrow miss on the ACS array gains less in a round than the least step
+# that a round must win, so every gain is routed, with the extra rounds of
+# a closing miss.
+repair_routed_timing -rounds $::env(ECO_ROUNDS) -all_gains -more_rounds \
   -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
 

@@ -12,3 +12,8 @@ set_signoff_parts -noise_cures 0
 # routing stopped short. With the extraction rules read, estimates foretell
 # extraction.
 set_extraction_rules_file $::env(RCX_RULES)
+
+# Setup repair weighs each gain against the cells it adds. At the default
+# price it took back steps on the ACS array that met the clock, since area
+# counted as much as speed; the rows have room, so speed is priced higher.
+set_opt_config -area_per_period 10
