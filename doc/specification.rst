@@ -794,12 +794,12 @@ those of run ``acs-gap``.
    ============================ =========================
 
 After the clock tree and repair (15 to 20% growth), decap (8% of the rows)
-and spares, the rows are about 75% full, so the west band, which holds the
-rakes, has a placement density limit. Two more limits of 55% are set after a
-first placement: over the box that holds the middle 90% of the ACS
-registers, and over the rows between the survivor banks' east keep-out and
-the core's east edge, which are the only way past the banks for vertical
-wires.
+and spares, the rows are about 80% full, so the west band, which holds the
+rakes, has a placement density limit of 74%. Two more limits are set after
+a first placement: 62% over the box that holds the middle 90% of the ACS
+registers, which keeps each unit's logic beside its registers, and 55% over
+the rows between the survivor banks' east keep-out and the core's east
+edge, which are the only way past the banks for vertical wires.
 
 15.2 Macros and pins
 --------------------

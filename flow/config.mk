@@ -89,16 +89,19 @@ export SCAN_SYNC_FIRST   = *stage1$$*
 # Placement
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY     = 0.70
-# the rake's tap selectors fill the west band
+# The rake's tap selectors fill the west band. Its limit leaves the centre
+# and east rows for the rest: at 60% the placer had to fill them to 93%,
+# and the ACS array's paths went round the crowd.
 export WEST_BAND_WIDTH   = 0.52
-export WEST_BAND_DENSITY = 60
+export WEST_BAND_DENSITY = 74
 export PLACE_SEED        = 1
 # the Viterbi's ACS array, found by its registers after a first placement;
 # the box leaves out this share of them on each side
 export ACS_REGISTERS     = u_vit.u_metric.g_state*
 export ACS_SHARE_OUT     = 0.05
 export ACS_MARGIN        = 20
-export ACS_DENSITY       = 55
+# high enough that each unit's logic stays beside its registers
+export ACS_DENSITY       = 62
 # the rows east of the survivor banks
 export SURVIVOR_BANKS    = u_vit.g_bank*.u_survivor.*
 export EAST_BAND_DENSITY = 55
