@@ -79,3 +79,8 @@ bench-tapfix,commit b1d4654,bench (signoff lock design bench coverage mutants; 5
 bench-1.3-before,commit 679a086 (release 1.2 combiner),bench (design and bench; FAIL 15 of 17: buffer and overflow),-,-,-,-,-,-,-
 bench-1.3,commit c08fa9f,bench (lock design bench coverage mutants; 5 passed; survivors 22 23 27 90),-,-,-,-,-,-,-
 faults-1.3,commit 46ef085,faults (the three mends taken back; 3 of 3 caught in 841 s),-,-,-,-,-,-,-
+flow-1.3a,commit 46ef085 FINGERS=4,eco (limits of release 1.1; rows 70.6% full; ACS paths detoured),-2.866,-,0.007,9,0,-,-
+flow-1.3b,commit 46ef085 FINGERS=4,eco (west band 74%),-0.431,-,0.020,2,0,-,-
+flow-1.3c,commit 46ef085 FINGERS=4,eco (west band 74%; repair price 10),-0.052,-,0.023,3,0,-,-
+flow-1.3d,commit 46ef085 FINGERS=4,eco (west band 74%; ACS 62%; price 10; sign-off slack +0.061 ns),0.060,0.000,0.020,0,0,-,-
+flow-1.3e,commit de9c206 FINGERS=4,views (as flow-1.3d with every routed gain),0.060,0.000,0.020,0,0,-,-
