@@ -906,9 +906,9 @@ crossing registers, and ``tck`` has its own.
 Every functional flip-flop on ``clk_core`` and ``clk_axi`` is a scan
 flip-flop. Chains are stitched by location after the first global placement,
 one clock domain a chain, at most 1,000 flip-flops a chain, and none ends on
-a synchronizer's first stage. ``SCAN_CHAINS`` is 20: 19 chains of 897 or
-898 on ``clk_core`` (17,048 flip-flops) and one of 607 on ``clk_axi`` (run
-``acs-gap``). The ``tck`` domain is tested through the TAP.
+a synchronizer's first stage. ``SCAN_CHAINS`` is 21: 20 chains of 980 or
+981 on ``clk_core`` (19,602 flip-flops) and one of 607 on ``clk_axi`` (run
+``flow-1.3e``). The ``tck`` domain is tested through the TAP.
 
 Decap cells fill at least 8% of the row area before detailed routing, with
 no 100 um square of rows without one. Spare groups of gates and flip-flops,
