@@ -9,8 +9,8 @@ Tenonel-SMC plan review
 1 Findings
 ==========
 
-The plan was reviewed twice against the requirements by reviewers who had
-no part in it. Each row gives a failing case found by working a concrete
+The plan was reviewed three times against the requirements by reviewers who
+had no part in it, the third time for the changes of release 1.3. Each row gives a failing case found by working a concrete
 example through the plan, its severity, the fix made (or the reason for
 none) and the test or run that covers it. Bench runs are named by their
 plusargs (``test=NAME``); their results are in Section 2.
@@ -167,7 +167,9 @@ from a clean checkout.
    B4       clk_core insertion delay 2.318 ns at most, by the project's script;
             die area 5,232,882 um2 within the frozen bound
    B5       1.19% spares in 96 groups, every cell within 166.1 um of a group
-   R1       passes (``test=buffer``)
+   R1       passes (``test=buffer``, case ``follow`` with followers 0, 1 and 2
+            beats behind full blocks, run ``bench-1.3``); the hand-over taken
+            back fails it (run ``faults-1.3``)
    R2       passes (``test=commit`` and ``test=resets``)
    R3       passes (``test=repeats``)
    R4       passes (``test=resets``); reset paths timed at placement
@@ -178,10 +180,12 @@ from a clean checkout.
             average, not the window's as this row said before (run
             ``power-window``)
    R6       passes (``test=formats`` and ``test=format4096``)
-   T1       the 12 bench runs pass on the new handshake; the stopped ``tck``
-            and the core reset after a failed run are not bench cases and
-            rest on RTL simulation outside the bench. Open by reasoning: a
-            core reset one ``tck`` period from another step can mix the two
-            in the view for one period (interface, Section 7.1), and the
-            crossing check has not run, since it needs a layout
+   T1       passes (``test=mbist``: a start with ``tck`` stopped for longer
+            than a run, then the status and a second run, run ``bench-1.3``);
+            the handshake taken back fails it (run ``faults-1.3``). The core
+            reset after a failed run and the skew between the status bits are
+            not bench cases; they rest on RTL simulation outside the bench and
+            on sign-off's crossing check (run ``signoff-1.3``)
+   Q1       passes (``test=overflow``, case ``queue``, run ``bench-1.3``);
+            the queue of four taken back fails it (run ``faults-1.3``)
    ======== =====================================================================
