@@ -301,7 +301,7 @@ timing: $(call ODB,place)
 	done
 
 CHECK = python3 flow/check_layout.py --plan $(BUILD)/floorplan/plan.json \
-          --start $(BUILD)/swap/$(DESIGN).def
+          --start $(BUILD)/swap/$(DESIGN).def --pending signoff/pending
 
 check: $(call ODB,place)
 	@$(CHECK) --def $(BUILD)/place/$(DESIGN).def

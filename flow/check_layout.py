@@ -475,6 +475,7 @@ def main():
     parser.add_argument("--def", dest="placed", required=True)
     parser.add_argument("--start", required=True)
     parser.add_argument("--plan", required=True)
+    parser.add_argument("--pending", help="open-item list whose rows turn a listed miss into OPEN")
     arguments = parser.parse_args()
 
     lefs = [env("TECH_LEF"), env("CELL_LEF")] + env_list("MACRO_LEFS")
@@ -495,7 +496,7 @@ def main():
     check_layers(design)
     check_chains(design, cells)
 
-    finish(results)
+    finish(results, arguments.pending)
 
 
 if __name__ == "__main__":
