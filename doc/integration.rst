@@ -16,34 +16,34 @@ a window in the middle of its south edge. It owns Metal1 to TopMetal1 and
 leaves TopMetal2 to the chip grid. Its function, ports and registers are
 given in *Tenonel-SMC specification* and *Tenonel-SMC interface*.
 
-Release 1.2 is the layout of release 1.1 with one function change made in
-metal alone: three spare cells wired in the Via1, Metal2, Via2 and Metal3
-masks, so that a committed frame keeps the finger table of the frame before
-it after an AXI reset (*Tenonel-SMC interface*, Section 8.4). Sign-off's
-``[frozen]`` check holds the ports, placement, base layers, pins, outline
-and clock tree of release 1.2 to those of release 1.1, and the project's
-own checks hold every other net's wiring and every other mask to them (run
-``signoff-1.2``). The figures of the abstract, pins, supplies, clocks, port
-budgets, resets and test sections therefore stand for both releases. The
-power, drop, views and checklist figures are those of run
-``signoff-1.2``, on the layout of release 1.2, where a section says so.
+Release 1.3 is a new layout run. The combiner hands a block over to the
+decoder at the admission of the block's last pair and holds the blocks
+that wait for the decoder in a descriptor queue of 66 entries, which adds
+2,552 flip-flops. MBIST start and status cross between ``tck`` and
+``clk_core`` by a four-phase request and acknowledge, and the controller's
+status reaches the TAP as one synchronized vector (*Tenonel-SMC
+interface*, Section 7.1). The added flip-flops bring the scan chains from
+20 to 21. The outline, the macro placement, the pin edges and the power
+grid are those of release 1.1. The west band's placement limit is 74% and
+the ACS box's 62%, against 60% and 55% before, so that the queue's cells
+leave the centre and east rows as dense as in release 1.1. The project's
+density check holds every rule of the kit's density deck but TopMetal2's
+on the final GDS.
 
-The figures below are those of the layout of release 1.1, and each names
-its run. That layout is the RTL of commit ``c487647`` and the flow of
-commit ``f95ccce``. ``make signoff SIGNOFF_FLAGS=--record`` in a clean
-checkout of ``f95ccce`` gave SIGNOFF PASS with 29 checks on it (run
-``signoff-1.1c``). Every project check of that run passed, and each failed
-on its planted fault, except that the self-test of ``make check-em``
-missed one of its three (Section 10). The checkout reused a build folder
-whose stages, the hand-off views in ``build/views`` included, had been
-built from the same files, so the run checked these views and did not
-write them again. The release run on this layout (``signoff run
---release``, run ``release-1.1``) gave SIGNOFF PASS with the same figures.
-``make signoff`` in a clean checkout of commit ``3d97640``, which corrects
-that self-test, passed all 11 project checks, each failing on its planted
-fault, and gave SIGNOFF PASS with the same figures (run ``signoff-1.1d``).
-Release 1.0 was signed off on the layout of run ``signoff-clean``, and its
-figures are given in *Tenonel-SMC release 1.0*.
+The figures below are those of the layout of release 1.3, built by commit
+``de9c206``, and each names its run. Run ``flow-1.3e`` is ``make`` at 8
+threads, which built that layout and its hand-off views. Run
+``signoff-1.3`` is ``make signoff SIGNOFF_FLAGS=--record`` on the same
+build folder, the whole sign-off with the project's own checks beside it.
+Run ``signoff-1.3`` had not ended when these figures were read (14:12).
+Its checks up to ``power`` had passed, among them ``slack``, ``lvs``,
+``antenna`` and ``bench``, and each figure of a later check is marked not
+yet measured. Of the project's own checks, ``make check-final`` and ``make
+check-clock`` each fail one item (Section 10), the other six pass, and
+every self-test found its planted faults. ``make check-em`` and ``make
+check-models`` follow the whole sign-off run and had not run. Release
+1.2's layout and figures are given in *Tenonel-SMC release 1.2* and its
+runs, and those of earlier releases in their own notes.
 
 1.1 Abstract
 ------------
@@ -56,17 +56,18 @@ lower-left corner. The table gives its outline.
    ================== ======================================================== ==============
    Figure             Value                                                    Run
    ================== ======================================================== ==============
-   size               2,709.12 x 1,931.58 um (5.23 mm2)                        signoff-1.1c
-   aspect             1.4025                                                   signoff-1.1c
-   core               2,644.80 x 1,810.62 um, 32.16 um in from the east and    signoff-1.1c
+   size               2,709.12 x 1,931.58 um (5.23 mm2)                        flow-1.3e
+   aspect             1.4025                                                   flow-1.3e
+   core               2,644.80 x 1,810.62 um, 32.16 um in from the east and    flow-1.3e
                       west edges, 60.48 um from the north and south edges
-   obstructions       Metal1 to TopMetal1 over the whole outline, none on      signoff-1.1c
+   obstructions       Metal1 to TopMetal1 over the whole outline, none on      flow-1.3e
                       TopMetal2
-   pins               305 signal pins and 2 supply pins (VDD, VSS, five shapes signoff-1.1c
+   pins               307 signal pins and 2 supply pins (VDD, VSS, five shapes flow-1.3e
                       each)
-   placed instances   107,174 after placement; 117,375 placed cells on the     signoff-1.1c
-                      final layout as sign-off counts them
-   macros             15 SRAMs (specification, Section 13)                     signoff-1.1c
+   placed instances   119,860 after placement                                  flow-1.3e
+   placed cells       on the final layout as sign-off counts them, not yet     signoff-1.3
+                      measured
+   macros             15 SRAMs (specification, Section 13)                     flow-1.3e
    ================== ======================================================== ==============
 
 Every signal pin carries its antenna figures in the abstract (partial
@@ -76,12 +77,12 @@ router can check the antenna rules at the block's pins.
 2 Pins
 ======
 
-Signal pins lie on three edges. Chips and keystream enter on the west edge,
-bytes leave on the east edge, and the rest use the south window between
-1,154.56 and 1,554.56 um. Positions are the centre of each pin shape along
-its edge, in um from the die's lower-left corner, as the abstract of run
-``signoff-1.1c`` gives them. A bus has bit 0 at the low end of its span,
-and bits rise with the position.
+Signal pins lie on three edges. Chips and keystream enter on the west
+edge, bytes leave on the east edge, and the rest use the south window
+between 1,154.56 and 1,554.56 um. Positions are the centre of each pin
+shape along its edge, in um from the die's lower-left corner, as the
+abstract of run ``flow-1.3e`` gives them. A bus has bit 0 at the low end
+of its span, and bits rise with the position.
 
 2.1 West edge
 -------------
@@ -159,13 +160,13 @@ west to east.
    rst_core_n                     Metal4  1,358.40
    test_mode                      Metal4  1,362.24
    scan_en                        Metal4  1,366.08
-   scan_in[19:0], scan_out[19:0]  Metal4  1,369.92 to 1,519.68  interleaved by chain, scan_in[k] then
+   scan_in[20:0], scan_out[20:0]  Metal4  1,369.92 to 1,527.36  interleaved by chain, scan_in[k] then
                                                                 scan_out[k], 7.68 um a chain
-   tck                            Metal4  1,523.52
-   tdi                            Metal4  1,527.36
-   tdo                            Metal4  1,531.20
-   tms                            Metal4  1,535.04
-   trst_n                         Metal4  1,538.88
+   tck                            Metal4  1,531.20
+   tdi                            Metal4  1,535.04
+   tdo                            Metal4  1,538.88
+   tms                            Metal4  1,542.72
+   trst_n                         Metal4  1,546.56
    ============================== ======= ===================== ========================================
 
 3 Supplies
@@ -179,8 +180,8 @@ pitch, Metal1 rails and Metal5 straps over the SRAMs (specification,
 Section 15.3). VDD is the outer ring and VSS the inner one. Each rail has
 five taps, TopMetal1 pin shapes of 20 um along the edge by 24 um across it
 on the ring's north and south sides, with the rails alternating along each
-edge. The table gives each tap's centre and its band across the edge,
-from the abstract of run ``signoff-1.1c``.
+edge. The table gives each tap's centre and its band across the edge, from
+the abstract of run ``flow-1.3e``.
 
 .. table:: Supply taps, TopMetal1
 
@@ -211,12 +212,13 @@ the south edge. VDD at 274.24 um on the north edge overlaps VSS at
 therefore ends before it reaches a tap of the other rail.
 
 The block holds no TopMetal2 shape. The project's density check of the
-final GDS finds TopMetal2 empty, sign-off finds no net above TopMetal1
-(run ``signoff-1.1c``), and the abstract has no TopMetal2 obstruction.
-TopMetal2 over the block is the chip's, for its straps and its fill, and
-TopMetal2 density is a chip-level item. The block's TopMetal1 is filled to
-43.6% of the die by the block itself (run ``signoff-1.1c``) and the
-abstract obstructs it, so the chip adds no TopMetal1 over the block.
+final GDS finds TopMetal2 empty (run ``signoff-1.3``), sign-off's routing
+check of the layers is not yet measured, and the abstract has no TopMetal2
+obstruction. TopMetal2 over the block is the chip's, for its straps and
+its fill, and TopMetal2 density is a chip-level item. The block's
+TopMetal1 is filled to 43.8% of the die by the block itself (run
+``signoff-1.3``) and the abstract obstructs it, so the chip adds no
+TopMetal1 over the block.
 
 4 Clocks
 ========
@@ -226,59 +228,63 @@ abstract obstructs it, so the chip adds no TopMetal1 over the block.
 
 ``clk_core`` runs at 160 MHz (6.25 ns) and shares the chip's clock tree
 with the front end and MAC registers. The block's tree starts at the
-``clk_core`` pin and reaches 17,288 sinks, 46 of them SRAM clock pins (run
-``signoff-1.1c``). For balancing, the chip's tree takes the block's pin as
+``clk_core`` pin and reaches 19,840 sinks, 46 of them SRAM clock pins (run
+``signoff-1.3``). For balancing, the chip's tree takes the block's pin as
 a sink whose insertion delay is the block's own, so that the front end and
 MAC registers are clocked with the block's registers. The port budgets of
 Section 5 count from the mean arrival at the block's registers, which is
 the point that the chip balances to.
 
-The table gives the insertion delay at each corner in run
-``signoff-1.1c``. The project's clock check measures the latest and
+The table gives the insertion delay at each corner, from the project's
+clock check and sign-off in run ``signoff-1.3`` and from the Liberty views
+of run ``flow-1.3e``. The project's clock check measures the latest and
 earliest sink at the slow corner only, so its figure at the typical and
 fast corners is missing. Sign-off gives the mean arrival at the registers
 at each corner. The Liberty views carry the tree as a clock-tree path of
 the ``clk_core`` pin, given here at an input transition of 0.0966 ns for a
 rising edge.
 
-.. table:: clk_core insertion delay (ns), run signoff-1.1c
+.. table:: clk_core insertion delay (ns), runs signoff-1.3 and flow-1.3e
 
    ================ ============================== ======================== ==========================
    Corner           Latest (earliest), project's   Mean at the registers,   Liberty max (min)
                     check                          sign-off                 clock-tree path
    ================ ============================== ======================== ==========================
-   slow_1p08V_125C  2.253 (1.748), skew 0.505      1.914                    2.134 (1.634)
-   typ_1p20V_25C    not measured (the check runs   1.217                    1.389 (1.047)
+   slow_1p08V_125C  2.252 (1.875), skew 0.377      not yet measured         2.134 (1.795)
+   typ_1p20V_25C    not measured (the check runs   not yet measured         1.372 (1.131)
                     at the slow corner only)
-   fast_1p32V_m40C  not measured (the check runs   0.824                    0.963 (0.715)
+   fast_1p32V_m40C  not measured (the check runs   not yet measured         0.929 (0.743)
                     at the slow corner only)
    ================ ============================== ======================== ==========================
 
-The limit is 3.0 ns at the slow corner. The SRAM clock pins are aimed
-0.2 ns ahead of the registers on purpose, and may be clocked up to 0.3 ns
+The limit is 3.0 ns at the slow corner. The SRAM clock pins are aimed 0.2
+ns ahead of the registers on purpose, and may be clocked up to 0.3 ns
 early (specification, Section 16). The project's clock check finds them
-from 0.238 ns ahead of to 0.097 ns after its mean register arrival of
-1.986 ns at the slow corner (run ``signoff-1.1c``). One macro pin, the
-port A BIST clock pin of survivor bank 2, is therefore 0.097 ns after the
-mean. The functional clock pins of the SRAMs lie 0.046 to 0.238 ns ahead
-of the mean. The least early of them is port A of survivor bank 1, and
-that bank's read path holds the block's worst setup slack (Section 10).
+0.080 to 0.203 ns ahead of its mean register arrival of 2.078 ns at the
+slow corner (run ``signoff-1.3``), so no macro pin is clocked after the
+mean. In the check's table of arrivals the functional clock pins lie 0.109
+to 0.189 ns ahead of the mean, and the least early of them is port A of
+survivor bank 1.
 
-Sign-off's clock slew is at most 111.42 ps against 150 ps at the typical
-corner, and the ``clk_core`` registers at the ports lie within 0.076 ns of
-the mean arrival at the slow corner against 0.5 ns (run ``signoff-1.1c``).
+Sign-off's clock slew (limit 150 ps at the typical corner) and the spread
+of the ``clk_core`` registers at the ports about the mean arrival (limit
+0.5 ns at the slow corner) are not yet measured in run ``signoff-1.3``.
 
 4.2 clk_axi and tck
 -------------------
 
 ``clk_axi`` is ``clk_core`` divided by two outside the block, with rising
-edges aligned, and is timed as synchronous with it. The block's
-``clk_axi`` tree is balanced to the ``clk_core`` arrival at the 591
-crossing registers. The chip delivers both clocks to the block's pins with
-their rising edges aligned. The block's timing takes both pins at the same
-time, so any skew that the chip leaves between the two pins is taken from
-the crossing paths, whose own slack has not been reported apart from the
-block's worst (setup +0.063 ns, hold +0.071 ns, run ``signoff-1.1c``).
+edges aligned, and is timed as synchronous with it. The clock-tree stage
+balances the block's ``clk_axi`` tree to the ``clk_core`` arrival at the
+591 crossing registers, and left the two means at 1.787 and 1.837 ns (run
+``flow-1.3e``). On the final layout the project's clock check finds
+``clk_axi`` 0.258 ns ahead of ``clk_core`` at those registers, against its
+limit of 0.10 ns (run ``signoff-1.3``), so the balance is not met (Section
+10). The chip delivers both clocks to the block's pins with their rising
+edges aligned. The block's timing takes both pins at the same time, so any
+skew that the chip leaves between the two pins is taken from the crossing
+paths, whose own slack has not been reported apart from the block's worst
+(setup +0.061 ns, hold +0.036 ns, run ``signoff-1.3``).
 
 ``tck`` (20 MHz) is asynchronous to both. Its crossings pass two-flop
 synchronizers or registers held by a synchronized handshake, bounded to one
@@ -291,11 +297,12 @@ the means at the registers from sign-off.
    ======================================================== ============================================ ==============
    Figure                                                   Value                                        Run
    ======================================================== ============================================ ==============
-   clk_axi latest (earliest), slow                          2.006 (1.978), 607 sinks                     signoff-1.1c
-   clk_axi gap to clk_core at the crossing registers, slow  -0.003 (means 1.992 and 1.995, limit 0.10)   signoff-1.1c
-   clk_axi mean at the registers, slow / typ / fast         1.895 / 1.177 / 0.783                        signoff-1.1c
-   tck latest (earliest), slow                              0.714 (0.703), 50 sinks                      signoff-1.1c
-   tck mean at the registers, slow / typ / fast             0.675 / 0.421 / 0.277                        signoff-1.1c
+   clk_axi latest (earliest), slow                          1.831 (1.810), 607 sinks                     signoff-1.3
+   clk_axi gap to clk_core at the crossing registers, slow  -0.258 (means 1.821 and 2.079, limit 0.10),  signoff-1.3
+                                                            not met
+   clk_axi mean at the registers, slow / typ / fast         not yet measured                             signoff-1.3
+   tck latest (earliest), slow                              0.839 (0.827), 119 sinks                     signoff-1.3
+   tck mean at the registers, slow / typ / fast             not yet measured                             signoff-1.3
    ======================================================== ============================================ ==============
 
 5 Port budgets
@@ -340,10 +347,11 @@ included, is held to 40% of that period (20 ns) against its own clock.
 The tester then drives each reset in step with its clock, since
 ``test_mode`` bypasses the reset synchronizers.
 
-Sign-off's constraint check holds every input and output budget, the
-``trst_n`` input included, at three corners in func, shift and mbist. The
-``trst_n`` release is also timed at the TAP registers by recovery and
-removal, and both pass (Section 10).
+Sign-off's constraint check of every input and output budget, the
+``trst_n`` input included, at three corners in func, shift and mbist is
+not yet measured in run ``signoff-1.3``. The ``trst_n`` release is also
+timed at the TAP registers by recovery and removal, within sign-off's
+slack check, which passed (Section 10).
 
 6 Resets
 ========
@@ -374,9 +382,11 @@ Section 10.2, and interface, Section 8.4).
 Each reset acts alone and never disturbs a running domain, so the chip may
 assert and release the three resets in any order. At power-up the chip
 holds each reset low while its clock runs for at least two rising edges.
-After ``rst_axi_n`` is released, software writes ENABLE again before frames
-are accepted. An access in the first cycle after a domain leaves reset is
-served normally. A core reset clears the MBIST results.
+After ``rst_axi_n`` is released, software writes ENABLE again before
+frames are accepted. An access in the first cycle after a domain leaves
+reset is served normally. A core reset clears the MBIST results.
+*Tenonel-SMC interface*, Section 7.1, gives the outcome of an MBIST start
+that meets ``trst_n`` or the core reset.
 
 7 Test
 ======
@@ -385,33 +395,35 @@ served normally. A core reset clears the MBIST results.
 --------
 
 Every functional flip-flop on ``clk_core`` and ``clk_axi`` is a scan
-flip-flop on one of 20 chains, one clock domain a chain, stitched by
+flip-flop on one of 21 chains, one clock domain a chain, stitched by
 location after the first global placement. ``scan_in[k]`` feeds chain
 ``k`` and ``scan_out[k]`` ends it, and no chain inverts. The table gives
-the chains, with the lengths that the scan shift simulation found on the
-final netlist (``make signoff``, run ``signoff-1.1c``). The layout check
-of the final database finds the same split. The stitch stage gives the
-chains to the ports in the order of their registers' mean x position after
-placement, so the port of the ``clk_axi`` chain follows the layout. It is
-port 10 in this layout and was port 11 in release 1.0.
+the chains with the lengths of the stitch stage (run ``flow-1.3e``). The
+layout check of the final database finds the same split (run
+``signoff-1.3``), and the scan shift simulation on the final netlist
+shifts each chain through exactly its length (21 of 21, run
+``signoff-1.3``). The stitch stage gives the chains to the ports in the
+order of their registers' mean x position after placement, so the port of
+the ``clk_axi`` chain follows the layout. It is port 11 in this layout and
+was port 10 in release 1.2.
 
 .. table:: Scan chains
 
    ============================== ========= =========== ==============
    Ports                          Clock     Flip-flops  Run
    ============================== ========= =========== ==============
-   scan_in[10], scan_out[10]      clk_axi   607         signoff-1.1c
-   ports 0, 2, 5, 8, 11, 14, 17   clk_core  898 each    signoff-1.1c
-   the other 12 ports             clk_core  897 each    signoff-1.1c
-   all 20 chains                            17,657      signoff-1.1c
+   scan_in[11], scan_out[11]      clk_axi   607         flow-1.3e
+   ports 0 and 10                 clk_core  981 each    flow-1.3e
+   the other 18 ports             clk_core  980 each    flow-1.3e
+   all 21 chains                            20,209      flow-1.3e
    ============================== ========= =========== ==============
 
 Shift runs every clock at 20 MHz with ``test_mode`` at 1 and ``scan_en``
 at 1. ``test_mode`` forces the clock gates on, bypasses the reset
-synchronizers and holds the SRAMs disabled. The 50 flip-flops of the
-``tck`` domain are not on the chains and are tested through the TAP, and
-the spare flip-flops are off the chains. The release holds no test
-patterns, and stuck-at coverage has not been measured.
+synchronizers and holds the SRAMs disabled. The 119 flip-flops of the
+``tck`` domain (run ``signoff-1.3``) are not on the chains and are tested
+through the TAP, and the spare flip-flops are off the chains. The release
+holds no test patterns, and stuck-at coverage has not been measured.
 
 7.2 Memory BIST
 ---------------
@@ -419,12 +431,12 @@ patterns, and stuck-at coverage has not been measured.
 MBIST is started through the TAP. It waits until the datapath is idle,
 keeping the receiver disarmed meanwhile, then runs March C- on all 15
 SRAMs at once, and a second time on the LLR banks with their reads through
-port B, in about 5,140 ``clk_core`` cycles. The chip starts it with
-instruction MBIST_CTRL and a 1 shifted into its one-bit register, and reads
-BUSY, DONE and one fail bit per macro with MBIST_STATUS, where the fail bit
-of macro ``m`` is bit ``m + 2``. The same results read through the register
-file (STATUS bits 4 to 6, MBIST_RESULT and the interrupt bit MBIST_DONE).
-The table gives the macro numbering.
+port B. The chip starts it with instruction MBIST_CTRL and a 1 shifted
+into its one-bit register, and reads BUSY, DONE and one fail bit per macro
+with MBIST_STATUS, where the fail bit of macro ``m`` is bit ``m + 2``. The
+same results read through the register file (STATUS bits 4 to 6,
+MBIST_RESULT and the interrupt bit MBIST_DONE). The table gives the macro
+numbering.
 
 .. table:: Macro numbering of the MBIST results
 
@@ -437,6 +449,18 @@ The table gives the macro numbering.
    14:13      codeword buffers 0 and 1  RM_IHPSG13_1P_256x16_c2_bm_bist
    ========== ========================= ================================
 
+The start and the status cross between ``tck`` and ``clk_core`` by a
+four-phase request and acknowledge, and the controller's acknowledge,
+busy, done and fail bits reach the TAP as one synchronized vector. A run
+therefore makes no assumption on the rate of ``tck``. A run started before
+``tck`` stops completes, and reads DONE once ``tck`` runs again. With the
+datapath idle a run takes 5,145 to 5,146 ``clk_core`` cycles from the
+request to MBIST_DONE in STATUS, and a busy datapath adds its wait. A test
+program whose ``tck`` period is longer than a run (about 32 us) reads
+MBIST_STATUS twice. *Tenonel-SMC interface*, Section 7.1, gives the
+handshake, the lag of the status view and the outcome of a start against
+each reset.
+
 After MBIST the SRAM contents are undefined, and the next frame decodes
 normally. A start raised during ``test_mode`` acts after it.
 
@@ -444,10 +468,10 @@ The fault classes that the test detects are listed in *Tenonel-SMC
 specification*, Section 11. ``make mbist-faults`` plants faults of each
 class into the kit's SRAM simulation models from the testbench, on the RTL
 and on the final netlist, starts MBIST through the TAP and reads the
-result through the TAP and the register file. The table gives its runs.
-In run ``signoff-1.1c`` the 40 runs and the check that every macro carries
-an injector passed on the RTL and on the final netlist (41 of 41 each),
-and the self-test's two runs failed as planted.
+result through the TAP and the register file. The table gives its runs. In
+run ``signoff-1.3`` the 40 runs and the check that every macro carries an
+injector passed on the RTL and on the final netlist (41 of 41 each), and
+the self-test's two runs failed as planted.
 
 .. table:: MBIST fault runs
 
@@ -490,17 +514,19 @@ edge of ``tck``. The table gives the instructions.
 8.1 Peak window
 ---------------
 
-The power workload is the bench run ``test=workload``, 378,443.75 ns or
-60,551 ``clk_core`` cycles. Its peak window, in which both decoders work on
-one long block while the rakes and the combiner take the next frame, is
-printed by the bench as ``FIGURE power_from_ns`` 183,581.2 and
-``FIGURE power_to_ns`` 192,331.2, that is 8,750 ns or 1,400 cycles (run
-``signoff-1.1c``).
+The power workload is the bench run ``test=workload``, 378,418.75 ns or
+60,547 ``clk_core`` cycles (run ``signoff-1.3``). Its peak window, in
+which both decoders work on one long block while the rakes and the
+combiner take the next frame, is printed by the bench as ``FIGURE
+power_from_ns`` 183,581.2 and ``FIGURE power_to_ns`` 192,331.2, that is
+8,750 ns or 1,400 cycles (run ``signoff-1.3``).
 
 Sign-off takes power over that window, at the typical corner in func,
 from the activity of the final netlist with its extracted parasitics. The
-table gives the figures. The activity comes from a run without cell
-delays, so glitch power is left out. The whole workload has not been
+table gives the figures, from sign-off's table of instance power. Its split
+by group and the energy over the window are not yet measured in run
+``signoff-1.3``. The activity comes from a run without cell delays, so
+glitch power is left out. The whole workload has not been
 measured on this layout. An earlier layout of release 1.0 drew 255.37 mW
 over it (run ``signoff-sixth``).
 
@@ -509,10 +535,10 @@ over it (run ``signoff-sixth``).
    ============================================ ================================== ==============
    Figure                                       Value                              Run
    ============================================ ================================== ==============
-   total                                        304.66 mW                          signoff-1.1c
-   internal / switching / leakage               237.85 / 66.77 / 0.048 mW          signoff-1.1c
-   clock / sequential / combinational / macros  56.68 / 195.72 / 34.79 / 17.46 mW  signoff-1.1c
-   energy over the window                       2,665.8 nJ                         signoff-1.1c
+   total                                        318.00 mW                          signoff-1.3
+   internal / switching / leakage               251.03 / 66.92 / 0.051 mW          signoff-1.3
+   clock / sequential / combinational / macros  not yet measured                   signoff-1.3
+   energy over the window                       not yet measured                   signoff-1.3
    ============================================ ================================== ==============
 
 8.2 Leakage
@@ -523,31 +549,27 @@ Each timing model carries the block's leakage at its corner as
 power report in the session that writes the func model, on the final
 database with only that corner's cell and SRAM libraries loaded, and the
 shift model of the corner carries the same figure. At the typical corner
-it agrees with sign-off's power report. The table gives it per corner, for
-the views of the layout of run ``signoff-1.1c``.
+it agrees with sign-off's power report (0.051 mW, run ``signoff-1.3``).
+The table gives it per corner, for the views of run ``flow-1.3e``.
 
 .. table:: Leakage per corner
 
    ================ ========== ================================================
    Corner           Leakage    Source
    ================ ========== ================================================
-   slow_1p08V_125C  0.140 mW   timing models, run signoff-1.1c
-   typ_1p20V_25C    0.048 mW   timing models and sign-off's power report, run
-                               signoff-1.1c
-   fast_1p32V_m40C  0.134 mW   timing models, run signoff-1.1c
+   slow_1p08V_125C  0.152 mW   timing models, run flow-1.3e
+   typ_1p20V_25C    0.051 mW   timing models, run flow-1.3e, and sign-off's
+                               power report, run signoff-1.3
+   fast_1p32V_m40C  0.140 mW   timing models, run flow-1.3e
    ================ ========== ================================================
 
 8.3 Static IR drop
 ------------------
 
 The limit is 2% at 1.25 times the peak window's power, which is 1.6% at
-the window's own power, since static drop is linear in current. Sign-off
-reads 1.3974% (16.8 mV) on VDD and 1.0297% (12.4 mV) on VSS over the peak
-window at 304.66 mW, with ideal supplies at the five taps of each rail
-(run ``signoff-1.1c``). Both worst points lie at the west edge, on VDD at
-(35.0, 706.7) um and on VSS at (39.0, 1,080.8) um, as sign-off's ir check
-reports them. They are about 1,040 um and 1,070 um in a straight line from
-the nearest tap of their rail.
+the window's own power, since static drop is linear in current. The drop
+over the peak window, with ideal supplies at the five taps of each rail,
+is not yet measured in run ``signoff-1.3``.
 
 9 Views
 =======
@@ -557,18 +579,16 @@ the nearest tap of their rail.
 
 ``make views`` builds the hand-off views from the final database, after
 the fill cells, the GDS merge and the metal fill (the ``final`` stage),
-and ``build/views`` holds them. ``make eco-views`` builds those of release
-1.2 the same way from the ECO's database into ``build/metal_eco/views``,
-and they are the views to hand off. Their constraints count the port
-budgets of ``clk_core`` from the functional register
-``u_comb.g_bank[7].u_bank.a_dout[13]$_DFF_PP0_``, where release 1.1's took
-the spare flip-flop ``spare_9_3_0``, because a later ECO may use a spare.
-That register's clock arrival lies within 1.4 ps of the mean at both
-corners, as the spare's did. The views described below are those of the
-layout of run ``signoff-1.1c``. That run found the views stage built from
-the same files and did not write it again, and its ``make check-views``
-holds the abstract to the final DEF and the Liberty pins to the netlist
-(36 of 36 items). The table gives each view and how it was made.
+and ``build/views`` holds them. The views described below are those of run
+``flow-1.3e``. Their constraints count the port budgets from the register
+clock pin that sign-off's ``at_mean_arrival`` gives for each clock:
+``u_front1.line[140]$_DFFE_PP0P_`` for ``clk_core``,
+``u_regs.cancel_request$_DFF_PP0_`` for ``clk_axi`` and
+``u_tap.dr_shift[0]$_DFFE_PN0P_`` for ``tck``. Each of them is a
+functional register, not a spare. In run ``signoff-1.3`` ``make
+check-views`` holds the abstract to the final DEF, the Liberty pins to the
+netlist and the layout view to the final GDS (36 of 36 items). The table
+gives each view and how it was made.
 
 .. table:: Hand-off views
 
@@ -599,8 +619,8 @@ The constraints drive every input through ``sg13g2_buf_2``, and a model
 lumps the port net into the pin's capacitance. Each model session
 therefore times the driving cell on the extracted net and on the lumped
 pin, and takes the difference out of each data input's setup and hold
-values. In the views of run ``signoff-1.1c`` this moves a func input by at
-most 0.4 ps and ``scan_en`` in shift by up to 3.8 ps.
+values. In the views of run ``flow-1.3e`` this moves a func input by at
+most 0.4 ps and ``scan_en`` in shift by up to 1.8 ps.
 
 The SRAM libraries of the fast models are the kit's fast_1p32V_m55C views,
 while the cells are at fast_1p32V_m40C. The mbist mode has no model.
@@ -619,18 +639,18 @@ by ``set_max_delay`` of one period of their own clock with
 bound them (Section 5). The func models' setup values at these pins hold
 no clock insertion, so they are exact under that bound. Timed instead
 against a clock edge as a plain input, they are pessimistic by the early
-insertion to the synchronizer, 1.68 and 1.71 ns at the slow corner, 1.07
-and 1.06 ns at the typical and 0.72 and 0.70 ns at the fast corner (views
-of run ``signoff-1.1c``).
+insertion to the synchronizer, 1.80 and 1.57 ns at the slow corner, 1.12
+and 1.00 ns at the typical and 0.74 and 0.69 ns at the fast corner (views
+of run ``flow-1.3e``).
 
 The block's own flat timing counts each port against a register clock pin
 inside the block (the mean-arrival budgets of Section 5) and removes the
 clock reconvergence pessimism of the tree that the port path shares with
 that pin. A model cannot carry that credit, since at the chip the
 reference register lies off the block's tree. At a port the model is
-therefore pessimistic against the block's flat timing by up to 0.151 ns at
-the slow corner, 0.093 ns at the typical and 0.061 ns at the fast corner,
-each at ``irq`` (run ``signoff-1.1c``).
+therefore pessimistic against the block's flat timing by the credit
+that ``make check-models`` reports (Section 9.2), which is not yet
+measured in run ``signoff-1.3``.
 
 9.2 What is not signed off
 --------------------------
@@ -638,49 +658,55 @@ each at ``irq`` (run ``signoff-1.1c``).
 Sign-off reads the final DEF and GDS and the synthesized netlist, not the
 views, so what the chip uses of the views beyond that layout is not signed
 off. The project's own check of the timing models stands in for part of
-it. ``make check-models`` times each model in a wrapper and the final netlist
-of the views flat with that corner's SPEF, both in the router and under
-the same constraints, and compares the setup and hold slack at every port.
-The flat side is timed without clock reconvergence pessimism removal
+it. ``make check-models`` times each model in a wrapper and the final
+netlist of the views flat with that corner's SPEF, both in the router and
+under the same constraints, and compares the setup and hold slack at every
+port. The flat side is timed without clock reconvergence pessimism removal
 (Section 9.1). The port limit is 10 ps. The ``minimum_period`` of
 ``clk_core`` is compared with the flat run's period less its worst
 ``clk_core`` register setup slack, with credit, and in func at the slow
-corner also with sign-off's period less its setup slack of +0.063284 ns
-(run ``signoff-1.1c``). ``make signoff`` runs the check after the whole
-sign-off run. The table gives its result in run ``signoff-1.1c``.
+corner also with sign-off's period less its setup slack of +0.061 ns (run
+``signoff-1.3``). ``make signoff`` runs the check after the whole sign-off
+run. The table gives the models' own minimum period from the views of run
+``flow-1.3e``. The check's figures of run ``signoff-1.3`` are not yet
+measured.
 
-.. table:: Timing models against flat timing, run signoff-1.1c
+.. table:: Timing models against flat timing, views of run flow-1.3e
 
    ====== ====== =============== =========== ==================== ====================================
    Mode   Corner Ports over      Largest gap Largest credit (ns)  clk_core minimum_period (ns)
                  10 ps (of 302)  (ns)
    ====== ====== =============== =========== ==================== ====================================
-   func   slow   0               -0.0043     0.151                6.1870, flat 6.1870, sign-off 6.1867
-   func   typ    0               -0.0034     0.093                3.9388, flat 3.9388
-   func   fast   0               -0.0030     0.061                2.6313, flat 2.6313
-   shift  slow   0               -0.0043     0.151                6.1870, flat 6.1870
-   shift  typ    0               -0.0034     0.093                3.9388, flat 3.9388
-   shift  fast   0               -0.0030     0.061                2.6313, flat 2.6313
+   func   slow   not yet         not yet     not yet measured     6.1914, flat not yet
+                 measured        measured                         measured
+   func   typ    not yet         not yet     not yet measured     3.9047, flat not yet
+                 measured        measured                         measured
+   func   fast   not yet         not yet     not yet measured     2.6098, flat not yet
+                 measured        measured                         measured
+   shift  slow   not yet         not yet     not yet measured     6.1914, flat not yet
+                 measured        measured                         measured
+   shift  typ    not yet         not yet     not yet measured     3.9047, flat not yet
+                 measured        measured                         measured
+   shift  fast   not yet         not yet     not yet measured     2.6098, flat not yet
+                 measured        measured                         measured
    ====== ====== =============== =========== ==================== ====================================
 
-``make check-models-selftest`` moves one input's setup arc of the slow func
-model to another input and raises a third input's capacitance tenfold. In
-run ``signoff-1.1c`` it moved the arc of ``axi_araddr[10]`` to
-``axi_araddr[11]`` and raised the capacitance of ``axi_araddr[2]``, and the
-check found both faults. The following remains open:
+``make check-models-selftest`` moves one input's setup arc of the slow
+func model to another input and raises a third input's capacitance
+tenfold. Neither the check nor its self-test had run on the views of run
+``flow-1.3e`` when these figures were read. The following remains open:
 
 - The models were compared with the block's flat timing in the router, not
   with sign-off's timer, except for the slow ``minimum_period`` of
-  ``clk_core``, which lies 0.3 ps over sign-off's. The models of the mbist
-  mode were not written, and no model was timed at the chip.
+  ``clk_core``. The models of the mbist mode were not written, and no
+  model was timed at the chip.
 - The models leave out path exceptions with ``-through`` or ``-to``, so they
   can be tighter than the block.
-- The constraints time ``scan_in[10]`` and ``scan_out[10]``, the ports of
+- The constraints time ``scan_in[11]`` and ``scan_out[11]``, the ports of
   the ``clk_axi`` chain in this layout (Section 7.1), against ``clk_core``,
   since the fan-out query that gives a chain its clock is not a command of
   the router, OpenROAD or sign-off's timer. The models relate both ports
-  to ``clk_axi``, the clock of the chain's registers, and agree with the
-  flat timing of the constraints as written within 3 ps.
+  to ``clk_axi``, the clock of the chain's registers.
 - DRC and LVS take the inside of the 15 SRAMs as black boxes.
 - TopMetal2 density and the drop of the chip grid down to the taps are
   left to the chip (Section 3).
@@ -690,131 +716,121 @@ check found both faults. The following remains open:
 
 The table gives each tapeout item with its limit, the figure measured on
 the final database, the check that measured it and the run. A sign-off
-item is named as sign-off names its check (``slack``, ``ir``, ``drc``), and
-a project check by its make target. Every figure is measured on the final
-database of release 1.2 in run ``signoff-1.2``, or on the RTL and netlists
-of that run, unless the Run column names another run. Setup figures are the worst of
-setup, recovery and output setup, and hold figures the worst of hold,
-removal and output hold, as sign-off reports them.
+item is named as sign-off names its check (``slack``, ``ir``, ``drc``),
+and a project check by its make target. Every figure is measured on the
+final database of release 1.3 in run ``signoff-1.3``, or on the RTL and
+netlists of that run, unless the Run column names another run. Setup
+figures are the worst of setup, recovery and output setup, and hold
+figures the worst of hold, removal and output hold, as sign-off reports
+them.
 
 .. table:: Tapeout checklist
 
    =========================== ============================== ======================================== ================== ==============
    Item                        Limit                          Figure                                   Check              Run
    =========================== ============================== ======================================== ================== ==============
-   Metal-only ECO              no cell added, removed, moved  0, 0, 0 and 0 cells, 9 nets rerouted,    frozen, make       signoff-1.2
-                               or resized; ports, placement,  frozen 15 of 15; every other net wired   eco-nets, make
-                               base layers, pins, outline and as in release 1.1; masks Via1, Metal2,   eco-masks
-                               clock tree kept                Via2 and Metal3 changed
-   ECO patch                   changed RTL and patched        56,853 of 56,853 compare points match    make eco-patch,    signoff-1.2
-                               netlist agree; changed logic   on 4,096 vectors; final netlist against  equiv, faults
-                               tested                         synthesis proved; 4 of 4 mutants caught
-   Setup, func, slow / fast    at least 0 ns                  +0.063 / +2.096 ns                       slack              signoff-1.2
-   Hold, func, slow / fast     at least 0 ns                  +0.164 / +0.071 ns                       slack              signoff-1.2
-   Setup, shift, slow / fast   at least 0 ns                  +4.371 / +4.633 ns                       slack              signoff-1.2
-   Hold, shift, slow / fast    at least 0 ns                  +0.268 / +0.078 ns                       slack              signoff-1.2
-   Setup, mbist, slow / fast   at least 0 ns                  +0.063 / +2.096 ns                       slack              signoff-1.2
-   Hold, mbist, slow / fast    at least 0 ns                  +0.164 / +0.071 ns                       slack              signoff-1.2
-   Port budgets, soft chips    35.2% in (2.2 ns)              held at 3 corners in each mode           sdc                signoff-1.2
-   Port budgets, keystream     40% in (2.5 ns)                held at 3 corners in each mode           sdc                signoff-1.2
-   Port budgets, decoded bytes 49.6% in and out (3.1 ns)      held at 3 corners in each mode           sdc                signoff-1.2
-   Port budgets, registers     44.8% in and out (5.6 ns)      held at 3 corners in each mode           sdc                signoff-1.2
-   Port budgets, JTAG          50% in, 20% out, at the TCK    held at 3 corners in each mode           sdc                signoff-1.2
+   Setup, func, slow / fast    at least 0 ns                  +0.061 / +2.047 ns                       slack              signoff-1.3
+   Hold, func, slow / fast     at least 0 ns                  +0.141 / +0.036 ns                       slack              signoff-1.3
+   Setup, shift, slow / fast   at least 0 ns                  +3.842 / +4.379 ns                       slack              signoff-1.3
+   Hold, shift, slow / fast    at least 0 ns                  +0.153 / +0.036 ns                       slack              signoff-1.3
+   Setup, mbist, slow / fast   at least 0 ns                  +0.061 / +2.047 ns                       slack              signoff-1.3
+   Hold, mbist, slow / fast    at least 0 ns                  +0.141 / +0.036 ns                       slack              signoff-1.3
+   Port budgets, soft chips    35.2% in (2.2 ns)              not yet measured                         sdc                signoff-1.3
+   Port budgets, keystream     40% in (2.5 ns)                not yet measured                         sdc                signoff-1.3
+   Port budgets, decoded bytes 49.6% in and out (3.1 ns)      not yet measured                         sdc                signoff-1.3
+   Port budgets, registers     44.8% in and out (5.6 ns)      not yet measured                         sdc                signoff-1.3
+   Port budgets, JTAG          50% in, 20% out, at the TCK    not yet measured                         sdc                signoff-1.3
                                pin
-   Port budgets, trst_n        40% in of the TCK period       held at 3 corners in each mode, removal  sdc, slack         signoff-1.2
-                                                              +0.264 ns at fast, recovery to the TDO
-                                                              register +4.371 ns at slow
-   Port budgets, scan and test 40% of the clock               held at 3 corners in each mode           sdc                signoff-1.2
-   clk_core insertion delay    at most 3.0 ns, slow           2.253 ns, skew 0.505 ns                  make check-clock   signoff-1.2
-   clk_axi balance             at most 0.10 ns                -0.003 ns at 591 crossing registers      make check-clock   signoff-1.2
-   Outline                     5,232,000 to 5,233,000 um2,    5,232,882 um2 (2,709.12 x 1,931.58 um)   goals              signoff-1.2
+   Port budgets, trst_n        40% in of the TCK period       not yet measured by the constraint       sdc, slack         signoff-1.3
+                                                              check; recovery and removal within the
+                                                              passing slack check
+   Port budgets, scan and test 40% of the clock               not yet measured                         sdc                signoff-1.3
+   clk_core insertion delay    at most 3.0 ns, slow           2.252 ns, skew 0.377 ns                  make check-clock   signoff-1.3
+   clk_axi balance             at most 0.10 ns                -0.258 ns at 591 crossing registers, not make check-clock   signoff-1.3
+                                                              met
+   Outline                     5,232,000 to 5,233,000 um2,    5,232,882 um2 (2,709.12 x 1,931.58 um)   make check-views   signoff-1.3
                                the outline frozen at RTL
                                freeze
-   Aspect                      1.4 (1.386 to 1.414)           1.4025                                   goals              signoff-1.2
-   Starting utilization        62% +- 1                       62.5%                                    make check-final   signoff-1.2
-   Pin edges                   chips and keystream west,      pass                                     make check-final   signoff-1.2
+   Aspect                      1.4 (1.386 to 1.414)           1.4025                                   make check-final   signoff-1.3
+   Starting utilization        62% +- 1                       67.9%, not met                           make check-final   signoff-1.3
+   Pin edges                   chips and keystream west,      pass                                     make check-final   signoff-1.3
                                bytes east, the rest in the
                                south window
-   Routing layers              Metal1 to TopMetal1, no        pass, and 0 wire on TopMetal2            make check-final,  signoff-1.2
-                               TopMetal2                                                               routing
-   Supply taps                 five TopMetal1 taps per rail,  pass                                     make check-final,  signoff-1.2
+   Routing layers              Metal1 to TopMetal1, no        pass; sign-off's routing check not yet   make check-final,  signoff-1.3
+                               TopMetal2                      measured                                 routing
+   Supply taps                 five TopMetal1 taps per rail,  pass                                     make check-final,  signoff-1.3
                                VDD 3 north and 2 south, VSS 2                                          make check-views
                                north and 3 south, alternating
-   Static IR drop, VDD         at most 1.6% over the peak     1.3974% (16.8 mV)                        ir                 signoff-1.2
+   Static IR drop, VDD         at most 1.6% over the peak     not yet measured                         ir                 signoff-1.3
                                window
-   Static IR drop, VSS         at most 1.6% over the peak     1.0297% (12.4 mV)                        ir                 signoff-1.2
+   Static IR drop, VSS         at most 1.6% over the peak     not yet measured                         ir                 signoff-1.3
                                window
-   Antenna                     0 nets                         0 nets                                   antenna            signoff-1.2
-   Density, Metal1 to Metal5   35 to 60% of the die, 25 to    38.2% (Metal2) to 48.1% (Metal1) of the  make check-density signoff-1.2
-                               75% of each 800 um window      die, windows 30.1 to 50.8%
-   Density, TopMetal1          25 to 70% of the die           43.6%                                    make check-density signoff-1.2
-   Fill width and space        1.0 and 0.42 um (TopMetal1 5.0 0 narrow, 0 close shapes on every layer  make check-density signoff-1.2
-                               and 3.0 um)
-   TopMetal2                   no block shape, density the    0 shapes                                 make check-density signoff-1.2
+   Antenna                     0 nets                         0 nets                                   antenna            signoff-1.3
+   Density, Activ              35 to 55% of the die, 25 to    40.4% of the die, windows 38.7 to 41.8%  make check-density signoff-1.3
+                               65% of each 800 um window
+   Density, GatPoly            at least 15% of the die        17.5%                                    make check-density signoff-1.3
+   Density, Metal1 to Metal5   35 to 60% of the die, 25 to    36.5% (Metal2) to 47.4% (Metal1) of the  make check-density signoff-1.3
+                               75% of each 800 um window      die, windows 28.2 to 50.1%
+   Density, TopMetal1          25 to 70% of the die           43.8%                                    make check-density signoff-1.3
+   Density, LBE                at most 20% of the die         0.0%                                     make check-density signoff-1.3
+   Slits                       6% in every plate over 35 um,  no plate over 35 um, widest 24.00 um     make check-density signoff-1.3
+                               Metal1 to TopMetal1            (TopMetal1)
+   Fill width and space        1.0 and 0.42 um (TopMetal1 5.0 0 narrow, 0 close shapes on every layer, make check-density signoff-1.3
+                               and 3.0 um)                    Activ included
+   TopMetal2                   no block shape, density the    0 shapes                                 make check-density signoff-1.3
                                chip's
-   Decap share                 at least 8% of the rows        9.04%                                    make check-cells   signoff-1.2
-   Decap spread                no 100 um square of rows       decap in each of 33,668 windows of 100   make check-cells   signoff-1.2
+   Decap share                 at least 8% of the rows        9.04%                                    make check-cells   signoff-1.3
+   Decap spread                no 100 um square of rows       decap in each of 33,668 windows of 100   make check-cells   signoff-1.3
                                without decap                  um that are at least half rows
-   Spare share                 at least 1% of the instances   1.17% (1,341 free of 1,344 in 96 groups) make check-cells   signoff-1.2
-   Spare distance              at most 200 um to a group      165.5 um                                 make check-cells   signoff-1.2
-   DRC, filled final GDS       0 violations                   0 (862 rules of the kit's deck)          drc                signoff-1.2
-   LVS, filled final GDS       0 faults                       0 (254,993 instances, 136,274 nets, 307  lvs                signoff-1.2
-                                                              ports)
-   Scan chains                 20, one domain each, at most   19 of 897 or 898 on clk_core, 1 of 607   make check-final   signoff-1.2
-                               1,000 flip-flops               on clk_axi (port 10)
-   Scan shift simulation       every chain shifts its length  20 of 20 on the final netlist            make scan-shift    signoff-1.2
-   MBIST of all 15 macros      every fail bit 0               test=mbist passes on the RTL, the        bench, gatesim     signoff-1.2
-                                                              synthesized and the final netlist
-   MBIST fault detection       every planted fault of a       41 of 41 on the final netlist (40 fault  make mbist-faults  signoff-1.2
-                               detected class caught          runs and the injector check)
-   Timing models               0 ports over 10 ps, minimum    0 of 302 ports in 6 scenes, 6.1870       make check-models  signoff-1.2
-                               period within 10 ps            against 6.1867 ns
-   Supply current density      at most the LEF's DC limit at  Metal1 rail 80.4%, TopVia1 86.4%,        make check-em      signoff-1.2
-                               1.25 times the window's power  nothing over
+   Spare share                 at least 1% of the instances   1.06% (1,344 free of 1,344 in 96 groups) make check-cells   signoff-1.3
+   Spare distance              at most 200 um to a group      165.8 um                                 make check-cells   signoff-1.3
+   DRC, filled final GDS       0 violations                   not yet measured                         drc                signoff-1.3
+   LVS, filled final GDS       0 faults                       0 (12 of 12 items)                       lvs                signoff-1.3
+   Scan chains                 21, one domain each, at most   20 of 980 or 981 on clk_core, 1 of 607   make check-final   signoff-1.3
+                               1,000 flip-flops               on clk_axi (port 11)
+   Scan shift simulation       every chain shifts its length  21 of 21 on the final netlist            make scan-shift    signoff-1.3
+   MBIST of all 15 macros      every fail bit 0               test=mbist passes on the RTL; gate-level bench, gatesim     signoff-1.3
+                                                              runs not yet measured
+   MBIST fault detection       every planted fault of a       41 of 41 on the RTL and on the final     make mbist-faults  signoff-1.3
+                               detected class caught          netlist (40 fault runs and the injector
+                                                              check)
+   Timing models               0 ports over 10 ps, minimum    not yet measured, the check follows the  make check-models  signoff-1.3
+                               period within 10 ps            whole sign-off run
+   Supply current density      at most the LEF's DC limit at  not yet measured, the check follows the  make check-em      signoff-1.3
+                               1.25 times the window's power  whole sign-off run
    Signal current density      no limit in the kit            not checked, since the technology LEF    none               none
                                                               gives no AC current limits
-   Equivalence                 final netlist proved equal to  final netlist against synthesis: 54 of   equiv, rtl         signoff-1.2
-                               synthesis, synthesis against   54 outputs and 17,707 of 17,707
-                               the RTL proved, or random runs registers proved. Synthesis against the
-                               where the proof is incomplete  RTL: 54 of 54 outputs and 16,782 of
-                                                              17,776 registers proved, the other 994
-                                                              with 0 differences in 64 random runs of
-                                                              20,000 cycles
-   Gate-level runs             all pass                       24 of 24                                 gatesim            signoff-1.2
-   Coverage                    at least 90% of lines and      99.7% and 99.3%                          coverage           signoff-1.2
+   Equivalence                 final netlist proved equal to  6 of 6 items; proof counts not yet       equiv, rtl         signoff-1.3
+                               synthesis, synthesis against   measured
+                               the RTL proved, or random runs
+                               where the proof is incomplete
+   Gate-level runs             all pass                       not yet measured                         gatesim            signoff-1.3
+   Coverage                    at least 90% of lines and      not yet measured                         coverage           signoff-1.3
                                branches
-   Mutants                     at least 85% of all, 70% of    29 of 30, 20 of 20, and the survivor     mutants, make      signoff-1.2,
-                               control                        changes no output of the unit that reads mutant-proof       mutant-proof
-                                                              it
-   Throughput                  4 chips per chain per cycle    4.0                                      bench, goals       signoff-1.2
-   Noise-floor loop            at most 20 cycles              bound held in all 12 bench runs          bench              signoff-1.2
+   Mutants                     at least 85% of all, 70% of    not yet measured                         mutants            signoff-1.3
+                               control
+   Throughput                  4 chips per chain per cycle    4.0                                      bench, goals       signoff-1.3
+   Noise-floor loop            at most 20 cycles              bound held in all 17 bench runs          bench              signoff-1.3
    =========================== ============================== ======================================== ================== ==============
 
 The noise-floor bound is checked by an assertion in each tracker, in every
 bench run on the RTL. The built latency of 6 cycles (specification,
 Section 14) is not measured by a recorded run. Both equivalence checks
-hold ``scan_en`` at 0 and leave the 20 ``scan_out`` ports uncompared, so
-the scan path rests on the scan shift simulation. The two surviving
-mutants lie in the RS decoder and the LLR reader, whose RTL is unchanged
-since run ``mutant-proof``.
+hold ``scan_en`` at 0 and leave the 21 ``scan_out`` ports uncompared, so
+the scan path rests on the scan shift simulation.
 
-Every row with a limit is met. Signal current density is not checked,
-because the technology LEF gives no AC current limit. The MBIST of release
-1.0 missed four faults behind port B of the LLR banks (36 of 40, run
-``mbist-faults``), and the MBIST of this layout catches them.
+Two rows with a limit are not met. The starting utilization is 67.9%
+against 62% +- 1, because the outline was fixed at RTL freeze and the
+descriptor queue's cells now fill more of it (specification, Section
+15.1). The project's clock check finds ``clk_axi`` 0.258 ns ahead of
+``clk_core`` at the 591 crossing registers against its limit of 0.10 ns
+(Section 4.2), while sign-off's slack check, which times the crossing
+paths with both clocks as built, passes. Signal current density is not
+checked, because the technology LEF gives no AC current limit.
 
-In run ``signoff-1.2`` every project check passed and failed on its
-planted fault, except ``make eco-patch``, which stopped on a missing output
-folder before its proof. Commit ``8fa7d81`` makes the folder, and the check
-and its self-test then passed alone on the same layout. ``make
-eco-patch-equiv``, which proves the patched netlist equal to the changed
-RTL, is not part of ``make signoff``; its self-test against release 1.1's
-netlist ends undecided.
-
-Each project check of run ``signoff-1.1c`` failed on its planted fault but
-one. The self-test of ``make check-em`` found its narrowed tap and its
-doubled current, and missed its third fault, a row of sign-off's current
-file moved 1 um north, because on this layout the moved segment still met
-a wire of its net. That fault now moves the segment 5 mm north, beyond the
-die (commit ``3d97640``). In run ``signoff-1.1d``, on the same layout, the
-self-test found all three planted faults.
+Run ``signoff-1.3`` had not ended when these figures were read. The rows
+marked not yet measured (the port budgets, IR drop, DRC, gate-level runs,
+coverage and mutants, sign-off's routing check, the timing models and the
+supply current density) and the figures so marked in Sections 1.1, 3.2, 4,
+5, 8 and 9 wait for the end of that run and of the two checks that follow
+it.
