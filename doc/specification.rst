@@ -64,7 +64,9 @@ units came out larger than their estimates, so the planned size is corrected
 here: at 12 fingers the block synthesizes to about 160,000 cells and places
 183,000 instances, and at 4 fingers it places 102,674 (run ``f4-place``),
 107,246 with the registered ACS gaps of Section 7.1 (run ``acs-gap``), and
-107,174 on the layout of release 1.1 (run ``signoff-1.1c``).
+107,174 on the layout of release 1.1 (run ``signoff-1.1c``). The descriptor
+queue of release 1.3 (Section 6.3) adds 2,552 flip-flops, and synthesis
+then gives 105,653 cells (run ``flow-1.3e``).
 A finger costs about 3,500 synthesized cells per chain, of which its 64:1
 tap selectors are about half. The table gives each unit's synthesized size
 as its own run measured it.
@@ -78,7 +80,7 @@ as its own run measured it.
                                 45,400 at 12
    Front, each    2,500         5,500              1,088-bit delay line
    Noise, each    2,500         6,100              histogram counters
-   Combiner       5,000         4,100
+   Combiner       5,000         4,100              before the 66-entry queue
    Viterbi        11,000        16,000             64 ACS units are 13,300
    RS decoder     8,000         4,200
    Registers      3,000         4,500              counters and their mirror

@@ -84,3 +84,5 @@ flow-1.3b,commit 46ef085 FINGERS=4,eco (west band 74%),-0.431,-,0.020,2,0,-,-
 flow-1.3c,commit 46ef085 FINGERS=4,eco (west band 74%; repair price 10),-0.052,-,0.023,3,0,-,-
 flow-1.3d,commit 46ef085 FINGERS=4,eco (west band 74%; ACS 62%; price 10; sign-off slack +0.061 ns),0.060,0.000,0.020,0,0,-,-
 flow-1.3e,commit de9c206 FINGERS=4,views (as flow-1.3d with every routed gain),0.060,0.000,0.020,0,0,-,-
+ci-ce113c4,commits 46ef085 to ce113c4 FINGERS=4,eco (clean-clone CI; 2563 s; placed setup -0.125 ns; placement global route 2 gcell edges over),0.060,0.000,0.020,0,0,-,-
+signoff-1.3,commits de9c206 to dcac694 FINGERS=4,signoff (make signoff --record stopped after 27 checks passed and none failed; mutants faults goals record not reached; own checks: starting utilization and clk_axi balance listed),0.061,0.000,0.036,0,0,-,-

@@ -11,9 +11,7 @@ combines chains and up to eight repeats in a circular LLR buffer, and decodes
 with a Viterbi decoder (K=3 and K=7) and an RS(63,55) decoder. It is one flat
 block, `tenonel_smc`, in IHP SG13G2 at 160 MHz, with 15 SRAM macros.
 
-![Routed and filled design of release 1.1, run signoff-1.1c](doc/layout_final.png)
-
-![The nets that release 1.2 reroutes, over the cell outlines, layout of run signoff-1.2](doc/layout_eco.png)
+![Routed and filled design of release 1.3, run signoff-1.3](doc/layout_final.png)
 
 The design is specified in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), and the
@@ -22,109 +20,107 @@ The chip team's data (abstract, supplies, clocks, budgets, test, power,
 views and the tapeout checklist) is in
 [doc/integration.rst](doc/integration.rst).
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is the signed-off release, built by commit `d0fc126`. It
-changes one function as a metal-only ECO on the layout of release 1.1, whose base masks
-stand as bought. A frame that has taken a commit now keeps the finger table
-of the frame before it when an AXI reset clears the shadow before the
-frame's table copy; release 1.1 decoded such a frame with zero weights
-(interface, Section 8.4). The RTL, bench and constraints changes are patches in
-[eco/](eco/), which `make` applies to a copy of the sources under
-`build/metal_eco/src`. The RTL, constraints and flow of release 1.1 stay as
-they are, so `make` rebuilds its final database with equal stage stamps,
-and the ECO is a scripted stage on that database. Its note is
-[doc/release-1.2.rst](doc/release-1.2.rst).
+Release 1.3 is built by commit `de9c206` from a new layout run. It mends three faults of release 1.2 and holds every rule
+of the kit's density deck but TopMetal2's on the final GDS. Its note is
+[doc/release-1.3.rst](doc/release-1.3.rst).
 
-`make signoff SIGNOFF_FLAGS=--record` in a clean checkout of `d0fc126`, on
-a build folder made by `make` from the same files, gave SIGNOFF PASS with
-the ECO's configuration: 31 checks, `[frozen]` and the four planted
-mutants of the change included (run `signoff-1.2`). Its own checks passed
-and failed on their planted faults, but the patch check, which stopped on
-a missing output folder; commit `8fa7d81` makes the folder, and the check
-and its self-test then passed alone. `signoff run --release` on that
-layout gave SIGNOFF PASS with 32 checks, lock, record, `[frozen]` and the
-planted mutants included (run `release-1.2`). Later commits add the run
-records and documents.
+Its sign-off is not finished. `make signoff SIGNOFF_FLAGS=--record` on
+this layout (run `signoff-1.3`) had passed 27 of sign-off's checks, none
+failed, when the run was stopped: the mutant, planted-fault, goal and
+record checks, the model and current-density checks that read their
+results, and `signoff run --release` had not run. Release 1.2 therefore
+remains the signed-off release. Of the own checks, the floorplan check
+reads the starting utilization of 67.9% against 62% and the clock check
+the clk_axi balance of -0.258 ns against 0.10 ns; both misses stand in
+`signoff/pending`, and every other own check passed and found its planted
+fault.
 
-What changed since release 1.1:
+What changed since release 1.2:
 
-- Each rake copies its finger table only while COMMIT_TAKEN holds the
-  frame's commit (`eco/rtl.patch`). The bench's `test=resets` run drives
-  AXI resets that reach the commit state before, in the cycle of and after
-  the copy, with and without core resets, and fails on release 1.1's RTL
-  (run `bench-axi-reset`).
-- The patch finder compares the synthesis of the changed RTL with release
-  1.1's final netlist at 56,853 compare points, finds the two clock-gate
-  enables changed and maps them onto three spare cells (a `buf_4` and two
-  `and2_2`).
-- The ECO stage routes the new connections on Metal2 and Metal3 with every
-  other net held. Nine nets are rerouted, no cell is added, removed, moved
-  or resized, and only the Via1, Metal2, Via2 and Metal3 masks change.
-- The spare check counts only spares whose inputs are still tied, and the
-  ECO's constraints take a functional register's clock pin as the port
-  budgets' reference where a spare's was taken.
+- A block of 4,095 or 4,096 symbols is handed to the decoder in the cycle
+  that admits its last pair, so a frame that follows 0 to 2 beats behind
+  finds its first word read (specification, Section 6.4). Release 1.2
+  dropped it.
+- The descriptor queue holds 66 blocks, as many complete blocks of 62 or
+  more symbols as the LLR buffer can hold, so no count of waiting blocks
+  drops a legal frame; frames with `N` below 62 are dropped (specification,
+  Section 6.3). Release 1.2 dropped the fifth minimal frame behind a long
+  block.
+- The MBIST start and status cross between `tck` and `clk_core` by a
+  four-phase handshake and one status vector, so a run while `tck` stands
+  still reads DONE once it runs again, and no capture shows a state that the
+  controller never had (interface, Section 7.1).
+- The density check holds Activ, GatPoly, LBE and the slit rule besides
+  the metal layers.
+- Release 1.2's change to the finger table copy is part of the sources.
+- Scan has 21 chains, since the queue brings the `clk_core` flip-flops
+  past 20,000.
 
-Release 1.1 is the RTL of commit `c487647` and the flow of commit
-`3d97640`, signed off by runs `signoff-1.1c`, `signoff-1.1d` and
-`release-1.1`, with its note in [doc/release-1.1.rst](doc/release-1.1.rst).
-Release 1.0 is commit `13ba155` (runs `signoff-clean` and `release-1.0`,
-[doc/release-1.0.rst](doc/release-1.0.rst)). A checkout of either commit
-and `make signoff` rebuild it.
+Each mend has a bench case that fails on release 1.2's RTL (run
+`bench-1.3-before`) and a planted fault in the sign-off configuration that
+takes the mend back, which the bench catches (run `faults-1.3`). The
+placement limits of the west band and the ACS array were raised for the
+queue's cells (specification, Section 15.1).
+
+Release 1.2 is release 1.1's layout with a metal-only ECO. Its patches,
+makefiles, scripts and configuration stay in the tree outside the build and
+CI (`eco/`, `flow/eco*`, `signoff/tenonel_smc-eco.toml`), and commit
+`7e94118` runs them ([doc/release-1.2.rst](doc/release-1.2.rst)). Release
+1.1 is commit `3d97640` ([doc/release-1.1.rst](doc/release-1.1.rst)) and
+release 1.0 commit `13ba155` ([doc/release-1.0.rst](doc/release-1.0.rst)).
+A checkout of any of them and `make signoff` rebuild it.
 
 ## Targets and results
 
 The table gives each target of the requirements against the figure measured
 on the final layout, with the run that measured it. Runs are recorded in
-[runs/](runs/). Every figure comes from the layout of release 1.2, release
-1.1's final database with the metal ECO, at commit `d0fc126` (run
-`signoff-1.2`), unless its run says otherwise. The placed setup and
-placement overflow figures come from run `acs-gap`, on the RTL of commit
-`84565f7`, before the MBIST change.
+[runs/](runs/). Every figure comes from the layout of release 1.3, built by
+commit `de9c206` (runs `flow-1.3e` and `signoff-1.3`), unless its run says
+otherwise.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks with `[frozen]` and the planted mutants, open-item list empty | `signoff-1.2` |
-| Own checks of `make signoff` | all pass, each seen to fail | 13 of 14 in the run, each planted fault found; the patch check stopped on a missing folder and passed alone after commit `8fa7d81` | `signoff-1.2` |
-| Release run (`--release`) | SIGNOFF PASS | SIGNOFF PASS with 32 checks, lock, record and `[frozen]` included | `release-1.2` |
-| Metal-only ECO | no cell added, removed, moved or resized; ports, placement, base layers, pins, outline and clock tree kept | 0 / 0 / 0 / 0 cells, 9 nets rerouted, `[frozen]` 15 of 15 | `signoff-1.2` |
-| Masks changed by the ECO | the fewest; Metal5 and TopMetal1 kept | Via1, Metal2, Via2 and Metal3 (`make eco-masks`); every other layer of 41 unchanged | `signoff-1.2` |
-| AXI reset against a committed frame's table copy | the frame keeps the table before it | new case fails on release 1.1's RTL, passes on release 1.2's RTL and both netlists | `bench-axi-reset`, `signoff-1.2` |
-| Clocks | clk_core 160 MHz; clk_axi 80 MHz divided, synchronous; tck 20 MHz, asynchronous | timed at 6.25, 12.5 and 50 ns; clk_core and clk_axi related, tck through synchronizers (crossings 11 of 11) | `signoff-1.2` |
-| Modes | func, shift, mbist at slow, typical and fast | 3 modes at 3 corners, slack 63 of 63 items | `signoff-1.2` |
-| Setup / hold, func and mbist | not negative, 5% OCV, 190 / 50 ps uncertainty | +0.063 ns slow / +0.071 ns fast | `signoff-1.2` |
-| Setup / hold, shift | not negative | +4.371 ns slow / +0.078 ns fast | `signoff-1.2` |
-| Port budgets, chips / keystream | 2.2 / 2.5 ns in | held at 3 corners in func and mbist (sdc 31 of 31) | `signoff-1.2` |
-| Port budgets, bytes / AXI | 3.1 ns / 5.6 ns each way | held at 3 corners in func and mbist | `signoff-1.2` |
-| Port budgets, JTAG / trst_n / scan | 50% in and 20% out of TCK / 40% / 40% | held at 3 corners in every mode | `signoff-1.2` |
-| Sustained chips per chain per cycle | at least 4.0 | 4.0 | `signoff-1.2` |
-| Noise-floor loop | at most 20 cycles to the updated scale | assertion held in all 12 bench runs | `signoff-1.2` |
-| Bench runs, RTL / gate level | all pass | 17 of 17 items (12 runs) / 24 of 24, on release 1.2's RTL and netlists | `signoff-1.2` |
-| Coverage of lines and branches | at least 90% | 99.7% lines, 99.3% branches | `signoff-1.2` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20; the survivor proved to change no output of its unit | `signoff-1.2`, `mutant-proof` |
-| Equivalence | final netlist against RTL | final against the changed RTL's synthesis 17,707 of 17,707 registers proved; against the RTL 16,782 of 17,776 proved, the other 994 compare points 0 differences in 64 random runs | `signoff-1.2` |
-| Placed instances | about 103,000 | 107,174 (`FINGERS` = 4, its lower bound); the ECO adds none | `signoff-1.1c`, `signoff-1.2` |
-| Outline | fixed at RTL freeze, under 7 mm2 | 2,709.12 x 1,931.58 um = 5,232,882 um2 (bound 5,232,000 to 5,233,000) | `signoff-1.2` |
-| Aspect / starting utilization | 1.4 / 62% | 1.4025 / 62.5% | `signoff-1.2` |
-| Placed setup WNS, slow | above -0.31 ns | -0.279 ns | `acs-gap` |
-| Global-route overflow, placement / clock tree | 0 / 0 | 0 / 0 | `acs-gap`, `signoff-1.1c` |
-| Congestion around the rake's tap selectors | read the map | no gcell over capacity; 99th percentile 87.5% in each selector area, 91.2% over the die ([map](doc/congestion_placed.png)) | `congestion-rake` |
-| Pin edges | chips and keystream west, bytes east, AXI and test south | as required (`make check-final`, `make check-views`) | `signoff-1.2` |
-| Layers | Metal1 to TopMetal1, TopMetal2 the chip's | routing up to TopMetal1, 0 wire and 0 fill on TopMetal2 | `signoff-1.2` |
-| Supply taps | five per rail on the north and south edges | VDD 3 north and 2 south, VSS 2 north and 3 south, on TopMetal1 | `signoff-1.2` |
-| clk_core insertion delay | at most 3.0 ns | 2.253 ns at the slow corner (skew 0.505 ns); clk_axi balance -0.003 ns against 0.10; clock pin slew 111.42 ps against 150 | `signoff-1.2` |
-| Static IR drop at the peak window | at most 2% at 1.25 times its power (1.6%) | VDD 1.40%, VSS 1.03% at 304.66 mW | `signoff-1.2` |
-| Antenna | no violations | 0 nets | `signoff-1.2` |
-| DRC / LVS on the filled final GDS | clean, no waiver | 0 markers (862 rules) / 0 faults | `signoff-1.2` |
-| Density fill | every block layer within its rules | Metal1 to Metal5 38.2% to 48.1%, TopMetal1 43.6%, windows within 25 to 75%; fill 0 narrow, 0 close (`make check-density`) | `signoff-1.2` |
-| Decap | at least 8% of rows, no empty 100 um square | 9.04%, every one of 33,668 windows holds decap | `signoff-1.2` |
-| Spare cells | 1% of instances, each cell within 200 um of a group | 1,341 of 1,344 free after the ECO, 1.17% in 96 groups, farthest cell 165.5 um | `signoff-1.2` |
-| Scan chains and shift | one domain a chain, every chain shifts | 20 chains (19 of 897 or 898, 1 of 607), 20 of 20 shift on the final netlist | `signoff-1.2` |
-| Four-state reset check | no control output unknown after reset | 14 of 14 on the RTL and on the synthesized netlist | `signoff-1.2` |
-| Flow against sign-off, worst 100 endpoints | within 0.02 ns, or the ECO aimed by the gap | gap up to +0.087 ns in the ACS array; ECO aims at 0.10 ns | `flow-correlation` |
-| Timing models against flat timing | 0 ports over 10 ps; slow min period at most 6.25 ns and within 10 ps of sign-off's | 0 of 302 ports over 10 ps in each of 6 scenes; 6.1870 ns against 6.1867 ns | `signoff-1.2` |
-| Supply grid current density | every segment, via and tap at most 100% of the LEF's limit at 1.25 times the window's power | worst Metal1 rail 80.4%, TopVia1 86.4%, nothing over | `signoff-1.2` |
-| MBIST against planted faults | every planted fault of a class the test detects is caught | 41 of 41 on the RTL and the final netlist; release 1.0 caught 36 of 40 | `signoff-1.2`, `mbist-faults` |
+| Whole sign-off | SIGNOFF PASS | not finished: 27 checks passed, none failed; mutants, faults, goals and record not reached | `signoff-1.3` |
+| Own checks of `make signoff` | all pass, each seen to fail | 6 of 8 pass and find their planted faults; check-final (starting utilization) and check-clock (clk_axi balance) read misses listed in `signoff/pending`; check-em and check-models not reached | `signoff-1.3` |
+| Release run (`--release`) | SIGNOFF PASS | not yet run on release 1.3; run `release-1.2` gave SIGNOFF PASS on release 1.2 | `release-1.2` |
+| Frame directly behind a block of 4,095 or 4,096 symbols | decoded | case `follow` (followers 0, 1 and 2 beats behind, K=3 and 7, 1 and 2 repeats) fails on release 1.2, passes on release 1.3's RTL and netlists; the old hand-over, planted, fails it | `bench-1.3-before`, `signoff-1.3`, `faults-1.3` |
+| Minimal frames behind the longest block at the rated rate | every frame decoded | case `queue` (a 4,096-symbol block and 40 minimal frames, full rate and 78%) fails on release 1.2 from the fifth frame, passes on release 1.3; a queue of four, planted, fails it | `bench-1.3-before`, `signoff-1.3`, `faults-1.3` |
+| MBIST start with `tck` stopped in Run-Test/Idle | DONE after the run, a later start runs | the `tck` stop case fails on release 1.2, passes on release 1.3; the old handshake, planted, fails it | `bench-1.3-before`, `signoff-1.3`, `faults-1.3` |
+| Clocks | clk_core 160 MHz; clk_axi 80 MHz divided, synchronous; tck 20 MHz, asynchronous | timed at 6.25, 12.5 and 50 ns; clk_core and clk_axi related, tck through synchronizers (crossings 10 of 10) | `signoff-1.3` |
+| Modes | func, shift, mbist at slow, typical and fast | 3 modes at 3 corners, slack 63 of 63 items | `signoff-1.3` |
+| Setup / hold, func and mbist | not negative, 5% OCV, 190 / 50 ps uncertainty | +0.061 ns slow / +0.036 ns fast | `signoff-1.3` |
+| Setup / hold, shift | not negative | +3.842 ns slow / +0.036 ns fast | `signoff-1.3` |
+| Port budgets | chips 2.2, keystream 2.5, bytes 3.1, AXI 5.6 ns; JTAG 50% in and 20% out, trst_n and scan 40% | held at 3 corners in every mode (sdc 31 of 31) | `signoff-1.3` |
+| Sustained chips per chain per cycle | at least 4.0 | 4.0 | `signoff-1.3` |
+| Noise-floor loop | at most 20 cycles to the updated scale | assertion held in all 12 bench runs | `signoff-1.3` |
+| Bench runs, RTL / gate level | all pass | 17 of 17 items (12 runs) / 24 of 24 | `signoff-1.3` |
+| Coverage of lines and branches | at least 90% | 3 of 3 items passed | `signoff-1.3` |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 20 of 20 on the RTL of commit `b1d4654`; not reached in `signoff-1.3` | `bench-tapfix` |
+| Equivalence | final netlist against RTL | 6 of 6 items passed | `signoff-1.3` |
+| Placed instances | about 103,000 | 126,639 logic instances by `make check-cells` (`FINGERS` = 4, its lower bound; the queue adds about 11,000 cells) | `signoff-1.3` |
+| Outline | fixed at RTL freeze, under 7 mm2 | 2,709.12 x 1,931.58 um = 5,232,882 um2 (bound 5,232,000 to 5,233,000) | `signoff-1.3` |
+| Aspect / starting utilization | 1.4 / 62% | 1.4025 / 67.9%, open: the frozen outline holds the queue's cells (`signoff/pending`) | `signoff-1.3` |
+| Placed setup WNS, slow | above -0.31 ns | -0.125 ns | `ci-ce113c4` |
+| Global-route overflow, placement / clock tree | 0 / 0 | 2 gcell edges / 0; detailed routing clean | `ci-ce113c4`, `flow-1.3e` |
+| Congestion around the rake's tap selectors | read the map | not mapped again for release 1.3; global route has 0 overflow with the west band at 74%; release 1.1's map ([map](doc/congestion_placed.png)) | `congestion-rake`, `flow-1.3e` |
+| Pin edges | chips and keystream west, bytes east, AXI and test south | as required (`make check-final`, `make check-views`) | `signoff-1.3` |
+| Layers | Metal1 to TopMetal1, TopMetal2 the chip's | routing up to TopMetal1, 0 wire and 0 fill on TopMetal2 | `signoff-1.3` |
+| Supply taps | five per rail on the north and south edges | VDD 3 north and 2 south, VSS 2 north and 3 south, on TopMetal1 | `signoff-1.3` |
+| clk_core insertion delay | at most 3.0 ns | 2.252 ns at the slow corner (skew 0.377 ns); clk_axi balance -0.258 ns against 0.10 ns, open (`signoff/pending`) | `signoff-1.3` |
+| Static IR drop at the peak window | at most 2% at 1.25 times its power (1.6%) | VDD 1.58%, VSS 1.15% | `signoff-1.3` |
+| Antenna | no violations | 0 nets | `signoff-1.3` |
+| DRC / LVS on the filled final GDS | clean, no waiver | 3 of 3 items passed / 12 of 12 items | `signoff-1.3` |
+| Density fill | every rule of the kit's density deck but TopMetal2's | Activ 40.4% (windows within 25 to 65%), GatPoly 17.5%, Metal1 to Metal5 36.5% to 47.4%, TopMetal1 43.8%, LBE 0%; no plate over 35 um; fill 0 narrow, 0 close; TopMetal2 empty (`make check-density`, 32 items) | `signoff-1.3` |
+| Decap | at least 8% of rows, no empty 100 um square | 9.04%, every one of 33,668 windows holds decap | `signoff-1.3` |
+| Spare cells | 1% of instances, each cell within 200 um of a group | 1,344 free, 1.06% in 96 groups, farthest cell 165.8 um | `signoff-1.3` |
+| Scan chains and shift | one domain a chain, every chain shifts | 21 chains (20 of 980 or 981, 1 of 607), 21 of 21 shift on the final netlist | `signoff-1.3` |
+| Four-state reset check | no control output unknown after reset | 14 of 14 on the RTL and on the synthesized netlist | `signoff-1.3` |
+| Flow against sign-off | within 0.02 ns, or the ECO aimed by the gap | flow +0.060 ns against sign-off +0.061 ns on the worst endpoint; the ECO aims at 0.10 ns from the gap of up to +0.087 ns on release 1.0 | `signoff-1.3`, `flow-correlation` |
+| Timing models against flat timing | 0 ports over 10 ps; slow min period at most 6.25 ns and within 10 ps of sign-off's | not reached in `signoff-1.3`; `make check-views` passed 36 items | `signoff-1.3` |
+| Supply grid current density | every segment, via and tap at most 100% of the LEF's limit at 1.25 times the window's power | not reached in `signoff-1.3` | `signoff-1.3` |
+| MBIST against planted faults | every planted fault of a class the test detects is caught | 41 of 41 on the RTL and the final netlist | `signoff-1.3` |
 
 ## What is closed and what is open
 
@@ -133,9 +129,10 @@ RTL was frozen at commit `d9f3c71`, with the outline fixed at 2,709.12 x
 of run `signoff-third` at the Viterbi decoder's ACS compare. The MBIST
 port-B pass (commit `c487647`) followed for the four fault runs behind
 port B that failed (run `mbist-faults`), and release 1.1 taped out with it.
-The one change since is release 1.2's table-copy enable, made by metal
-alone for the failing case of run `bench-axi-reset`. The outline stays as
-frozen, and the specification's limits bound the die area to it.
+Release 1.2 changed the table-copy enable in metal alone. Release 1.3
+changes the combiner's hand-over and queue and the MBIST handshake, and is
+a new layout in the frozen outline; the specification's limits bound the
+die area to it.
 
 Closed: every target of the table above, by sign-off where it measures the
 target and by the project's own checks elsewhere. Density is measured by
@@ -144,31 +141,35 @@ kit's density deck also holds TopMetal2, the chip grid's layer, to its
 global minimum; the block leaves TopMetal2 empty and its density is the
 chip's.
 
-Nothing is open at sign-off. The weaknesses below miss no target:
+Open: the end of the whole sign-off and the release run for release 1.3,
+the starting utilization of 67.9% and the clk_axi balance of -0.258 ns
+(`signoff/pending`). The list below gives the weaknesses besides.
 
-- The placed instance count is 107,174 against the planned 103,000, with
-  `FINGERS` at its lower bound of 4, so the specification's size section
-  gives the corrected figure.
-- Sign-off's setup margin is +0.063 ns, on a survivor bank's read path,
-  where the flow's ECO stage read +0.091 ns (runs `signoff-1.1c` and
-  `signoff-1.2`). On the
+- The placed instance count is 126,639 logic instances by `make check-cells` (run `signoff-1.3`) against the planned 103,000,
+  with `FINGERS` at its lower bound of 4. The descriptor queue of 66
+  entries adds about 11,000 synthesized cells and 2,552 flip-flops, so the
+  specification's size section gives the corrected figure.
+- Sign-off's setup margin is +0.061 ns, on the ACS array, where the
+  flow's ECO stage read +0.060 ns (runs `flow-1.3e` and `signoff-1.3`). On the
   release 1.0 layout the flow's extraction read up to 0.087 ns more slack
   than sign-off's in the ACS array, so the ECO stage aims at 0.10 ns
   ([runs/flow-correlation.rst](runs/flow-correlation.rst)).
-- Power over the peak window rose from 291.64 mW (release 1.0) to
-  304.66 mW, 11.6 mW of it in the clock tree. The ECO stage's clock-tree
-  repair, which sized 764 clock buffers down in release 1.0, left hold
-  negative on each 1.1 layout and was taken back, and aiming every SRAM
-  early made smaller leaves and 1,100 more clock buffers
+- Power over the peak window is about 318 mW, summed from sign-off's power report of the window (run `signoff-1.3`); release 1.0 drew 291.64 mW. The
+  ECO stage's clock-tree repair, which sized 764 clock buffers down in
+  release 1.0, left hold negative on each 1.1 layout and was taken back
   ([runs/power-1.1.rst](runs/power-1.1.rst)).
-- The surviving mutant of release 1.2's draw (the RS decoder's
-  result-buffer select loaded while idle) and the second one of release
-  1.1's (the LLR reader's word count without a reset) are proved by `make
-  mutant-proof` to change no output of the unit that reads them, from a
-  one-cycle reset
-  ([runs/mutant-proof.rst](runs/mutant-proof.rst)). The bench resets the
-  core while the LLR reader is active; a word read in flight in the very
-  cycle of the reset is not checked, since the bench sees only the ports.
+- Two surviving mutants of earlier draws (the RS decoder's result-buffer
+  select loaded while idle, and the LLR reader's word count without a
+  reset) are proved by `make mutant-proof` to change no output of the unit
+  that reads them, from a one-cycle reset
+  ([runs/mutant-proof.rst](runs/mutant-proof.rst)). A third, a TAP status
+  synchronizer's first stage without reset, is shown by reasoning to reach
+  no port, since the view takes only a vector that two successive edges
+  agree on; the unit proof ends with no answer on the TAP
+  ([runs/bench-tapfix.rst](runs/bench-tapfix.rst)).
+- The bench resets the core while the LLR reader is active; a word read in
+  flight in the very cycle of the reset is not checked, since the bench
+  sees only the ports.
 - On the final netlist `scan_out` follows the last register of its chain,
   a data register without reset, so it is unknown after reset in func; the
   reset check reads the RTL and the synthesized netlist.
@@ -186,26 +187,19 @@ Nothing is open at sign-off. The weaknesses below miss no target:
   settled by event order in a simulation without delays; on the layout
   they rest on the reset's removal timing at the table registers
   ([runs/bench-axi-reset.rst](runs/bench-axi-reset.rst)).
-- `make eco-patch-equiv` proves the patched netlist equal to the changed
-  RTL, but its self-test against release 1.1's netlist, which must come
-  out different, ends undecided (exit 2) and stays a listed miss. The
-  patch finder's signature comparison, which does find that difference,
-  and sign-off's `equiv` and `rtl` checks stand for it.
-- The ECO's routing session is not timing-driven. The buffered
-  COMMIT_TAKEN net runs 1.1 mm on Metal2 and Metal3 with 25 Via2. The new
-  legs could take no antenna diode, and their antenna margin was not
-  measured against the stricter copy of the kit's antenna deck; the
-  router's check and sign-off's `antenna` find no violation.
-- Sign-off's `[frozen]` table holds the layers from Via3 to TopMetal2. It
-  counts a new Via1's bottom pad on Metal1 although the pad lies inside
-  the cell pin, so Metal1 is held by the project's mask comparison
-  (`make eco-masks`), which finds its mask unchanged.
-- The ECO's constraints pick the functional register nearest the mean
-  clock arrival by timing every register of the clock, which takes about
-  a minute more in each session of the router with six scenes.
-- CI runs the new bench case on the RTL of release 1.2 and the flow of
-  release 1.1 through routing. The ECO stage, its views and checks, and
-  the whole sign-off are left to `make signoff`.
+- A run of more than 255 dropped frames between two accepted blocks, which
+  only a `byte_ready` stall of about 400 us can make, gives 255 marker
+  bytes; FRAMES_DROPPED and OVERFLOW count every drop (specification,
+  Section 6.3).
+- A core reset within four `tck` edges of the MBIST acknowledge gives one
+  run or none, and a `tck` slower than a run can show BUSY=0 and DONE=0 for
+  one period (interface, Section 7.1). The bench runs `tck` at 50 ns; the
+  core reset after a failed run and the crossing's skew rest on the
+  crossing check and on RTL simulation outside the bench, since the macro
+  models never fail.
+- The density check's fill items hold the least width and spacing of the
+  fill, not its greatest width (AFil.a and GFil.a, 5 um); the fill squares
+  are 3.4 to 5 um.
 - The release holds no scan test patterns, and the mbist mode has no
   timing model.
 - A timing model's input checks take out the port net's shielding for the
@@ -213,10 +207,10 @@ Nothing is open at sign-off. The weaknesses below miss no target:
 - The IR solution passes some rail current through nodes in the cells'
   pin stubs. `make check-em` holds such a row to the width of the grid
   wire at its end, not of the stub.
-- The clk_axi scan chain (port 10 on this layout, port 11 in release
-  1.0) has its scan ports timed against clk_core, because the constraints
-  find a chain's clock with a fan-out query that none of the tools here
-  provides. That budget is tighter than the specification's.
+- The clk_axi scan chain (port 11 on this layout and in release 1.0, port
+  10 in release 1.1) has its scan ports timed against clk_core, because the
+  constraints find a chain's clock with a fan-out query that none of the
+  tools here provides. That budget is tighter than the specification's.
 
 ## Building and testing
 
@@ -225,44 +219,37 @@ The test command is:
     make test
 
 It runs the model's self-test and sign-off's lock, design, bench, coverage
-and mutant checks on release 1.2's copy of the sources, then release 1.1's
-flow at full size through placement and the global-route check, the timing
-report per mode, the floorplan and scan check with its planted-fault
-self-test, sign-off's early run on the placed design, the flow on through
-the clock trees, routing and the ECO stage with its route checks,
-equivalence, the scan shift simulation, the reset check, and the MBIST
-fault runs on the RTL with their self-test. CI runs it on a clean clone in
-about 24 minutes (runs `ci-d0fc126`, 1,412 s, and `ci-d2a9cdb`, 1,470 s). It leaves the metal ECO of release
-1.2, its views and checks and the whole sign-off to `make signoff`.
+and mutant checks on the RTL, then the flow at full size through placement
+and the global-route check, the timing report per mode, the floorplan and
+scan check with its planted-fault self-test, sign-off's early run on the
+placed design, the flow on through the clock trees, routing and the ECO
+stage with its route checks, equivalence, the scan shift simulation, the
+reset check, and the MBIST fault runs on the RTL with their self-test. CI
+runs it on a clean clone in about 43 minutes (run `ci-ce113c4`, 2,563 s). It
+leaves the final GDS, the views, their checks and the whole sign-off to
+`make signoff`.
 
-`make signoff` rebuilds release 1.1's final database from the checkout,
-applies the patches of `eco/` to a copy of the sources, synthesizes it,
-finds and proves the patch (`make eco-patch`), routes it (`make
-eco-route`), writes the GDS and the views of the ECO layout (`make
-eco-gds`, `make eco-views`), runs each own check on that layout followed by
-its planted fault (floorplan and scan, clock insertion and the clk_axi
-balance, decap and spares, density, views, scan shift, reset, MBIST faults
-on the RTL and the final netlist, the patch, the wiring of every other net
-and the masks), then `signoff run` whole with the ECO's configuration,
-then the checks that read its results (`make check-em` on its IR solution,
+`make signoff` builds the layout from the checkout, writes the GDS and the
+hand-off views, runs `signoff run` whole and, beside it, each own check on
+the layout followed by its planted fault (floorplan and scan, clock
+insertion and the clk_axi balance, decap and spares, density, views, scan
+shift, reset, MBIST faults on the RTL and the final netlist), then the
+checks that read sign-off's results (`make check-em` on its IR solution,
 `make check-models` against its record), and ends with one line per check.
 `SIGNOFF_FLAGS=--record` renews the figures in
-[runs/signoff.csv](runs/signoff.csv). `make` alone builds release 1.1's
-hand-off views (`build/views`); each stage keeps its database under
-`build/` and is redone only when its inputs change.
+[runs/signoff.csv](runs/signoff.csv). `make` alone builds the hand-off
+views (`build/views`); each stage keeps its database under `build/` and is
+redone only when its inputs change. The layout repeats exactly at a fixed
+thread count; the release was built with `THREADS=8`.
 
-Other targets: `make eco-timing` times the ECO and release 1.1 alike in
-every mode and corner; `make picture-eco` draws the rerouted nets
-([picture](doc/layout_eco.png)); `make eco-patch-equiv` proves the patched
-netlist equal to the changed RTL; `make mbist-faults` runs the MBIST fault
-runs on the RTL and the final netlist; `make check-models` and `make
-check-em` are the model and current-density checks of `make signoff`;
-`make correlation` compares the flow's setup slack with sign-off's on the
-100 worst endpoints; `make mutant-proof` proves that the two surviving
-mutants change no output of their unit (about 3 minutes, outside CI);
-`make congestion` maps the global-route congestion of the placed design
-around the rake's tap selectors, with the open router, since the flow's
-router draws no map.
+Other targets: `make mbist-faults` runs the MBIST fault runs on the RTL and
+the final netlist; `make check-models` and `make check-em` are the model
+and current-density checks of `make signoff`; `make correlation` compares
+the flow's setup slack with sign-off's on the 100 worst endpoints; `make
+mutant-proof` proves that two surviving mutants change no output of their
+unit (about 3 minutes, outside CI); `make congestion` maps the global-route
+congestion of the placed design around the rake's tap selectors, with the
+open router, since the flow's router draws no map.
 
 Tools needed: the `signoff` command (the project's sign-off), the team's
 synthesis, place-and-route, simulation and equivalence tools listed in
@@ -273,14 +260,14 @@ and Python 3 with NumPy. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 
 | Folder | Content |
 |---|---|
-| `rtl/` | SystemVerilog of the block, one module per file, as release 1.1 taped it out |
-| `eco/` | release 1.2's RTL, bench and constraints changes as patches, and the planted mutants |
+| `rtl/` | SystemVerilog of the block, one module per file |
+| `eco/` | release 1.2's metal ECO: its RTL, bench and constraints patches and planted mutants, run at commit `7e94118` |
 | `tb/` | self-checking top-level testbench |
 | `model/` | bit-exact reference model and the case generator |
 | `tests/cases/` | bench cases written by the model |
 | `constraints/` | SDC for the modes func, shift and mbist |
 | `flow/` | stage scripts, floorplan, scan, checks |
 | `tools/` | tool command lines and the synthesis script |
-| `signoff/` | sign-off configuration, locked limits, open items |
+| `signoff/` | sign-off configuration, locked limits, open items, planted faults |
 | `runs/` | run table and run records |
 | `doc/` | specification, interface, review table, integration notes, release note, pictures |
