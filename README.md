@@ -22,8 +22,9 @@ views and the tapeout checklist) is in
 
 ## Release 1.3
 
-Release 1.3 is built by commit `de9c206` from a new layout run. It mends three faults of release 1.2 and holds every rule
-of the kit's density deck but TopMetal2's on the final GDS. Its note is
+Release 1.3 is built by commit `de9c206` from a new layout run. It mends
+three faults of release 1.2 and holds every rule of the kit's density deck
+but TopMetal2's on the final GDS. Its note is
 [doc/release-1.3.rst](doc/release-1.3.rst).
 
 Its sign-off is not finished. `make signoff SIGNOFF_FLAGS=--record` on
@@ -55,8 +56,8 @@ What changed since release 1.2:
 - The density check holds Activ, GatPoly, LBE and the slit rule besides
   the metal layers.
 - Release 1.2's change to the finger table copy is part of the sources.
-- Scan has 21 chains, since the queue brings the `clk_core` flip-flops
-  past 20,000.
+- Scan has 21 chains, since the queue brings the `clk_core` flip-flops to
+  19,602, more than 19 chains of 1,000 hold.
 
 Each mend has a bench case that fails on release 1.2's RTL (run
 `bench-1.3-before`) and a planted fault in the sign-off configuration that
