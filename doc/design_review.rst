@@ -185,7 +185,7 @@ from a clean checkout.
             the handshake taken back fails it (run ``faults-1.3``). The core
             reset after a failed run and the skew between the status bits are
             not bench cases; they rest on RTL simulation outside the bench and
-            on sign-off's crossing check (run ``signoff-1.3``)
+            on sign-off's crossing check (run ``signoff-1.3b``)
    Q1       passes (``test=overflow``, case ``queue``, run ``bench-1.3``);
             the queue of four taken back fails it (run ``faults-1.3``)
    ======== =====================================================================

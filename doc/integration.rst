@@ -33,17 +33,20 @@ on the final GDS.
 The figures below are those of the layout of release 1.3, built by commit
 ``de9c206``, and each names its run. Run ``flow-1.3e`` is ``make`` at 8
 threads, which built that layout and its hand-off views. Run
-``signoff-1.3`` is ``make signoff SIGNOFF_FLAGS=--record`` on the same
-build folder, the whole sign-off with the project's own checks beside it.
-Run ``signoff-1.3`` had not ended when these figures were read (14:12).
-Its checks up to ``power`` had passed, among them ``slack``, ``lvs``,
-``antenna`` and ``bench``, and each figure of a later check is marked not
-yet measured. Of the project's own checks, ``make check-final`` and ``make
-check-clock`` each fail one item (Section 10), the other six pass, and
-every self-test found its planted faults. ``make check-em`` and ``make
-check-models`` follow the whole sign-off run and had not run. Release
-1.2's layout and figures are given in *Tenonel-SMC release 1.2* and its
-runs, and those of earlier releases in their own notes.
+``signoff-1.3b`` is ``make signoff THREADS=8 SIGNOFF_JOBS=8
+SIGNOFF_FLAGS=--record`` on the same layout, the whole sign-off with the
+project's own checks beside it. Sign-off passed in run ``signoff-1.3b``
+(SIGNOFF PASS, 30 checks passed, with ``frozen``, ``rebuilt``, ``levels``
+and ``record`` not applicable). Of the project's own checks, ``make
+check-clock`` fails on the ``clk_axi`` balance and ``make check-em`` on
+the Metal1 followpin current, ``make check-final`` passes 13 items and
+reports the starting utilization as open, and the other seven pass. Every
+self-test found its planted faults. These three misses stand open, each
+listed with its figure in ``signoff/pending`` (Section 10). The release
+run, ``signoff run --release`` on the same layout, had not ended when
+these figures were written. Release 1.2's layout and
+figures are given in *Tenonel-SMC release 1.2* and its runs, and those of
+earlier releases in their own notes.
 
 1.1 Abstract
 ------------
@@ -65,8 +68,7 @@ lower-left corner. The table gives its outline.
    pins               307 signal pins and 2 supply pins (VDD, VSS, five shapes flow-1.3e
                       each)
    placed instances   119,860 after placement                                  flow-1.3e
-   placed cells       on the final layout as sign-off counts them, not yet     signoff-1.3
-                      measured
+   placed cells       129,704 on the final layout as sign-off counts them      signoff-1.3b
    macros             15 SRAMs (specification, Section 13)                     flow-1.3e
    ================== ======================================================== ==============
 
@@ -212,13 +214,13 @@ the south edge. VDD at 274.24 um on the north edge overlaps VSS at
 therefore ends before it reaches a tap of the other rail.
 
 The block holds no TopMetal2 shape. The project's density check of the
-final GDS finds TopMetal2 empty (run ``signoff-1.3``), sign-off's routing
-check of the layers is not yet measured, and the abstract has no TopMetal2
-obstruction. TopMetal2 over the block is the chip's, for its straps and
-its fill, and TopMetal2 density is a chip-level item. The block's
-TopMetal1 is filled to 43.8% of the die by the block itself (run
-``signoff-1.3``) and the abstract obstructs it, so the chip adds no
-TopMetal1 over the block.
+final GDS finds TopMetal2 empty, sign-off's routing check finds no signal
+or supply net above TopMetal1 and 0 um of wire on TopMetal2 (both run
+``signoff-1.3b``), and the abstract has no TopMetal2 obstruction.
+TopMetal2 over the block is the chip's, for its straps and its fill, and
+TopMetal2 density is a chip-level item. The block's TopMetal1 is filled to
+43.8% of the die by the block itself (run ``signoff-1.3b``) and the
+abstract obstructs it, so the chip adds no TopMetal1 over the block.
 
 4 Clocks
 ========
@@ -229,14 +231,14 @@ TopMetal1 over the block.
 ``clk_core`` runs at 160 MHz (6.25 ns) and shares the chip's clock tree
 with the front end and MAC registers. The block's tree starts at the
 ``clk_core`` pin and reaches 19,840 sinks, 46 of them SRAM clock pins (run
-``signoff-1.3``). For balancing, the chip's tree takes the block's pin as
+``signoff-1.3b``). For balancing, the chip's tree takes the block's pin as
 a sink whose insertion delay is the block's own, so that the front end and
 MAC registers are clocked with the block's registers. The port budgets of
 Section 5 count from the mean arrival at the block's registers, which is
 the point that the chip balances to.
 
 The table gives the insertion delay at each corner, from the project's
-clock check and sign-off in run ``signoff-1.3`` and from the Liberty views
+clock check and sign-off in run ``signoff-1.3b`` and from the Liberty views
 of run ``flow-1.3e``. The project's clock check measures the latest and
 earliest sink at the slow corner only, so its figure at the typical and
 fast corners is missing. Sign-off gives the mean arrival at the registers
@@ -244,16 +246,16 @@ at each corner. The Liberty views carry the tree as a clock-tree path of
 the ``clk_core`` pin, given here at an input transition of 0.0966 ns for a
 rising edge.
 
-.. table:: clk_core insertion delay (ns), runs signoff-1.3 and flow-1.3e
+.. table:: clk_core insertion delay (ns), runs signoff-1.3b and flow-1.3e
 
    ================ ============================== ======================== ==========================
    Corner           Latest (earliest), project's   Mean at the registers,   Liberty max (min)
                     check                          sign-off                 clock-tree path
    ================ ============================== ======================== ==========================
-   slow_1p08V_125C  2.252 (1.875), skew 0.377      not yet measured         2.134 (1.795)
-   typ_1p20V_25C    not measured (the check runs   not yet measured         1.372 (1.131)
+   slow_1p08V_125C  2.252 (1.875), skew 0.377      1.999                    2.134 (1.795)
+   typ_1p20V_25C    not measured (the check runs   1.250                    1.372 (1.131)
                     at the slow corner only)
-   fast_1p32V_m40C  not measured (the check runs   not yet measured         0.929 (0.743)
+   fast_1p32V_m40C  not measured (the check runs   0.822                    0.929 (0.743)
                     at the slow corner only)
    ================ ============================== ======================== ==========================
 
@@ -261,14 +263,15 @@ The limit is 3.0 ns at the slow corner. The SRAM clock pins are aimed 0.2
 ns ahead of the registers on purpose, and may be clocked up to 0.3 ns
 early (specification, Section 16). The project's clock check finds them
 0.080 to 0.203 ns ahead of its mean register arrival of 2.078 ns at the
-slow corner (run ``signoff-1.3``), so no macro pin is clocked after the
+slow corner (run ``signoff-1.3b``), so no macro pin is clocked after the
 mean. In the check's table of arrivals the functional clock pins lie 0.109
 to 0.189 ns ahead of the mean, and the least early of them is port A of
 survivor bank 1.
 
-Sign-off's clock slew (limit 150 ps at the typical corner) and the spread
-of the ``clk_core`` registers at the ports about the mean arrival (limit
-0.5 ns at the slow corner) are not yet measured in run ``signoff-1.3``.
+Sign-off's clock slew is at most 83.4 ps against 150 ps at the typical
+corner, and the ``clk_core`` registers at the ports lie within 0.111 ns of
+the mean arrival at the slow corner in func and mbist against 0.5 ns (run
+``signoff-1.3b``).
 
 4.2 clk_axi and tck
 -------------------
@@ -279,12 +282,12 @@ balances the block's ``clk_axi`` tree to the ``clk_core`` arrival at the
 591 crossing registers, and left the two means at 1.787 and 1.837 ns (run
 ``flow-1.3e``). On the final layout the project's clock check finds
 ``clk_axi`` 0.258 ns ahead of ``clk_core`` at those registers, against its
-limit of 0.10 ns (run ``signoff-1.3``), so the balance is not met (Section
+limit of 0.10 ns (run ``signoff-1.3b``), so the balance is not met (Section
 10). The chip delivers both clocks to the block's pins with their rising
 edges aligned. The block's timing takes both pins at the same time, so any
 skew that the chip leaves between the two pins is taken from the crossing
-paths, whose own slack has not been reported apart from the block's worst
-(setup +0.061 ns, hold +0.036 ns, run ``signoff-1.3``).
+paths, whose own slack sign-off does not report apart from the block's
+worst (setup +0.061 ns, hold +0.036 ns, run ``signoff-1.3b``).
 
 ``tck`` (20 MHz) is asynchronous to both. Its crossings pass two-flop
 synchronizers or registers held by a synchronized handshake, bounded to one
@@ -297,12 +300,12 @@ the means at the registers from sign-off.
    ======================================================== ============================================ ==============
    Figure                                                   Value                                        Run
    ======================================================== ============================================ ==============
-   clk_axi latest (earliest), slow                          1.831 (1.810), 607 sinks                     signoff-1.3
-   clk_axi gap to clk_core at the crossing registers, slow  -0.258 (means 1.821 and 2.079, limit 0.10),  signoff-1.3
+   clk_axi latest (earliest), slow                          1.831 (1.810), 607 sinks                     signoff-1.3b
+   clk_axi gap to clk_core at the crossing registers, slow  -0.258 (means 1.821 and 2.079, limit 0.10),  signoff-1.3b
                                                             not met
-   clk_axi mean at the registers, slow / typ / fast         not yet measured                             signoff-1.3
-   tck latest (earliest), slow                              0.839 (0.827), 119 sinks                     signoff-1.3
-   tck mean at the registers, slow / typ / fast             not yet measured                             signoff-1.3
+   clk_axi mean at the registers, slow / typ / fast         1.745 / 1.096 / 0.744                        signoff-1.3b
+   tck latest (earliest), slow                              0.839 (0.827), 119 sinks                     signoff-1.3b
+   tck mean at the registers, slow / typ / fast             0.788 / 0.493 / 0.327                        signoff-1.3b
    ======================================================== ============================================ ==============
 
 5 Port budgets
@@ -347,11 +350,11 @@ included, is held to 40% of that period (20 ns) against its own clock.
 The tester then drives each reset in step with its clock, since
 ``test_mode`` bypasses the reset synchronizers.
 
-Sign-off's constraint check of every input and output budget, the
-``trst_n`` input included, at three corners in func, shift and mbist is
-not yet measured in run ``signoff-1.3``. The ``trst_n`` release is also
-timed at the TAP registers by recovery and removal, within sign-off's
-slack check, which passed (Section 10).
+Sign-off's constraint check holds the input and output delays of the
+constraints to these budgets, the ``trst_n`` input included, at three
+corners in func, shift and mbist (31 of 31 items, run ``signoff-1.3b``).
+The ``trst_n`` release is also timed at the TAP registers by recovery and
+removal, within sign-off's slack check, which passed (Section 10).
 
 6 Resets
 ========
@@ -400,9 +403,9 @@ location after the first global placement. ``scan_in[k]`` feeds chain
 ``k`` and ``scan_out[k]`` ends it, and no chain inverts. The table gives
 the chains with the lengths of the stitch stage (run ``flow-1.3e``). The
 layout check of the final database finds the same split (run
-``signoff-1.3``), and the scan shift simulation on the final netlist
+``signoff-1.3b``), and the scan shift simulation on the final netlist
 shifts each chain through exactly its length (21 of 21, run
-``signoff-1.3``). The stitch stage gives the chains to the ports in the
+``signoff-1.3b``). The stitch stage gives the chains to the ports in the
 order of their registers' mean x position after placement, so the port of
 the ``clk_axi`` chain follows the layout. It is port 11 in this layout and
 was port 10 in release 1.2.
@@ -421,9 +424,9 @@ was port 10 in release 1.2.
 Shift runs every clock at 20 MHz with ``test_mode`` at 1 and ``scan_en``
 at 1. ``test_mode`` forces the clock gates on, bypasses the reset
 synchronizers and holds the SRAMs disabled. The 119 flip-flops of the
-``tck`` domain (run ``signoff-1.3``) are not on the chains and are tested
+``tck`` domain (run ``signoff-1.3b``) are not on the chains and are tested
 through the TAP, and the spare flip-flops are off the chains. The release
-holds no test patterns, and stuck-at coverage has not been measured.
+holds no test patterns, so stuck-at coverage was not measured.
 
 7.2 Memory BIST
 ---------------
@@ -469,7 +472,7 @@ specification*, Section 11. ``make mbist-faults`` plants faults of each
 class into the kit's SRAM simulation models from the testbench, on the RTL
 and on the final netlist, starts MBIST through the TAP and reads the
 result through the TAP and the register file. The table gives its runs. In
-run ``signoff-1.3`` the 40 runs and the check that every macro carries an
+run ``signoff-1.3b`` the 40 runs and the check that every macro carries an
 injector passed on the RTL and on the final netlist (41 of 41 each), and
 the self-test's two runs failed as planted.
 
@@ -515,30 +518,31 @@ edge of ``tck``. The table gives the instructions.
 ---------------
 
 The power workload is the bench run ``test=workload``, 378,418.75 ns or
-60,547 ``clk_core`` cycles (run ``signoff-1.3``). Its peak window, in
+60,547 ``clk_core`` cycles (run ``signoff-1.3b``). Its peak window, in
 which both decoders work on one long block while the rakes and the
 combiner take the next frame, is printed by the bench as ``FIGURE
 power_from_ns`` 183,581.2 and ``FIGURE power_to_ns`` 192,331.2, that is
-8,750 ns or 1,400 cycles (run ``signoff-1.3``).
+8,750 ns or 1,400 cycles (run ``signoff-1.3b``).
 
 Sign-off takes power over that window, at the typical corner in func,
 from the activity of the final netlist with its extracted parasitics. The
-table gives the figures, from sign-off's table of instance power. Its split
-by group and the energy over the window are not yet measured in run
-``signoff-1.3``. The activity comes from a run without cell delays, so
-glitch power is left out. The whole workload has not been
-measured on this layout. An earlier layout of release 1.0 drew 255.37 mW
-over it (run ``signoff-sixth``).
+table gives the figures, from sign-off's power report. The sequential
+cells draw 66.5% of the total, the clock network 17.3%, the combinational
+cells 10.7% and the SRAMs 5.5%. The activity comes from a run without cell
+delays, so glitch power is left out. Power over the whole workload was not
+measured on this layout, since sign-off counts activity over the peak
+window only. An earlier layout of release 1.0 drew 255.37 mW over it (run
+``signoff-sixth``).
 
 .. table:: Power over the peak window, typ_1p20V_25C
 
    ============================================ ================================== ==============
    Figure                                       Value                              Run
    ============================================ ================================== ==============
-   total                                        318.00 mW                          signoff-1.3
-   internal / switching / leakage               251.03 / 66.92 / 0.051 mW          signoff-1.3
-   clock / sequential / combinational / macros  not yet measured                   signoff-1.3
-   energy over the window                       not yet measured                   signoff-1.3
+   total                                        318.00 mW                          signoff-1.3b
+   internal / switching / leakage               251.03 / 66.92 / 0.051 mW          signoff-1.3b
+   clock / sequential / combinational / macros  55.02 / 211.62 / 33.89 / 17.46 mW  signoff-1.3b
+   energy over the window                       2,782.5 nJ                         signoff-1.3b
    ============================================ ================================== ==============
 
 8.2 Leakage
@@ -549,7 +553,7 @@ Each timing model carries the block's leakage at its corner as
 power report in the session that writes the func model, on the final
 database with only that corner's cell and SRAM libraries loaded, and the
 shift model of the corner carries the same figure. At the typical corner
-it agrees with sign-off's power report (0.051 mW, run ``signoff-1.3``).
+it agrees with sign-off's power report (0.051 mW, run ``signoff-1.3b``).
 The table gives it per corner, for the views of run ``flow-1.3e``.
 
 .. table:: Leakage per corner
@@ -559,7 +563,7 @@ The table gives it per corner, for the views of run ``flow-1.3e``.
    ================ ========== ================================================
    slow_1p08V_125C  0.152 mW   timing models, run flow-1.3e
    typ_1p20V_25C    0.051 mW   timing models, run flow-1.3e, and sign-off's
-                               power report, run signoff-1.3
+                               power report, run signoff-1.3b
    fast_1p32V_m40C  0.140 mW   timing models, run flow-1.3e
    ================ ========== ================================================
 
@@ -567,9 +571,12 @@ The table gives it per corner, for the views of run ``flow-1.3e``.
 ------------------
 
 The limit is 2% at 1.25 times the peak window's power, which is 1.6% at
-the window's own power, since static drop is linear in current. The drop
-over the peak window, with ideal supplies at the five taps of each rail,
-is not yet measured in run ``signoff-1.3``.
+the window's own power, since static drop is linear in current. Sign-off
+reads 1.5842% (19.0 mV) on VDD and 1.1451% (13.7 mV) on VSS over the peak
+window at 318.00 mW, with ideal supplies at the five taps of each rail
+(run ``signoff-1.3b``). Both worst points lie at the west edge, on VDD at
+(37.41, 502.91) um and on VSS at (50.99, 1,111.07) um, as sign-off's ir
+check reports them.
 
 9 Views
 =======
@@ -585,7 +592,7 @@ clock pin that sign-off's ``at_mean_arrival`` gives for each clock:
 ``u_front1.line[140]$_DFFE_PP0P_`` for ``clk_core``,
 ``u_regs.cancel_request$_DFF_PP0_`` for ``clk_axi`` and
 ``u_tap.dr_shift[0]$_DFFE_PN0P_`` for ``tck``. Each of them is a
-functional register, not a spare. In run ``signoff-1.3`` ``make
+functional register, not a spare. In run ``signoff-1.3b`` ``make
 check-views`` holds the abstract to the final DEF, the Liberty pins to the
 netlist and the layout view to the final GDS (36 of 36 items). The table
 gives each view and how it was made.
@@ -648,9 +655,10 @@ inside the block (the mean-arrival budgets of Section 5) and removes the
 clock reconvergence pessimism of the tree that the port path shares with
 that pin. A model cannot carry that credit, since at the chip the
 reference register lies off the block's tree. At a port the model is
-therefore pessimistic against the block's flat timing by the credit
-that ``make check-models`` reports (Section 9.2), which is not yet
-measured in run ``signoff-1.3``.
+therefore pessimistic against the block's flat timing by up to 0.134 ns
+at the slow corner, 0.109 ns at the typical and 0.056 ns at the fast
+corner, each at the setup check of an ``axi_rdata`` output, as ``make
+check-models`` reports the credit (Section 9.2, run ``signoff-1.3b``).
 
 9.2 What is not signed off
 --------------------------
@@ -666,35 +674,29 @@ port. The flat side is timed without clock reconvergence pessimism removal
 ``clk_core`` is compared with the flat run's period less its worst
 ``clk_core`` register setup slack, with credit, and in func at the slow
 corner also with sign-off's period less its setup slack of +0.061 ns (run
-``signoff-1.3``). ``make signoff`` runs the check after the whole sign-off
-run. The table gives the models' own minimum period from the views of run
-``flow-1.3e``. The check's figures of run ``signoff-1.3`` are not yet
-measured.
+``signoff-1.3b``). ``make signoff`` runs the check after the whole
+sign-off run. The table gives the check's figures of run ``signoff-1.3b``
+on the views of run ``flow-1.3e``, where every port and period is within
+its limit (12 of 12 items).
 
-.. table:: Timing models against flat timing, views of run flow-1.3e
+.. table:: Timing models against flat timing, run signoff-1.3b
 
    ====== ====== =============== =========== ==================== ====================================
    Mode   Corner Ports over      Largest gap Largest credit (ns)  clk_core minimum_period (ns)
-                 10 ps (of 302)  (ns)
+                 10 ps (of 304)  (ns)
    ====== ====== =============== =========== ==================== ====================================
-   func   slow   not yet         not yet     not yet measured     6.1914, flat not yet
-                 measured        measured                         measured
-   func   typ    not yet         not yet     not yet measured     3.9047, flat not yet
-                 measured        measured                         measured
-   func   fast   not yet         not yet     not yet measured     2.6098, flat not yet
-                 measured        measured                         measured
-   shift  slow   not yet         not yet     not yet measured     6.1914, flat not yet
-                 measured        measured                         measured
-   shift  typ    not yet         not yet     not yet measured     3.9047, flat not yet
-                 measured        measured                         measured
-   shift  fast   not yet         not yet     not yet measured     2.6098, flat not yet
-                 measured        measured                         measured
+   func   slow   0               -0.0036     0.1343               6.1914, flat 6.1914, sign-off 6.1886
+   func   typ    0               -0.0025     0.1094               3.9047, flat 3.9047
+   func   fast   0               -0.0020     0.0563               2.6098, flat 2.6098
+   shift  slow   0               -0.0036     0.1343               6.1914, flat 6.1914
+   shift  typ    0               -0.0025     0.1094               3.9047, flat 3.9047
+   shift  fast   0               -0.0020     0.0563               2.6098, flat 2.6098
    ====== ====== =============== =========== ==================== ====================================
 
 ``make check-models-selftest`` moves one input's setup arc of the slow
 func model to another input and raises a third input's capacitance
-tenfold. Neither the check nor its self-test had run on the views of run
-``flow-1.3e`` when these figures were read. The following remains open:
+tenfold, and in run ``signoff-1.3b`` the check found both faults. The
+following remains open:
 
 - The models were compared with the block's flat timing in the router, not
   with sign-off's timer, except for the slow ``minimum_period`` of
@@ -718,7 +720,7 @@ The table gives each tapeout item with its limit, the figure measured on
 the final database, the check that measured it and the run. A sign-off
 item is named as sign-off names its check (``slack``, ``ir``, ``drc``),
 and a project check by its make target. Every figure is measured on the
-final database of release 1.3 in run ``signoff-1.3``, or on the RTL and
+final database of release 1.3 in run ``signoff-1.3b``, or on the RTL and
 netlists of that run, unless the Run column names another run. Setup
 figures are the worst of setup, recovery and output setup, and hold
 figures the worst of hold, removal and output hold, as sign-off reports
@@ -729,108 +731,123 @@ them.
    =========================== ============================== ======================================== ================== ==============
    Item                        Limit                          Figure                                   Check              Run
    =========================== ============================== ======================================== ================== ==============
-   Setup, func, slow / fast    at least 0 ns                  +0.061 / +2.047 ns                       slack              signoff-1.3
-   Hold, func, slow / fast     at least 0 ns                  +0.141 / +0.036 ns                       slack              signoff-1.3
-   Setup, shift, slow / fast   at least 0 ns                  +3.842 / +4.379 ns                       slack              signoff-1.3
-   Hold, shift, slow / fast    at least 0 ns                  +0.153 / +0.036 ns                       slack              signoff-1.3
-   Setup, mbist, slow / fast   at least 0 ns                  +0.061 / +2.047 ns                       slack              signoff-1.3
-   Hold, mbist, slow / fast    at least 0 ns                  +0.141 / +0.036 ns                       slack              signoff-1.3
-   Port budgets, soft chips    35.2% in (2.2 ns)              not yet measured                         sdc                signoff-1.3
-   Port budgets, keystream     40% in (2.5 ns)                not yet measured                         sdc                signoff-1.3
-   Port budgets, decoded bytes 49.6% in and out (3.1 ns)      not yet measured                         sdc                signoff-1.3
-   Port budgets, registers     44.8% in and out (5.6 ns)      not yet measured                         sdc                signoff-1.3
-   Port budgets, JTAG          50% in, 20% out, at the TCK    not yet measured                         sdc                signoff-1.3
+   Setup, func, slow / fast    at least 0 ns                  +0.061 / +2.047 ns                       slack              signoff-1.3b
+   Hold, func, slow / fast     at least 0 ns                  +0.141 / +0.036 ns                       slack              signoff-1.3b
+   Setup, shift, slow / fast   at least 0 ns                  +3.842 / +4.379 ns                       slack              signoff-1.3b
+   Hold, shift, slow / fast    at least 0 ns                  +0.153 / +0.036 ns                       slack              signoff-1.3b
+   Setup, mbist, slow / fast   at least 0 ns                  +0.061 / +2.047 ns                       slack              signoff-1.3b
+   Hold, mbist, slow / fast    at least 0 ns                  +0.141 / +0.036 ns                       slack              signoff-1.3b
+   Port budgets, soft chips    35.2% in (2.2 ns)              held at 3 corners in each mode           sdc                signoff-1.3b
+   Port budgets, keystream     40% in (2.5 ns)                held at 3 corners in each mode           sdc                signoff-1.3b
+   Port budgets, decoded bytes 49.6% in and out (3.1 ns)      held at 3 corners in each mode           sdc                signoff-1.3b
+   Port budgets, registers     44.8% in and out (5.6 ns)      held at 3 corners in each mode           sdc                signoff-1.3b
+   Port budgets, JTAG          50% in, 20% out, at the TCK    held at 3 corners in each mode           sdc                signoff-1.3b
                                pin
-   Port budgets, trst_n        40% in of the TCK period       not yet measured by the constraint       sdc, slack         signoff-1.3
-                                                              check; recovery and removal within the
-                                                              passing slack check
-   Port budgets, scan and test 40% of the clock               not yet measured                         sdc                signoff-1.3
-   clk_core insertion delay    at most 3.0 ns, slow           2.252 ns, skew 0.377 ns                  make check-clock   signoff-1.3
-   clk_axi balance             at most 0.10 ns                -0.258 ns at 591 crossing registers, not make check-clock   signoff-1.3
-                                                              met
-   Outline                     5,232,000 to 5,233,000 um2,    5,232,882 um2 (2,709.12 x 1,931.58 um)   make check-views   signoff-1.3
-                               the outline frozen at RTL
+   Port budgets, trst_n        40% in of the TCK period       held at 3 corners in each mode, removal  sdc, slack         signoff-1.3b
+                                                              +0.141 ns at fast, recovery to the TDO
+                                                              register +3.842 ns at slow in shift
+   Port budgets, scan and test 40% of the clock               held at 3 corners in each mode           sdc                signoff-1.3b
+   clk_core insertion delay    at most 3.0 ns, slow           2.252 ns, skew 0.377 ns                  make check-clock   signoff-1.3b
+   clk_axi balance             at most 0.10 ns                -0.258 ns at 591 crossing registers, not make check-clock   signoff-1.3b
+                                                              met, listed open
+   Outline                     5,232,000 to 5,233,000 um2,    5,232,882 um2 (2,709.12 x 1,931.58 um)   make check-views,  signoff-1.3b
+                               the outline frozen at RTL                                               goals
                                freeze
-   Aspect                      1.4 (1.386 to 1.414)           1.4025                                   make check-final   signoff-1.3
-   Starting utilization        62% +- 1                       67.9%, not met                           make check-final   signoff-1.3
-   Pin edges                   chips and keystream west,      pass                                     make check-final   signoff-1.3
+   Aspect                      1.4 (1.386 to 1.414)           1.4025                                   make check-final,  signoff-1.3b
+                                                                                                       goals
+   Starting utilization        62% +- 1                       67.9%, not met, listed open              make check-final   signoff-1.3b
+   Pin edges                   chips and keystream west,      pass                                     make check-final   signoff-1.3b
                                bytes east, the rest in the
                                south window
-   Routing layers              Metal1 to TopMetal1, no        pass; sign-off's routing check not yet   make check-final,  signoff-1.3
-                               TopMetal2                      measured                                 routing
-   Supply taps                 five TopMetal1 taps per rail,  pass                                     make check-final,  signoff-1.3
+   Routing layers              Metal1 to TopMetal1, no        pass, 0 nets above TopMetal1 and 0 um of make check-final,  signoff-1.3b
+                               TopMetal2                      wire on TopMetal2                        routing
+   Supply taps                 five TopMetal1 taps per rail,  pass                                     make check-final,  signoff-1.3b
                                VDD 3 north and 2 south, VSS 2                                          make check-views
                                north and 3 south, alternating
-   Static IR drop, VDD         at most 1.6% over the peak     not yet measured                         ir                 signoff-1.3
+   Static IR drop, VDD         at most 1.6% over the peak     1.5842% (19.0 mV)                        ir                 signoff-1.3b
                                window
-   Static IR drop, VSS         at most 1.6% over the peak     not yet measured                         ir                 signoff-1.3
+   Static IR drop, VSS         at most 1.6% over the peak     1.1451% (13.7 mV)                        ir                 signoff-1.3b
                                window
-   Antenna                     0 nets                         0 nets                                   antenna            signoff-1.3
-   Density, Activ              35 to 55% of the die, 25 to    40.4% of the die, windows 38.7 to 41.8%  make check-density signoff-1.3
+   Antenna                     0 nets                         0 nets                                   antenna            signoff-1.3b
+   Density, Activ              35 to 55% of the die, 25 to    40.4% of the die, windows 38.7 to 41.8%  make check-density signoff-1.3b
                                65% of each 800 um window
-   Density, GatPoly            at least 15% of the die        17.5%                                    make check-density signoff-1.3
-   Density, Metal1 to Metal5   35 to 60% of the die, 25 to    36.5% (Metal2) to 47.4% (Metal1) of the  make check-density signoff-1.3
+   Density, GatPoly            at least 15% of the die        17.5%                                    make check-density signoff-1.3b
+   Density, Metal1 to Metal5   35 to 60% of the die, 25 to    36.5% (Metal2) to 47.4% (Metal1) of the  make check-density signoff-1.3b
                                75% of each 800 um window      die, windows 28.2 to 50.1%
-   Density, TopMetal1          25 to 70% of the die           43.8%                                    make check-density signoff-1.3
-   Density, LBE                at most 20% of the die         0.0%                                     make check-density signoff-1.3
-   Slits                       6% in every plate over 35 um,  no plate over 35 um, widest 24.00 um     make check-density signoff-1.3
+   Density, TopMetal1          25 to 70% of the die           43.8%                                    make check-density signoff-1.3b
+   Density, LBE                at most 20% of the die         0.0%                                     make check-density signoff-1.3b
+   Slits                       6% in every plate over 35 um,  no plate over 35 um, widest 24.00 um     make check-density signoff-1.3b
                                Metal1 to TopMetal1            (TopMetal1)
-   Fill width and space        1.0 and 0.42 um (TopMetal1 5.0 0 narrow, 0 close shapes on every layer, make check-density signoff-1.3
+   Fill width and space        1.0 and 0.42 um (TopMetal1 5.0 0 narrow, 0 close shapes on every layer, make check-density signoff-1.3b
                                and 3.0 um)                    Activ included
-   TopMetal2                   no block shape, density the    0 shapes                                 make check-density signoff-1.3
+   TopMetal2                   no block shape, density the    0 shapes                                 make check-density signoff-1.3b
                                chip's
-   Decap share                 at least 8% of the rows        9.04%                                    make check-cells   signoff-1.3
-   Decap spread                no 100 um square of rows       decap in each of 33,668 windows of 100   make check-cells   signoff-1.3
+   Decap share                 at least 8% of the rows        9.04%                                    make check-cells   signoff-1.3b
+   Decap spread                no 100 um square of rows       decap in each of 33,668 windows of 100   make check-cells   signoff-1.3b
                                without decap                  um that are at least half rows
-   Spare share                 at least 1% of the instances   1.06% (1,344 free of 1,344 in 96 groups) make check-cells   signoff-1.3
-   Spare distance              at most 200 um to a group      165.8 um                                 make check-cells   signoff-1.3
-   DRC, filled final GDS       0 violations                   not yet measured                         drc                signoff-1.3
-   LVS, filled final GDS       0 faults                       0 (12 of 12 items)                       lvs                signoff-1.3
-   Scan chains                 21, one domain each, at most   20 of 980 or 981 on clk_core, 1 of 607   make check-final   signoff-1.3
+   Spare share                 at least 1% of the instances   1.06% (1,344 free of 1,344 in 96 groups) make check-cells   signoff-1.3b
+   Spare distance              at most 200 um to a group      165.8 um                                 make check-cells   signoff-1.3b
+   DRC, filled final GDS       0 violations                   0 (862 rules of the kit's deck)          drc                signoff-1.3b
+   LVS, filled final GDS       0 faults                       0 (250,177 instances, 151,226 nets, 309  lvs                signoff-1.3b
+                                                              ports)
+   Scan chains                 21, one domain each, at most   20 of 980 or 981 on clk_core, 1 of 607   make check-final   signoff-1.3b
                                1,000 flip-flops               on clk_axi (port 11)
-   Scan shift simulation       every chain shifts its length  21 of 21 on the final netlist            make scan-shift    signoff-1.3
-   MBIST of all 15 macros      every fail bit 0               test=mbist passes on the RTL; gate-level bench, gatesim     signoff-1.3
-                                                              runs not yet measured
-   MBIST fault detection       every planted fault of a       41 of 41 on the RTL and on the final     make mbist-faults  signoff-1.3
+   Scan shift simulation       every chain shifts its length  21 of 21 on the final netlist            make scan-shift    signoff-1.3b
+   MBIST of all 15 macros      every fail bit 0               test=mbist passes on the RTL, the        bench, gatesim     signoff-1.3b
+                                                              synthesized and the final netlist
+   MBIST fault detection       every planted fault of a       41 of 41 on the RTL and on the final     make mbist-faults  signoff-1.3b
                                detected class caught          netlist (40 fault runs and the injector
                                                               check)
-   Timing models               0 ports over 10 ps, minimum    not yet measured, the check follows the  make check-models  signoff-1.3
-                               period within 10 ps            whole sign-off run
-   Supply current density      at most the LEF's DC limit at  not yet measured, the check follows the  make check-em      signoff-1.3
-                               1.25 times the window's power  whole sign-off run
+   Timing models               0 ports over 10 ps, minimum    0 of 304 ports in 6 scenes, 6.1914       make check-models  signoff-1.3b
+                               period within 10 ps            against 6.1886 ns
+   Supply current density      at most the LEF's DC limit at  Metal1 followpin 105.9%, 3 of 1,684,785  make check-em      signoff-1.3b
+                               1.25 times the window's power  segments over, not met, listed open;
+                                                              TopVia1 95.1%, nothing else over
    Signal current density      no limit in the kit            not checked, since the technology LEF    none               none
                                                               gives no AC current limits
-   Equivalence                 final netlist proved equal to  6 of 6 items; proof counts not yet       equiv, rtl         signoff-1.3
-                               synthesis, synthesis against   measured
-                               the RTL proved, or random runs
-                               where the proof is incomplete
-   Gate-level runs             all pass                       not yet measured                         gatesim            signoff-1.3
-   Coverage                    at least 90% of lines and      not yet measured                         coverage           signoff-1.3
-                               branches
-   Mutants                     at least 85% of all, 70% of    not yet measured                         mutants            signoff-1.3
-                               control
-   Throughput                  4 chips per chain per cycle    4.0                                      bench, goals       signoff-1.3
-   Noise-floor loop            at most 20 cycles              bound held in all 17 bench runs          bench              signoff-1.3
+   Equivalence                 final netlist proved equal to  final netlist against synthesis: 54 of   equiv, rtl         signoff-1.3b
+                               synthesis, synthesis against   54 outputs and 20,328 of 20,328
+                               the RTL proved, or random runs registers proved. Synthesis against the
+                               where the proof is incomplete  RTL: 54 of 54 outputs and 19,352 of
+                                                              20,393 registers proved, the other 1,041
+                                                              with 0 differences in 64 random runs of
+                                                              20,000 cycles
+   Gate-level runs             all pass                       24 of 24, 12 tests on the synthesized    gatesim            signoff-1.3b
+                                                              and 12 on the final netlist
+   Coverage                    at least 90% of lines and      99.8% of lines (2,196 of 2,201), 99.4%   coverage           signoff-1.3b
+                               branches                       of branches (979 of 985)
+   Mutants                     at least 85% of all, 70% of    90% of all (27 of 30), 100% of control   mutants            signoff-1.3b
+                               control                        (20 of 20)
+   Throughput                  4 chips per chain per cycle    4.0                                      bench, goals       signoff-1.3b
+   Noise-floor loop            at most 20 cycles              bound held in all 12 bench runs          bench              signoff-1.3b
    =========================== ============================== ======================================== ================== ==============
 
 The noise-floor bound is checked by an assertion in each tracker, in every
 bench run on the RTL. The built latency of 6 cycles (specification,
 Section 14) is not measured by a recorded run. Both equivalence checks
 hold ``scan_en`` at 0 and leave the 21 ``scan_out`` ports uncompared, so
-the scan path rests on the scan shift simulation.
+the scan path rests on the scan shift simulation. Sign-off lists three
+surviving mutants: the RS input's ``word_valid`` held at 1 where the RS
+decoder's result buffer reads it, the combiner reader's ``words_left``
+without reset, and the first stage of one TAP status synchronizer without
+reset.
 
-Two rows with a limit are not met. The starting utilization is 67.9%
+Sign-off passed in run ``signoff-1.3b``, and three rows with a limit are
+not met. Each is listed open with its figure in ``signoff/pending``.
+``make check-final`` reports its row as open, while ``make check-clock``
+and ``make check-em`` fail on theirs. The starting utilization is 67.9%
 against 62% +- 1, because the outline was fixed at RTL freeze and the
 descriptor queue's cells now fill more of it (specification, Section
 15.1). The project's clock check finds ``clk_axi`` 0.258 ns ahead of
 ``clk_core`` at the 591 crossing registers against its limit of 0.10 ns
 (Section 4.2), while sign-off's slack check, which times the crossing
-paths with both clocks as built, passes. Signal current density is not
-checked, because the technology LEF gives no AC current limit.
-
-Run ``signoff-1.3`` had not ended when these figures were read. The rows
-marked not yet measured (the port budgets, IR drop, DRC, gate-level runs,
-coverage and mutants, sign-off's routing check, the timing models and the
-supply current density) and the figures so marked in Sections 1.1, 3.2, 4,
-5, 8 and 9 wait for the end of that run and of the two checks that follow
-it.
+paths with both clocks as built, passes. The current density check finds
+3 of 1,684,785 Metal1 followpin segments over the technology LEF's DC
+limit at 1.25 times the window's power, two at 105.9% (0.4657 of 0.44 mA)
+on VDD at (529.11, 268.38) and (530.07, 268.38) um and one at 102.5% at
+(1,131.51, 1,712.34) um. At the window's own power of 318.00 mW the worst
+is 84.7%. Both places lie in the west band, which is placed to 74%, and
+the window draws 318.0 mW against 304.7 mW on release 1.1's layout, with
+the grid unchanged. The rail currents were not traced to the cells that
+draw them. Signal current density is not checked,
+because the technology LEF gives no AC current limit.

@@ -16,10 +16,11 @@ edges and power grid are those of release 1.1, and the change of release 1.2
 is part of the sources.
 
 The release is built by commit ``de9c206``. ``make signoff`` in a clean
-checkout (run ``signoff-1.3``) passed 27 of sign-off's checks, none failed,
-before it was stopped with the mutant, planted-fault, goal and record checks
-still to come. ``signoff run --release`` has not yet run on this layout, so
-release 1.3 is not yet signed off. Each figure in this note names its run.
+checkout gave SIGNOFF PASS with 30 checks (run ``signoff-1.3b``).
+``signoff run --release`` had not ended at this commit. Three
+targets that the project's own checks measure are not met, and
+``signoff/pending`` lists them with their figures (Section 4). Each figure
+in this note names its run.
 
 Release 1.2's metal ECO (``eco/``, ``flow/eco*.mk`` and their scripts, and
 ``signoff/tenonel_smc-eco.toml``) stays in the tree outside the build and
@@ -90,8 +91,8 @@ its default, which took the flow's routed setup slack from -2.866 ns to
 4 Sign-off
 ==========
 
-The table gives the checks of run ``signoff-1.3`` that had ended when the
-run was stopped.
+The table gives the main checks of run ``signoff-1.3b``, which passed
+all 30 of sign-off's checks.
 
 .. table:: Sign-off of release 1.3
 
@@ -103,18 +104,24 @@ run was stopped.
    crossings                10 of 10
    equiv, rtl               6 of 6, 7 of 7
    bench, gatesim           17 of 17, 24 of 24
-   coverage                 3 of 3
+   coverage                 3 of 3: lines 99.8%, branches 99.4%
+   mutants                  27 of 30 all, 20 of 20 control
+   faults                   3 of 3 planted faults caught
    ir                       2 of 2: VDD 1.58%, VSS 1.15%
+   power                    318.0 mW over the peak window
    drc, lvs, antenna        3 of 3, 12 of 12, 1 of 1
-   power, clocks, sdc       5 of 5, 33 of 33, 31 of 31
-   mutants, faults, record  not reached
+   clocks, sdc, goals       33 of 33, 31 of 31, 5 of 5
    ======================== ==================================================
 
-Of the own checks, the floorplan check reads the starting utilization at
-67.9% against 62% +- 1 and the clock check the clk_axi balance at -0.258 ns
-against 0.10 ns; both stand in ``signoff/pending``. The density, cell,
-view, scan-shift, reset and MBIST fault checks passed and found their
-planted faults.
+Three own-check items miss their targets and stand in ``signoff/pending``.
+The floorplan check reads the starting utilization at 67.9% against 62%
++- 1. The clock check reads the clk_axi balance at -0.258 ns against
+0.10 ns, while sign-off's setup and hold between the two clocks pass. The
+current-density check finds 3 of 1,684,785 Metal1 followpin segments over
+the technology LEF's limit at 1.25 times the window's power, the worst at
+105.9%, or 84.7% at the window's own power. The density, cell, view, model,
+scan-shift, reset and MBIST fault checks passed, and every check found its
+planted fault.
 
 5 Open points
 =============
