@@ -43,8 +43,8 @@ the Metal1 followpin current, ``make check-final`` passes 13 items and
 reports the starting utilization as open, and the other seven pass. Every
 self-test found its planted faults. These three misses stand open, each
 listed with its figure in ``signoff/pending`` (Section 10). The release
-run, ``signoff run --release`` on the same layout, had not ended when
-these figures were written. Release 1.2's layout and
+run, ``signoff run --release`` on the same layout, gave SIGNOFF PASS with
+31 checks (run ``release-1.3``). Release 1.2's layout and
 figures are given in *Tenonel-SMC release 1.2* and its runs, and those of
 earlier releases in their own notes.
 

@@ -28,8 +28,9 @@ but TopMetal2's on the final GDS. Its note is
 [doc/release-1.3.rst](doc/release-1.3.rst).
 
 `make signoff SIGNOFF_FLAGS=--record` on this layout gave SIGNOFF PASS
-with 30 checks (run `signoff-1.3b`). The release run, `signoff run
---release`, had not ended at this commit. Three targets that the project's own
+with 30 checks (run `signoff-1.3b`), and `signoff run --release` gave
+SIGNOFF PASS with 31 checks (run `release-1.3`), so release 1.3 is signed
+off. Three targets that the project's own
 checks measure are not met, and `signoff/pending` lists each with its
 figure: the starting utilization of 67.9% against 62%, the clk_axi balance
 of -0.258 ns against 0.10 ns, and the current in 3 of 1,684,785 Metal1
@@ -84,7 +85,7 @@ otherwise.
 |---|---|---|---|
 | Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed; frozen, rebuilt, levels and record not applicable | `signoff-1.3b` |
 | Own checks of `make signoff` | all pass, each seen to fail | 8 of 10 pass, check-final with the starting utilization OPEN; check-clock (clk_axi balance) and check-em (Metal1 followpin current) fail on items listed in `signoff/pending`; all 10 self-tests find their planted faults | `signoff-1.3b` |
-| Release run (`--release`) | SIGNOFF PASS | not ended at this commit; run `release-1.2` gave SIGNOFF PASS on release 1.2 | `release-1.2` |
+| Release run (`--release`) | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed, record 20 of 20 | `release-1.3` |
 | Frame directly behind a block of 4,095 or 4,096 symbols | decoded | case `follow` (followers 0, 1 and 2 beats behind, K=3 and 7, 1 and 2 repeats) fails on release 1.2, passes on release 1.3's RTL and netlists; the old hand-over, planted, fails it | `bench-1.3-before`, `signoff-1.3b`, `faults-1.3` |
 | Minimal frames behind the longest block at the rated rate | every frame decoded | case `queue` (a 4,096-symbol block and 40 minimal frames, full rate and 78%) fails on release 1.2 from the fifth frame, passes on release 1.3; a queue of four, planted, fails it | `bench-1.3-before`, `signoff-1.3b`, `faults-1.3` |
 | MBIST start with `tck` stopped in Run-Test/Idle | DONE after the run, a later start runs | the `tck` stop case fails on release 1.2, passes on release 1.3; the old handshake, planted, fails it | `bench-1.3-before`, `signoff-1.3b`, `faults-1.3` |
