@@ -88,3 +88,4 @@ ci-ce113c4,commits 46ef085 to ce113c4 FINGERS=4,eco (clean-clone CI; 2563 s; pla
 signoff-1.3,commits de9c206 to dcac694 FINGERS=4,signoff (make signoff --record stopped after 27 checks passed and none failed; mutants faults goals record not reached; own checks: starting utilization and clk_axi balance listed),0.061,0.000,0.036,0,0,-,-
 signoff-1.3b,commits de9c206 to 29b0a54 FINGERS=4,signoff (make signoff --record: SIGNOFF PASS with 30 checks; own checks: starting utilization clk_axi balance and Metal1 followpin current listed),0.061,0.000,0.036,0,0,-,-
 release-1.3,commits de9c206 to 9bd9259 FINGERS=4,signoff (signoff run --release: SIGNOFF PASS with 31 checks; record 20 of 20; 72 minutes),0.061,0.000,0.036,0,0,-,-
+congestion-1.3,commit de9c206 FINGERS=4,place (open-router congestion map: selector areas 50.9% and 52.1% mean; die 48.4%; overflow 0),-,-,-,0,-,-,-

@@ -105,7 +105,7 @@ otherwise.
 | Aspect / starting utilization | 1.4 / 62% | 1.4025 / 67.9%, open: the frozen outline holds the queue's cells (`signoff/pending`) | `signoff-1.3b` |
 | Placed setup WNS, slow | above -0.31 ns | -0.125 ns | `ci-ce113c4` |
 | Global-route overflow, placement / clock tree | 0 / 0 | 2 gcell edges / 0; detailed routing clean | `ci-ce113c4`, `flow-1.3e` |
-| Congestion around the rake's tap selectors | read the map | not mapped again for release 1.3; global route has 0 overflow with the west band at 74%; release 1.1's map ([map](doc/congestion_placed.png)) | `congestion-rake`, `flow-1.3e` |
+| Congestion around the rake's tap selectors | read the map | selector areas 50.9% and 52.1% full on average against the die's 48.4%, 1.01% and 0.33% of their gcells at 90% or more against 1.59%, open-router overflow 0 ([map](doc/congestion_placed_1.3.png)) | `congestion-1.3` |
 | Pin edges | chips and keystream west, bytes east, AXI and test south | as required (`make check-final`, `make check-views`) | `signoff-1.3b` |
 | Layers | Metal1 to TopMetal1, TopMetal2 the chip's | routing up to TopMetal1, 0 wire and 0 fill on TopMetal2 | `signoff-1.3b` |
 | Supply taps | five per rail on the north and south edges | VDD 3 north and 2 south, VSS 2 north and 3 south, on TopMetal1 | `signoff-1.3b` |
