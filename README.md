@@ -103,8 +103,8 @@ otherwise.
 | Placed instances | about 103,000 | 126,639 logic instances by `make check-cells` (`FINGERS` = 4, its lower bound; the queue adds about 11,000 cells) | `signoff-1.3b` |
 | Outline | fixed at RTL freeze, under 7 mm2 | 2,709.12 x 1,931.58 um = 5,232,882 um2 (bound 5,232,000 to 5,233,000) | `signoff-1.3b` |
 | Aspect / starting utilization | 1.4 / 62% | 1.4025 / 67.9%, open: the frozen outline holds the queue's cells (`signoff/pending`) | `signoff-1.3b` |
-| Placed setup WNS, slow | above -0.31 ns | -0.125 ns | `ci-ce113c4` |
-| Global-route overflow, placement / clock tree | 0 / 0 | 2 gcell edges / 0; detailed routing clean | `ci-ce113c4`, `flow-1.3e` |
+| Placed setup WNS, slow | above -0.31 ns | -0.125 ns | `ci-a7c8009` |
+| Global-route overflow, placement / clock tree | 0 / 0 | 2 gcell edges, not met / 0; detailed routing clean | `ci-a7c8009`, `flow-1.3e` |
 | Congestion around the rake's tap selectors | read the map | selector areas 50.9% and 52.1% full on average against the die's 48.4%, 1.01% and 0.33% of their gcells at 90% or more against 1.59%, open-router overflow 0 ([map](doc/congestion_placed_1.3.png)) | `congestion-1.3` |
 | Pin edges | chips and keystream west, bytes east, AXI and test south | as required (`make check-final`, `make check-views`) | `signoff-1.3b` |
 | Layers | Metal1 to TopMetal1, TopMetal2 the chip's | routing up to TopMetal1, 0 wire and 0 fill on TopMetal2 | `signoff-1.3b` |
@@ -144,7 +144,10 @@ chip's.
 
 Open: the starting utilization of 67.9%, the clk_axi balance of -0.258 ns
 and the Metal1 followpin current of up to 105.9% of its limit
-(`signoff/pending`). The list below gives the weaknesses besides.
+(`signoff/pending`), and 2 gcell edges of overflow in the global route of
+the placed design, where the clock-tree stage's global route, from which
+detailed routing starts, has none. The list below gives the weaknesses
+besides.
 
 - The placed instance count is 126,639 logic instances by `make check-cells` (run `signoff-1.3b`) against the planned 103,000,
   with `FINGERS` at its lower bound of 4. The descriptor queue of 66
@@ -227,7 +230,7 @@ scan check with its planted-fault self-test, sign-off's early run on the
 placed design, the flow on through the clock trees, routing and the ECO
 stage with its route checks, equivalence, the scan shift simulation, the
 reset check, and the MBIST fault runs on the RTL with their self-test. CI
-runs it on a clean clone in about 43 minutes (run `ci-ce113c4`, 2,563 s). It
+runs it on a clean clone in about 43 minutes (run `ci-a7c8009`, 2,575 s). It
 leaves the final GDS, the views, their checks and the whole sign-off to
 `make signoff`.
 
