@@ -30,12 +30,11 @@ but TopMetal2's on the final GDS. Its note is
 `make signoff SIGNOFF_FLAGS=--record` on this layout gave SIGNOFF PASS
 with 30 checks (run `signoff-1.3b`), and `signoff run --release` gave
 SIGNOFF PASS with 31 checks (run `release-1.3`), so release 1.3 is signed
-off. Three targets that the project's own
-checks measure are not met, and `signoff/pending` lists each with its
-figure: the starting utilization of 67.9% against 62%, the clk_axi balance
-of -0.258 ns against 0.10 ns, and the current in 3 of 1,684,785 Metal1
-followpin segments, at most 105.9% of the technology LEF's limit at 1.25
-times the peak window's power. Every other own check passed and found its
+off. Three targets that the project's own checks measure are not met, and
+`signoff/pending` lists each with its figure: the starting utilization of
+67.9% against 62%, the clk_axi balance of -0.258 ns against 0.10 ns, and
+the current in 3 of 1,684,785 Metal1 followpin segments, at most 105.9% of
+the technology LEF's limit at 1.25 times the peak window's power. Every other own check passed and found its
 planted fault.
 
 What changed since release 1.2:
@@ -129,14 +128,14 @@ RTL was frozen at commit `d9f3c71`, with the outline fixed at 2,709.12 x
 1,931.58 um (5.23 mm2), and again at commit `84565f7` after the setup miss
 of run `signoff-third` at the Viterbi decoder's ACS compare. The MBIST
 port-B pass (commit `c487647`) followed for the four fault runs behind
-port B that failed (run `mbist-faults`), and release 1.1 taped out with it.
+port B that failed (run `mbist-faults`), and release 1.1 was built with it.
 Release 1.2 changed the table-copy enable in metal alone. Release 1.3
 changes the combiner's hand-over and queue and the MBIST handshake, and is
 a new layout in the frozen outline; the specification's limits bound the
 die area to it.
 
-Closed: every other target of the table above, by sign-off where it measures the
-target and by the project's own checks elsewhere. Density is measured by
+Closed: every other target of the table above, by sign-off where it
+measures the target and by the project's own checks elsewhere. Density is measured by
 the project's check of the final GDS (`make check-density`), because the
 kit's density deck also holds TopMetal2, the chip grid's layer, to its
 global minimum; the block leaves TopMetal2 empty and its density is the
