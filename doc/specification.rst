@@ -530,9 +530,11 @@ frame was dropped. ``byte_error`` is low on every other byte.
 RS_CORRECTED counts corrected symbols, info and parity, and RS_FAILED
 uncorrectable codewords.
 
-A block whose ``N`` breaks the rule of Section 2.4, so that its last bit
-comes before the end of its codewords, reads zeros after its last bit; bytes
-past the last codeword are zeros, and the frame still gives ``B`` bytes.
+A block of 62 or more symbols whose ``N`` breaks the rule of Section 2.4, so
+that its last bit comes before the end of its codewords, reads zeros after
+its last bit; bytes past the last codeword are zeros, and the frame still
+gives ``B`` bytes. A frame of fewer than 62 symbols is dropped instead
+(Section 6.3).
 
 9 Configuration
 ===============
