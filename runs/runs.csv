@@ -90,3 +90,4 @@ signoff-1.3b,commits de9c206 to 29b0a54 FINGERS=4,signoff (make signoff --record
 release-1.3,commits de9c206 to 9bd9259 FINGERS=4,signoff (signoff run --release: SIGNOFF PASS with 31 checks; record 20 of 20; 72 minutes),0.061,0.000,0.036,0,0,-,-
 congestion-1.3,commit de9c206 FINGERS=4,place (open-router congestion map: selector areas 50.9% and 52.1% mean; die 48.4%; overflow 0),-,-,-,0,-,-,-
 ci-a7c8009,commits de9c206 to a7c8009 FINGERS=4,eco (clean-clone CI; 2575 s; placed setup -0.125 ns; placement global route 2 gcell edges over),0.060,0.000,0.020,0,0,-,-
+ci-1ffc49b,commits de9c206 to 1ffc49b FINGERS=4,eco (clean-clone CI; 2584 s; placed setup -0.125 ns; placement global route 2 gcell edges over),0.060,0.000,0.020,0,0,-,-
